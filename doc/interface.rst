@@ -1,0 +1,344 @@
+Interface of bicm
+=================
+
+This page gives what is seen at the ports and registers of ``bicm``. It is written so that you can verify the block from it alone. Timing budgets are in the specification's limits and are repeated only where the behaviour depends on them.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - Core clock, 943 ps.
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core reset, active low. Synchronized inside.
+   * - ``clk_ring``
+     - in
+     -
+     - Register ring clock, 10 ns, asynchronous to ``clk_core``.
+   * - ``rst_ring_n``
+     - in
+     - clk_ring
+     - Ring reset, active low, driven on ``clk_ring`` edges by the ring master.
+   * - ``bb_tdata[63:0]``
+     - in
+     - clk_core
+     - Baseband frame bits, first bit in bit 63.
+   * - ``bb_tvalid``
+     - in
+     - clk_core
+     - AXI4-Stream valid.
+   * - ``bb_tlast``
+     - in
+     - clk_core
+     - Last beat of a baseband frame.
+   * - ``bb_tuser[15:0]``
+     - in
+     - clk_core
+     - Channel and mode of the frame, read on its first beat.
+   * - ``bb_tready``
+     - out
+     - clk_core
+     - AXI4-Stream ready. Driven from a register.
+   * - ``ring_rx_data[7:0]``
+     - in
+     - clk_ring
+     - Ring byte from the upstream node.
+   * - ``ring_rx_valid``
+     - in
+     - clk_ring
+     - Byte present.
+   * - ``ring_rx_start``
+     - in
+     - clk_ring
+     - First byte of a packet.
+   * - ``ring_tx_data[7:0]``, ``ring_tx_valid``, ``ring_tx_start``
+     - out
+     - clk_ring
+     - The same to the downstream node, from registers.
+   * - ``pt_in_data[255:0]``, ``pt_in_valid``
+     - in
+     - clk_core
+     - DRAM controller bus to the frame builder.
+   * - ``pt_out_data[255:0]``, ``pt_out_valid``
+     - out
+     - clk_core
+     - The same bus, two cycles later.
+   * - ``cl_valid``
+     - out
+     - clk_core
+     - A precoded cell pair is on the cell link.
+   * - ``cl_data[47:0]``
+     - out
+     - clk_core
+     - Antenna 2 cell in [47:24], antenna 1 cell in [23:0]. Each cell holds I in its upper 12 bits and Q in its lower 12 bits.
+   * - ``cl_addr[27:0]``
+     - out
+     - clk_core
+     - Address of the pair in the time-interleaver cell store.
+   * - ``cl_chan[6:0]``
+     - out
+     - clk_core
+     - Channel of the pair.
+   * - ``cl_up``
+     - out
+     - clk_core
+     - High while the core domain is out of reset.
+   * - ``cl_credit``
+     - in
+     - clk_core
+     - One credit returned per cycle in which it is high.
+   * - ``scan_en``
+     - in
+     - both
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - both
+     - Scan chains. Chains 0 to 14 are on ``clk_core`` and chain 15 on ``clk_ring``. In the RTL the outputs are tied low and the chains are stitched in the layout.
+
+Every output is driven from a register. ``cl_data``, ``cl_addr`` and ``cl_chan`` are defined only while ``cl_valid`` is high, and ``pt_out_data`` only while ``pt_out_valid`` is high.
+
+Baseband stream
+---------------
+
+A baseband frame (BBFRAME) of ``Kbch`` bits is sent as ``ceil(Kbch/64)`` beats. The first bit of the frame is ``bb_tdata[63]`` of the first beat, and bits follow from bit 63 down to bit 0 of each beat. The last beat carries the remaining ``Kbch mod 64`` bits in its upper bits (all 64 when the remainder is 0), and its lower bits are ignored. ``bb_tlast`` marks the last beat. ``Kbch`` is always a multiple of 8.
+
+``bb_tuser`` is read on the first beat and ignored on the other beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 6:0
+     - Channel, 0 to 127.
+   * - 7
+     - Reserved, must be 0.
+   * - 9:8
+     - Modulation: 0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM.
+   * - 13:10
+     - Code rate index within the profile (table below).
+   * - 14
+     - Reserved, must be 0.
+   * - 15
+     - Profile: 0 T2-Lite, 1 NGH.
+
+The codes and their sizes are listed in the specification (section LDPC codes). A frame is accepted when its channel is enabled (``CH_EN``), its reserved bits are 0, its code exists, and ``bb_tlast`` comes exactly on beat ``ceil(Kbch/64)``. Otherwise the frame is rejected. A rejected frame is taken in full (up to and including its ``bb_tlast`` beat), emits no pair, changes no per-channel state and leaves nothing behind in the encoder. ``DROPPED`` counts rejected frames. A frame whose ``bb_tlast`` has not come by its last beat is rejected at that beat, and the following beats are taken and discarded up to and including the next ``bb_tlast``.
+
+``bb_tready`` is low while the core is in reset and while both frame store buffers are full or the encoder cannot take a beat. It is driven from a register, so a beat offered while ``bb_tready`` is high is always taken.
+
+Frames leave the cell link in the order in which they were accepted, whatever their channels.
+
+Cell link
+---------
+
+A pair leaves with ``cl_valid`` high for one cycle. Pairs of one block leave in consecutive cycles, pair 0 first, unless credits run out. The receiver controls the flow with credits:
+
+* The block holds an 8-bit credit count. It is 0 while the core is in reset.
+* ``cl_credit`` high in a cycle adds one credit. The receiver sends no credit while ``cl_up`` is low. After ``cl_up`` rises it returns one credit for each buffer entry that is free at that moment, and then one for each entry that it frees. The receiver must never hold more than 255 credits outstanding, so the count cannot overflow.
+* A pair is read from the frame store only while a credit is held, and that read takes the credit. A pair read in cycle ``t`` appears with ``cl_valid`` in cycle ``t + 10``. A credit that arrives in cycle ``T`` can be used by a read in cycle ``T + 2`` at the earliest, so a credit-limited pair appears in cycle ``T + 12``.
+* The pipeline after the read never stalls, so the read-to-output latency is exactly 10 cycles in both revisions.
+
+A cell pair ``k`` of a block is made of cell ``2k`` on antenna 1 and cell ``2k+1`` on antenna 2. A 256QAM block has 2,025 cells, so its last pair carries cell 2,024 on antenna 1 and a zero cell (I = Q = 0 before precoding) on antenna 2.
+
+.. list-table:: Pairs per FEC block
+   :header-rows: 1
+
+   * - Modulation
+     - Bits per cell
+     - Cells
+     - Pairs
+   * - QPSK
+     - 2
+     - 8,100
+     - 4,050
+   * - 16QAM
+     - 4
+     - 4,050
+     - 2,025
+   * - 64QAM
+     - 6
+     - 2,700
+     - 1,350
+   * - 256QAM
+     - 8
+     - 2,025
+     - 1,013
+
+When credit never runs short and frames are offered back to back, the link carries one pair in every cycle, with no gap between blocks, in every mode.
+
+Time-interleaver addresses
+--------------------------
+
+Each channel ``c`` has a setup word ``CH_SETUP[c]`` with a base address ``BASE`` (bits 27:0) and ``DEPTH_M1`` (bits 31:28). ``D = DEPTH_M1 + 1`` is the number of interleaver branches, 1 to 16. Each channel also has a block phase ``j`` (0 to ``D - 1``). Pair ``k`` of a block of channel ``c`` gets the address::
+
+  cl_addr = (BASE + (((j + k) mod D) << 12) + k) mod 2^28
+
+The block phase of the channel then advances to ``(j + 1) mod D`` for the next block of that channel. A channel starts at ``j = 0`` after a core reset and after its ``CH_EN`` bit is written from 0 to 1. ``CH_SETUP`` is undefined until the host writes it, so the host must write it before it enables the channel. A setup write takes effect at a block boundary of the channel, by the rule for configuration changes below. To be safe, change a channel's setup only while the channel is disabled.
+
+Pass-through
+------------
+
+``pt_out_data`` and ``pt_out_valid`` follow ``pt_in_data`` and ``pt_in_valid`` exactly two ``clk_core`` cycles later. The two stages have no reset, so the bus keeps flowing while the core is in reset and no beat is lost. ``pt_out_valid`` is known from the second cycle after the clock starts.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes clocked by ``clk_ring``. It has no flow control. Every node forwards every byte, with its ``valid`` and ``start`` bits, exactly 8 ring cycles after it received it, and changes only the bytes listed below. While the ring is in reset, ``ring_tx_valid`` and ``ring_tx_start`` are low and received bytes are neither taken nor forwarded.
+
+A packet is 9 bytes. The first has ``ring_rx_start`` high. Cycles with ``ring_rx_valid`` low may separate its bytes and are forwarded as they are. A packet cut short by a new start byte is forwarded unchanged and not executed.
+
+.. list-table:: Packet
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Byte
+     - Content
+   * - 0
+     - Hop count. A node that receives a non-zero hop count forwards it decremented by one.
+   * - 1
+     - Command. Bit 0 is 1 for a write and 0 for a read. Bit 7 (``TAKEN``) is set by the node that executes the packet. Other bits are 0.
+   * - 2, 3
+     - Register address, bits 15:8 then 7:0.
+   * - 4 to 7
+     - Data, bits 31:24 first. A read replaces them with the register's value.
+   * - 8
+     - Status, sent as 0. The executing node sets bit 0 (``ACCEPTED``) or bit 1 (``REFUSED``).
+
+A node executes a packet that it receives with hop count 0 and ``TAKEN`` clear. Other packets pass unchanged apart from the hop count.
+
+A write is accepted when the core is out of reset and no earlier write of this node is still pending when byte 1 arrives. An accepted write is always completed, even if the core is reset before it lands, in which case it completes after that reset ends. A read is accepted when the core is out of reset and no write is pending when byte 1 arrives, and its value has been fetched before byte 4 leaves the node. Otherwise the status is ``REFUSED``, the data bytes of a refused read pass unchanged, and a refused write changes nothing. The host must repeat a refused access.
+
+A start byte sent in the first ring cycle in which ``rst_ring_n`` is sampled high is taken.
+
+Registers
+---------
+
+Addresses are in 32-bit words. Unlisted addresses read as 0, and writes to them are accepted and ignored. Coefficients are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 8 62
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x42490001 in the base revision, 0x42490002 with phase hopping.
+   * - 0x0002
+     - ``DROPPED``
+     - R
+     - Rejected frames since the last core reset, 16 bits, saturating.
+   * - 0x0010 + 2m
+     - ``ROT_C[m]``
+     - RW
+     - Rotation cosine of modulation ``m``, 16 bits.
+   * - 0x0011 + 2m
+     - ``ROT_S[m]``
+     - RW
+     - Rotation sine of modulation ``m``, 16 bits.
+   * - 0x0020 + 4m + i
+     - ``PRE[m][i]``
+     - RW
+     - Precoding coefficient ``i`` (0 ``P11``, 1 ``P12``, 2 ``P21``, 3 ``P22``) of modulation ``m``, 16 bits.
+   * - 0x0030
+     - ``COMMIT``
+     - RW
+     - A write moves all ``ROT`` and ``PRE`` registers into the active set. Bit 0 reads 1 until that has happened.
+   * - 0x0040 + w
+     - ``CH_EN[w]``
+     - RW
+     - Channel enables, channel ``32w + b`` in bit ``b``.
+   * - 0x0050 + w
+     - ``PH_EN[w]``
+     - RW
+     - Phase hopping enables, channel ``32w + b`` in bit ``b``. Stored but without effect in the base revision.
+   * - 0x1000 + c
+     - ``CH_SETUP[c]``
+     - RW
+     - Setup of channel ``c`` (``DEPTH_M1`` in 31:28, ``BASE`` in 27:0), held in the state memory.
+
+``ROT`` and ``PRE`` are read back as the values last written (16-bit registers sign-extend). Written values wait in a shadow set until ``COMMIT`` moves them into the active set.
+
+A block takes its coefficient set, its ``PH_EN`` bit and its channel's ``CH_SETUP`` once, before its first pair is read, and keeps them for the whole block, its first cell's delayed Q included. So a change made by a commit, a ``PH_EN`` write or a ``CH_SETUP`` write applies at a block boundary, by this rule:
+
+* no block that started on the link before byte 1 of the write arrived at the node uses the new value;
+* let B be the first block that starts on the link after the write's status byte has left the node. Every block after B uses the new value, and B uses either the old or the new one;
+* once a block has used the new value, every later block does too.
+
+``CH_EN`` applies to frames whose first beat is taken after the write's status byte has left the node, and may apply to frames whose first beat comes earlier, after byte 1 arrived.
+
+.. list-table:: Values after both domains have been in reset together
+   :header-rows: 1
+
+   * - Register
+     - Value
+   * - ``ROT_C``, ``ROT_S`` for m = 0 to 3
+     - 10133, 5617; 4960, 1497; 2500, 378; 1254, 78
+   * - ``PRE[m]``
+     - 16384, 0, 0, 16384 (identity)
+   * - ``CH_EN``, ``PH_EN``
+     - 0
+   * - ``CH_SETUP``
+     - undefined
+
+The rotation values are ``round(2^14 cos(phi) / sqrt(E))`` and ``round(2^14 sin(phi) / sqrt(E))`` with the angles phi of 29.0, 16.8, 8.6 and atan(1/16) degrees and the mean energies E of 2, 10, 42 and 170 of the integer constellations.
+
+Resets
+------
+
+A reset of one domain alone leaves the other running.
+
+Core reset (``rst_core_n`` low):
+
+* ``bb_tready``, ``cl_valid`` and ``cl_up`` are low. The credit count is cleared. Frames being received and blocks in the encoder and frame store are dropped. A source that goes on sending the rest of a cut frame sees those beats taken as a new frame, which is then rejected.
+* The configuration registers and ``CH_SETUP`` keep their values. A ring write accepted before or during the reset completes after the reset ends. A ring access that arrives during the reset is refused.
+* Every channel restarts at block phase 0. ``DROPPED`` is cleared.
+* The pass-through keeps flowing.
+
+Ring reset (``rst_ring_n`` low): the ring node stops forwarding and drops any access in progress, whose packet is lost. The core keeps encoding with its configuration.
+
+Both in reset together: in addition, the configuration registers take the values in the table above.
+
+After a reset ends, each port works from its first cycle: a beat offered in the first cycle in which ``bb_tready`` is high is taken, a credit sent in the first cycle in which ``cl_up`` is high is counted, and a ring start byte in the first cycle in which ``rst_ring_n`` is sampled high is taken.
+
+Shared resources
+----------------
+
+Where requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Resource
+     - Outcome
+   * - State memory port
+     - The block pipeline's reads and write-backs come first. A ring access to ``CH_SETUP`` waits for a free cycle, which comes within 8 cycles, so a read is always fetched in time.
+   * - Block phase of a channel with two blocks back to back
+     - The second block continues from the live phase of the first, so their addresses never repeat.
+   * - Parity store row
+     - Table entries that hit the row written by the entry just before use the bypassed value. Rows are fresh for each frame, so a rejected frame leaves nothing behind.
+   * - Frame store buffers
+     - The writer fills one buffer while the reader drains the other. Frames queue behind a full store through ``bb_tready``.
+   * - ``CH_SETUP[c]`` written while a block of channel ``c`` is in flight
+     - The block in flight keeps its addresses. The new setup applies from a later block as stated above.
+   * - ``COMMIT`` while blocks are in flight
+     - Blocks in flight finish with the old set.
+   * - ``CH_EN`` cleared while a frame of that channel is in flight
+     - The frame completes and is sent.

@@ -1,0 +1,363 @@
+Specification of bicm
+=====================
+
+``bicm`` is the two-antenna BICM encoder of a broadcast exciter for T2-Lite and NGH. It takes baseband frames of up to 128 channels from a 64-bit AXI4-Stream, encodes each with the 16,200-bit BCH and LDPC codes, interleaves the codeword bits, maps them to rotated QPSK to 256QAM cells with the cyclic Q delay, precodes each pair of cells across the two antennas, and sends the pair to the frame builder with its address in the time-interleaver cell store. A 257-bit DRAM pass-through crosses the block in two register stages. The host configures the block over an 8-bit register ring on its own clock.
+
+The block is one flat level in ASAP7 at 943 ps. Two revisions are built from one source: ``base``, and ``ph``, which adds phase hopping to the second antenna's stream. The ports, the ring and the registers are given in the interface description (Interface of bicm). This page gives the function that verification needs and the structure that implements it.
+
+Data path
+---------
+
+Every frame passes through these steps. The bit and number formats are exact, and the reference model follows them.
+
+BCH
+~~~
+
+The BBFRAME bits ``m_0 .. m_{Kbch-1}`` (``m_0`` sent first) are taken as the polynomial ``m(x) = m_0 x^{Kbch-1} + ... + m_{Kbch-1}``. The parity ``d(x)`` is the remainder of ``m(x) x^168`` divided by ``g(x)``, the product of the twelve polynomials of the 16K BCH code (EN 302 755, section 6.1.1, table for Nldpc = 16,200)::
+
+  g1  = 1 + x + x^3 + x^5 + x^14
+  g2  = 1 + x^6 + x^8 + x^11 + x^14
+  g3  = 1 + x + x^2 + x^6 + x^9 + x^10 + x^14
+  g4  = 1 + x^4 + x^7 + x^8 + x^10 + x^12 + x^14
+  g5  = 1 + x^2 + x^4 + x^6 + x^8 + x^9 + x^11 + x^13 + x^14
+  g6  = 1 + x^3 + x^7 + x^8 + x^9 + x^13 + x^14
+  g7  = 1 + x^2 + x^5 + x^6 + x^7 + x^10 + x^11 + x^13 + x^14
+  g8  = 1 + x^5 + x^8 + x^9 + x^10 + x^11 + x^14
+  g9  = 1 + x + x^2 + x^3 + x^9 + x^10 + x^14
+  g10 = 1 + x^3 + x^6 + x^9 + x^11 + x^12 + x^14
+  g11 = 1 + x^4 + x^11 + x^12 + x^14
+  g12 = 1 + x + x^2 + x^3 + x^5 + x^6 + x^7 + x^8 + x^10 + x^13 + x^14
+
+The BCH codeword, which is the LDPC information ``i_0 .. i_{Kldpc-1}``, is ``m_0 .. m_{Kbch-1}`` followed by the coefficients of ``d(x)`` from ``x^167`` down to ``x^0``.
+
+LDPC
+~~~~
+
+The parity bits ``p_0 .. p_{N-K-1}`` (``N`` = 16,200, ``K`` = ``Kldpc``, ``q = (N - K)/360``) start at 0. For each information bit ``i_m`` with ``m = 360 g + s`` and for each address ``x`` in row ``g`` of the code's table, ``p_{(x + s q) mod (N-K)}`` is XORed with ``i_m``. Then ``p_i = p_i XOR p_{i-1}`` for ``i`` = 1 to ``N - K - 1`` in turn. The parity is interleaved as in EN 302 755, section 6.1.3: codeword bit ``c_{K + 360 t + s}`` is ``p_{q s + t}``. The codeword is ``c_j = i_j`` for ``j < K``, then the interleaved parity.
+
+LDPC codes
+~~~~~~~~~~
+
+The tables are the 16K tables of the two standards, typed into the table source and cited there by title and section. ``Kbch = Kldpc - 168``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Profile
+     - Rate index
+     - Code rate
+     - Kldpc
+     - q
+   * - 0 (T2-Lite)
+     - 0
+     - 1/2
+     - 7,200
+     - 25
+   * - 0
+     - 1
+     - 3/5
+     - 9,720
+     - 18
+   * - 0
+     - 2
+     - 2/3
+     - 10,800
+     - 15
+   * - 0
+     - 3
+     - 3/4
+     - 11,880
+     - 12
+   * - 0
+     - 6
+     - 1/3
+     - 5,400
+     - 30
+   * - 0
+     - 7
+     - 2/5
+     - 6,480
+     - 27
+
+The NGH rows are added with the NGH tables. Every other combination is rejected at the intake.
+
+Bit interleaver
+~~~~~~~~~~~~~~~
+
+The codeword is written column by column into ``Nc`` columns of ``Nr = 16200 / Nc`` rows and read row by row (EN 302 755, section 6.1.3). Bit ``c_j`` goes to column ``k = j div Nr`` at row ``(j mod Nr + tc_k) mod Nr``. Row ``R`` read from left to right gives the bits ``v_{R Nc} .. v_{R Nc + Nc - 1}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - Nc
+     - Nr
+     - Column twist tc_0 .. tc_{Nc-1}
+   * - QPSK
+     - 8
+     - 2,025
+     - all 0
+   * - 16QAM
+     - 8
+     - 2,025
+     - 0 0 0 1 7 20 20 21
+   * - 64QAM
+     - 12
+     - 1,350
+     - 0 0 0 2 2 2 3 3 3 6 7 7
+   * - 256QAM
+     - 8
+     - 2,025
+     - 0 0 0 1 7 20 20 21
+
+Demultiplexer
+~~~~~~~~~~~~~
+
+The read-out bits form cell words ``y_0 .. y_{eta-1}`` (EN 302 755, section 6.2.1). One row of 8 bits gives four QPSK cells, one row gives two 16QAM cells or two 64QAM cells, and one row gives one 256QAM cell. Input bit ``b_e`` of a row (``b_e = v_{R Nc + e}``) becomes output bit ``y_d`` of the row's output word, and the output word of width ``Nc`` is split into cells from ``y_0`` upwards. The permutation ``e -> d`` for each modulation is in the table source of the demultiplexer, cited there. QPSK uses ``d = e``.
+
+Mapping and rotation
+~~~~~~~~~~~~~~~~~~~~
+
+Each cell word is Gray mapped as in EN 302 755, section 6.2.2: the even bits ``y_0, y_2, ...`` give the integer ``a`` of the I axis and the odd bits ``y_1, y_3, ...`` the integer ``b`` of the Q axis, with ``y_0`` (or ``y_1``) choosing the sign (0 is positive) and the remaining bits the amplitude in the standard's Gray order. ``a`` and ``b`` are odd integers from ``-(2^(eta/2) - 1)`` to ``2^(eta/2) - 1``.
+
+With the block's rotation pair ``C = ROT_C[m]`` and ``S = ROT_S[m]``::
+
+  I = a C - b S
+  Q = a S + b C
+
+Cell ``n`` of the block then takes the ``Q`` of cell ``n - 1``, and cell 0 takes the ``Q`` of the block's last cell (EN 302 755, section 6.3). Both parts are rounded to 14 bits, with 1.0 at 2^11::
+
+  r14(v) = clamp((v + 4) >>> 3, -8192, 8191)
+
+Precoding
+~~~~~~~~~
+
+The pair ``s1`` (cell ``2k``) and ``s2`` (cell ``2k+1``, or zero for the half pair of 256QAM) is precoded with the block's real coefficients ``P11, P12, P21, P22`` (``PRE[m]``, 1.0 at 2^14), separately on I and Q::
+
+  x1 = r12(P11 s1 + P12 s2)
+  x2 = r12(P21 s1 + P22 s2)
+  r12(v) = clamp((v + 2^15) >>> 16, -2048, 2047)
+
+The results have 12 bits with 1.0 at 2^9.
+
+Phase hopping (``ph`` revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a block whose channel has ``PH_EN`` set, ``x2`` of pair ``k`` is rotated by ``2 pi (k mod 9) / 9`` with ``W = round(2^11 cos)`` and ``V = round(2^11 sin)`` of that angle::
+
+  I' = r11(I W - Q V)
+  Q' = r11(I V + Q W)
+  r11(v) = clamp((v + 2^10) >>> 11, -2048, 2047)
+
+In the ``base`` revision ``x2`` passes unchanged, and the pipeline has the same length.
+
+Block structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Function
+     - Memories
+   * - ``bicm_intake``
+     - AXI4-Stream intake, header and length check, channel enable
+     -
+   * - ``bicm_bch``
+     - 64-bit parallel BCH encoder
+     -
+   * - ``bicm_ldpc``
+     - group assembly, table ROM, rotator, row update with bypass, close
+     - six ``fakeregfile_64x64`` (P0 to P5)
+   * - ``bicm_bil``
+     - frame store writer, row reader with column twist, demultiplexer, credit-gated issue, last-cell look-ahead
+     - six ``fakeregfile_128x64`` (F0 to F5)
+   * - ``bicm_mapper``
+     - Gray mapping, rotation, cyclic Q delay, rounding
+     -
+   * - ``bicm_precoder``
+     - eSM precoding, two phase-hopping stages
+     -
+   * - ``bicm_ti_addr``
+     - interleaver addresses and per-channel state
+     - one ``fakeram_256x64`` (S)
+   * - ``bicm_link``
+     - credit count and cell link output registers
+     -
+   * - ``bicm_ring``
+     - ring node on ``clk_ring``
+     -
+   * - ``bicm_cfg``
+     - configuration registers on ``clk_core``
+     -
+   * - ``bicm``
+     - reset synchronizer, the two pass-through stages, unit instances
+     -
+
+Memories, clock gates and synchronizers sit behind the wrappers ``bicm_rf64x64``, ``bicm_rf128x64``, ``bicm_sp256x64``, ``bicm_clock_gate`` and ``bicm_sync``.
+
+Memories
+~~~~~~~~
+
+The two-port register files (``fakeregfile``) read at the rising edge of ``rclk`` from ``raddr_in`` when ``ren_in`` is high, and ``rdata_out`` holds the word until the next read. They write ``wdata_in`` at the rising edge of ``wclk`` to ``waddr_in`` when ``wen_in`` is high, bit by bit under ``wmask_in``. A read of the word being written in the same edge returns the old word in the project's model. The logic never relies on that. The single-port memory (``fakeram``) reads or writes at the rising edge of ``clk`` when ``ce_in`` is high, and a write leaves ``rd_out`` undefined. Memory contents are undefined at power-up and are kept through every reset.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+A pair read from the frame store in cycle ``t`` shows on the cell link in cycle ``t + 10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Register loaded at the end of cycle
+   * - read from the prefetch registers, demultiplex
+     - ``bicm_bil``
+     - t
+   * - Gray mapping
+     - ``bicm_mapper``
+     - t + 1
+   * - rotation multiply and add
+     - ``bicm_mapper``
+     - t + 2, t + 3
+   * - Q delay pairing and rounding
+     - ``bicm_mapper``
+     - t + 4
+   * - eSM precoding
+     - ``bicm_precoder``
+     - t + 5, t + 6
+   * - phase hopping (registers only in ``base``)
+     - ``bicm_precoder``
+     - t + 7, t + 8
+   * - output register with address and channel
+     - ``bicm_link``
+     - t + 9
+
+The limit is 11 cycles, so one cycle is spare. A credit that arrives in cycle ``T`` is counted at the end of cycle ``T + 1`` and can be taken by a read in cycle ``T + 2``.
+
+Throughput
+~~~~~~~~~~
+
+The link carries one pair per cycle, so a 16QAM block takes 2,025 cycles and a 256QAM block 1,013. The encoder must finish a frame in less than the shortest block, 1,013 cycles. The longest BBFRAME (3/4, 11,712 bits) takes 183 intake cycles. Accumulation runs one table entry a cycle alongside the intake, at most 162 cycles for the 16K tables. Closing takes two passes of ``q`` cycles, at most 72, and writing the codeword into the frame store takes under 300 cycles. A frame is therefore encoded in under 600 cycles at ``PARITY_WIDTH`` 360. At 180 each table entry takes two cycles, and a frame takes under 800 cycles. Both fit in 1,013.
+
+The frame store holds two blocks. The writer fills one buffer while the reader drains the other, and the intake stalls through ``bb_tready`` while both are full.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+   * - ``clk_core``
+     - 0.943 ns
+     - 10 ns
+   * - ``clk_ring``
+     - 10 ns, asynchronous to ``clk_core``
+     - 10 ns
+
+``rst_core_n`` is synchronized by a two-flop synchronizer and then registered once in each unit, so that the core reset is a timed path. ``rst_ring_n`` is synchronous to ``clk_ring``, registered once and used by the ring node directly, and it reaches ``clk_core`` through a synchronizer. Every flip-flop that needs a reset has a synchronous one.
+
+The configuration registers are cleared only while both domains are in reset. The ring-to-core handshake and the interface description's reset rules follow from that:
+
+* configuration crosses from ``clk_ring`` to ``clk_core`` by a four-phase request and acknowledge over held address and data registers, which have no reset;
+* each side sees the other side's synchronized reset. The core side never acknowledges while it is in reset. The ring side holds the request of an accepted write through a core reset and abandons only a read;
+* read data crosses back in a held register that the ring side takes only with the acknowledge of its live request.
+
+The pass-through stages and their valid bits have no reset, so the DRAM bus keeps flowing through a core reset.
+
+Scan
+----
+
+Every flip-flop is on one of 16 scan chains: chains 0 to 14 hold the ``clk_core`` flops, balanced in length, and chain 15 the ``clk_ring`` flops. Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement. Clock gates take ``scan_en`` on their test enable.
+
+Unit interfaces
+---------------
+
+Every unit runs on ``clk_core`` except ``bicm_ring``. Each core unit takes ``rst`` (active high, synchronous, from the top's synchronizer) and registers it once before use. Streams use ``valid`` and ``ready`` with the usual rule that a word moves in a cycle in which both are high. In every frame stream the first bit in time is the most significant bit of the word.
+
+Intake to BCH
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Meaning
+   * - ``in_valid``, ``in_ready``
+     - handshake
+   * - ``in_data[63:0]``
+     - frame bits as received, the last word with its unused lower bits
+   * - ``in_first``, ``in_last``
+     - first and last word of the frame
+   * - ``in_abort``
+     - with ``in_last``: the frame is rejected
+   * - ``in_desc``
+     - ``frame_desc_t`` of the frame, on every word
+
+Frames with a bad header, an unknown code or a disabled channel never reach the BCH. A frame whose ``bb_tlast`` comes early, or does not come on its last beat, ends with ``in_last`` and ``in_abort`` on the word where that is found.
+
+BCH to LDPC
+~~~~~~~~~~~
+
+``bch_valid``, ``bch_ready``, ``bch_data[63:0]``, ``bch_first``, ``bch_last``, ``bch_abort``, ``bch_desc``: the ``Kldpc`` bits of the BCH codeword in ``ceil(Kldpc/64)`` words, the parity following the last message bit without a gap, the last word padded with zeros. An aborted frame ends with ``bch_last`` and ``bch_abort`` and has no parity.
+
+LDPC to frame store
+~~~~~~~~~~~~~~~~~~~
+
+``cw_valid``, ``cw_ready``, ``cw_data[359:0]``, ``cw_first``, ``cw_last``, ``cw_abort``, ``cw_desc``: the codeword in 45 groups of 360 bits, in codeword order, bit ``c_{360 g + s}`` of group ``g`` in ``cw_data[359 - s]``. The information groups may leave before accumulation ends. An aborted frame ends with a group marked ``cw_last`` and ``cw_abort`` whose data is ignored, and the frame store then discards the buffer.
+
+Frame store to mapper, link and address generator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Meaning
+   * - ``credit_ok`` (from the link)
+     - the credit count is not 0
+   * - ``issue`` (to the link)
+     - a pair is read in this cycle, taking a credit
+   * - ``pr_valid``
+     - registered read stage: a pair, in cycle ``t + 1``
+   * - ``pr_bits[15:0]``
+     - cell ``2k`` word in [7:0] and cell ``2k+1`` word in [15:8], ``y_0`` in the lowest bit, unused upper bits 0
+   * - ``pr_first``, ``pr_last``
+     - first and last pair of the block
+   * - ``pr_half``
+     - the last pair of a 256QAM block, whose second cell is zero
+   * - ``pr_mod[1:0]``, ``pr_chan[6:0]``
+     - modulation and channel of the block
+   * - ``set_latch``, ``set_mod``, ``set_chan``
+     - one cycle: the next block's coefficient set is taken now. Comes before that block's ``la_valid`` and ``blk_next_valid``.
+   * - ``la_valid``, ``la_bits[7:0]``
+     - one cycle: the cell word of the next block's last cell, at least 2 cycles after ``set_latch`` and at least 4 cycles before that block's first ``pr_valid``
+   * - ``blk_next_valid``, ``blk_next_chan``, ``blk_next_mod``
+     - one cycle: the next block's channel and modulation, at least 8 cycles before its first ``pr_valid``
+
+Configuration to mapper and precoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One cycle after ``set_latch``, ``bicm_cfg`` gives ``coef_valid`` for one cycle with the set of that block: ``coef_rot_c``, ``coef_rot_s``, ``coef_pre[0:3]`` (16 bits each, for ``set_mod``) and ``coef_ph_en`` (``PH_EN`` of ``set_chan``). A commit that is pending at ``set_latch`` completes in that cycle, and the set given is the new one. The mapper and the precoder keep the set as the next block's and switch to it with the block's first pair at each of their stages.
+
+Address generator
+~~~~~~~~~~~~~~~~~
+
+``bicm_ti_addr`` takes ``blk_next_*`` to read the next block's setup and state words ahead, and ``pr_valid``, ``pr_first``, ``pr_last`` and ``pr_chan`` to count pairs. It gives ``ta_addr[27:0]`` in cycle ``t + 9``, beside the precoder's output. It serves ``bicm_cfg``'s setup accesses on the state memory port: ``st_req``, ``st_we``, ``st_chan[6:0]``, ``st_wdata[31:0]`` held until ``st_ack``, which comes with ``st_rdata[31:0]`` for a read. ``chan_restart[127:0]`` from ``bicm_cfg`` pulses the channels whose ``CH_EN`` bit was just set.
+
+Precoder to link
+~~~~~~~~~~~~~~~~
+
+``pc_valid``, ``pc_data[47:0]`` (as ``cl_data``), ``pc_chan[6:0]`` in cycle ``t + 9``. ``bicm_link`` registers them with ``ta_addr`` into the ``cl_`` ports.
+
+Ring node to configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_req`` (level), ``cfg_we``, ``cfg_addr[15:0]`` and ``cfg_wdata[31:0]`` from ``clk_ring``, and ``cfg_ack`` (level) and ``cfg_rdata[31:0]`` from ``clk_core``, form the four-phase handshake. ``bicm_cfg`` synchronizes ``cfg_req`` and ``bicm_ring`` synchronizes ``cfg_ack``. ``bicm_cfg`` also takes ``ring_rst_sync`` (the ring reset in ``clk_core``) and ``bicm_ring`` takes ``core_rst_sync`` (the core reset in ``clk_ring``). ``bicm_intake`` gives ``drop`` for each rejected frame, and ``bicm_cfg`` gives ``ch_en[127:0]`` to the intake.
