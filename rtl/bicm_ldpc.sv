@@ -1,0 +1,446 @@
+// LDPC parity encoder
+
+module bicm_ldpc
+  import bicm_pkg::*;
+  import bicm_code_pkg::*;
+#(
+  parameter int PARITY_WIDTH = 360
+) (
+  input  logic          clk,
+  input  logic          rst,
+
+  // BCH codeword stream
+  input  logic          bch_valid,
+  output logic          bch_ready,
+  input  logic [63:0]   bch_data,
+  input  logic          bch_first,
+  input  logic          bch_last,
+  input  logic          bch_abort,
+  input  frame_desc_t   bch_desc,
+
+  // codeword groups to the frame store
+  output logic          cw_valid,
+  input  logic          cw_ready,
+  output logic [359:0]  cw_data,
+  output logic          cw_first,
+  output logic          cw_last,
+  output logic          cw_abort,
+  output frame_desc_t   cw_desc
+);
+
+  localparam int HALVES = 360 / PARITY_WIDTH;
+  localparam int BUFFER_BYTES = 52;
+  localparam int GROUP_BYTES = 45;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ACCUMULATE,
+    FIRST_PASS,
+    CARRY,
+    SECOND_PASS,
+    ABORT
+  } state_t;
+
+  logic                     rst_q;
+  state_t                   state;
+
+  // frame
+  frame_desc_t              desc_q;
+  logic [5:0]               frame_groups;
+  logic [5:0]               frame_rows;
+  logic                     start_q;
+  logic                     last_seen;
+  logic [5:0]               groups_loaded;
+
+  // group assembly
+  logic [BUFFER_BYTES*8-1:0] assembly;
+  logic [5:0]               fill;
+  logic                     group_ready;
+  logic [2:0]               window;
+  logic [359:0]             window_bits;
+  logic                     word_taken;
+
+  // entry sequencing
+  logic [9:0]               entry_index;
+  logic [9:0]               rom_base;
+  logic [5:0]               rom_row;
+  logic [8:0]               rom_shift;
+  logic                     rom_bypass;
+  logic                     rom_last;
+  logic                     group_busy;
+  logic                     entry_valid;
+  logic [8:0]               entry_shift;
+  logic                     entry_last;
+  logic                     entry_half;
+  logic                     entry_done;
+  logic                     entry_free;
+  logic                     load_group;
+  logic                     issue;
+
+  // parity store ports
+  logic [5:0]               read_row;
+  logic [5:0]               read_enable;
+  logic [5:0]               write_row;
+  logic [5:0]               write_enable;
+  logic                     fresh_q;
+  logic [PARITY_WIDTH-1:0]  rotated;
+  logic [PARITY_WIDTH-1:0]  operand_q;
+  logic [63:0]              macro_read [0:5];
+  logic [63:0]              macro_write [0:5];
+  logic [359:0]             row_read;
+  logic [MAX_ROWS-1:0]      row_written;
+
+  // close
+  logic                     pass_first;
+  logic [5:0]               close_row;
+  logic                     data_valid;
+  logic                     data_fresh;
+  logic                     take;
+  logic                     lost;
+  logic [5:0]               next_read_row;
+  logic [359:0]             row_masked;
+  logic [359:0]             carry;
+  logic                     out_free;
+  logic                     close_start;
+  logic                     frame_start;
+
+  // register the unit reset
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  assign out_free = !cw_valid || cw_ready;
+
+  // take words while no complete group waits
+  assign bch_ready = !rst_q && (state == IDLE || (state == ACCUMULATE && !last_seen)) && fill < 6'(GROUP_BYTES);
+  assign word_taken = bch_valid && bch_ready;
+  assign frame_start = state == IDLE && word_taken && bch_first;
+
+  // oldest 360 bits of the assembly buffer
+  assign group_ready = fill >= 6'(GROUP_BYTES);
+  assign window = 3'(fill - 6'(GROUP_BYTES));
+  always_comb begin
+    window_bits = assembly[359:0];
+    for (int offset = 0; offset < 8; offset++) begin
+      if (window == 3'(offset))
+        window_bits = assembly[offset*8 +: 360];
+    end
+  end
+
+  // table ROM
+  bicm_ldpc_rom u_rom (
+    .code   ({desc_q.profile, desc_q.rate}),
+    .base   (rom_base),
+    .index  (entry_index),
+    .row    (rom_row),
+    .shift  (rom_shift),
+    .bypass (rom_bypass),
+    .last   (rom_last)
+  );
+
+  // sequence one entry per half
+  assign entry_done = (HALVES == 1) || entry_half;
+  assign entry_free = !entry_valid || entry_done;
+  assign load_group = state == ACCUMULATE && group_ready && out_free && (!group_busy || (entry_valid && entry_last && entry_done));
+  assign issue = entry_free && (load_group || (group_busy && !(entry_valid && entry_last)));
+
+  // start the close after the last entry has left the entry register
+  // The first close read then comes one edge after the last write, never at the same edge, because the macro's
+  // read-during-write result must not be used.
+  assign close_start = state == ACCUMULATE && groups_loaded == frame_groups && !group_busy && !entry_valid && !cw_valid;
+
+  // close pass handshake
+  assign take = data_valid && (state == FIRST_PASS || out_free);
+  assign lost = data_valid && !take && read_enable[0];
+  assign next_read_row = lost ? close_row : read_row + 6'(read_enable[0]);
+  assign row_masked = data_fresh ? row_read : '0;
+
+  // frame control
+  always_ff @(posedge clk) begin
+    start_q <= 1'b0;
+    if (start_q)
+      entry_index <= rom_base;
+    if (issue)
+      entry_index <= entry_index + 10'd1;
+
+    if (word_taken) begin
+      assembly <= {assembly[BUFFER_BYTES*8-65:0], bch_data};
+      fill <= fill + 6'd8;
+    end
+
+    if (load_group) begin
+      groups_loaded <= groups_loaded + 6'd1;
+      group_busy <= 1'b1;
+      if (groups_loaded == frame_groups - 6'd1)
+        fill <= '0;
+      else
+        fill <= fill - 6'(GROUP_BYTES);
+    end else if (entry_valid && entry_last && entry_done) begin
+      group_busy <= 1'b0;
+    end
+
+    case (state)
+      IDLE: begin
+        if (word_taken && !bch_first)
+          fill <= '0;
+        if (frame_start) begin
+          desc_q <= bch_desc;
+          frame_groups <= code_info(bch_desc.profile, bch_desc.rate).groups;
+          frame_rows <= code_info(bch_desc.profile, bch_desc.rate).rows;
+          start_q <= 1'b1;
+          last_seen <= bch_last;
+          groups_loaded <= '0;
+          state <= ACCUMULATE;
+          if (bch_abort) begin
+            fill <= '0;
+            state <= ABORT;
+          end
+        end
+      end
+
+      ACCUMULATE: begin
+        if (word_taken && bch_last)
+          last_seen <= 1'b1;
+        if (word_taken && bch_abort) begin
+          fill <= '0;
+          group_busy <= 1'b0;
+          state <= ABORT;
+        end else if (close_start) begin
+          pass_first <= 1'b1;
+          close_row <= '0;
+          state <= FIRST_PASS;
+        end
+      end
+
+      FIRST_PASS: begin
+        if (take) begin
+          pass_first <= 1'b0;
+          close_row <= close_row + 6'd1;
+          if (close_row == frame_rows - 6'd1)
+            state <= CARRY;
+        end
+      end
+
+      CARRY: begin
+        close_row <= '0;
+        state <= SECOND_PASS;
+      end
+
+      SECOND_PASS: begin
+        if (take) begin
+          close_row <= close_row + 6'd1;
+          if (close_row == frame_rows - 6'd1)
+            state <= IDLE;
+        end
+      end
+
+      ABORT: begin
+        if (out_free)
+          state <= IDLE;
+      end
+
+      default: begin
+        state <= IDLE;
+      end
+    endcase
+
+    if (rst_q) begin
+      state <= IDLE;
+      fill <= '0;
+      start_q <= 1'b0;
+      last_seen <= 1'b0;
+      group_busy <= 1'b0;
+    end
+  end
+
+  // entry register, which also addresses the parity store
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      entry_valid <= 1'b1;
+      entry_shift <= rom_shift;
+      entry_last <= rom_last;
+      entry_half <= 1'b0;
+    end else if (entry_valid && !entry_done) begin
+      entry_half <= 1'b1;
+      entry_shift <= entry_shift >= 9'd180 ? entry_shift - 9'd180 : entry_shift + 9'd180;
+    end else if (entry_free) begin
+      entry_valid <= 1'b0;
+    end
+
+    if (issue) begin
+      read_row <= rom_row;
+      read_enable <= HALVES == 1 ? 6'b111111 : 6'b000111;
+    end else if (entry_valid && !entry_done) begin
+      read_enable <= 6'b111000;
+    end else if ((state == FIRST_PASS || state == SECOND_PASS) && !(take && close_row == frame_rows - 6'd1)) begin
+      read_row <= next_read_row;
+      read_enable <= {6{lost || (read_enable[0] && read_row != frame_rows - 6'd1)}};
+    end else if (close_start) begin
+      read_row <= '0;
+      read_enable <= '1;
+    end else if (state == CARRY) begin
+      read_row <= '0;
+      read_enable <= '1;
+    end else begin
+      read_enable <= '0;
+    end
+
+    if (state == ABORT || (state == ACCUMULATE && word_taken && bch_abort)) begin
+      entry_valid <= 1'b0;
+      read_enable <= '0;
+    end
+
+    if (rst_q) begin
+      entry_valid <= 1'b0;
+      read_enable <= '0;
+    end
+  end
+
+  // rotate the group for the entry's shift
+  bicm_ldpc_rotate #(
+    .OUT_WIDTH (PARITY_WIDTH)
+  ) u_rotate (
+    .group_bits (cw_data),
+    .shift      (entry_shift),
+    .rotated    (rotated)
+  );
+
+  // write stage, registered in front of the macros
+  always_ff @(posedge clk) begin
+    operand_q <= rotated;
+    write_row <= read_row;
+    fresh_q <= row_written[read_row];
+    write_enable <= '0;
+    if (entry_valid && state == ACCUMULATE)
+      write_enable <= read_enable;
+
+    // mark rows as written so that a frame starts from zero rows
+    if (frame_start)
+      row_written <= '0;
+    else if (entry_valid && entry_done && state == ACCUMULATE)
+      row_written[read_row] <= 1'b1;
+
+    if (rst_q)
+      write_enable <= '0;
+  end
+
+  // parity macros P0 to P5
+  for (genvar macro = 0; macro < 6; macro++) begin : g_macro
+    bicm_rf64x64 u_parity (
+      .clk           (clk),
+      .read_enable   (read_enable[macro]),
+      .read_address  (read_row),
+      .read_data     (macro_read[macro]),
+      .write_enable  (write_enable[macro]),
+      .write_address (write_row),
+      .write_data    (macro_write[macro]),
+      .write_mask    ({4'h0, {60{1'b1}}})
+    );
+    assign row_read[macro*60 +: 60] = macro_read[macro][59:0];
+  end
+
+  // row update in one cycle from rdata_out to wdata_in
+  if (HALVES == 1) begin : g_full
+    logic         entry_bypass;
+    logic [5:0]   bypass_q;
+    logic [359:0] last_write;
+    logic [359:0] row_update;
+
+    // carry the ROM's bypass bit in one copy per macro slice
+    always_ff @(posedge clk) begin
+      if (issue)
+        entry_bypass <= rom_bypass;
+      bypass_q <= {6{entry_bypass}};
+    end
+
+    for (genvar macro = 0; macro < 6; macro++) begin : g_slice
+      logic [59:0] previous;
+      assign previous = bypass_q[macro] ? last_write[macro*60 +: 60] : (fresh_q ? row_read[macro*60 +: 60] : '0);
+      assign row_update[macro*60 +: 60] = previous ^ operand_q[macro*60 +: 60];
+      assign macro_write[macro] = {4'h0, row_update[macro*60 +: 60]};
+    end
+
+    // keep the last write for an entry on the same row
+    always_ff @(posedge clk) begin
+      if (write_enable[0])
+        last_write <= row_update;
+    end
+  end else begin : g_half
+    logic         unused_bypass;
+    logic [179:0] half_read;
+    logic [179:0] row_update;
+
+    assign unused_bypass = rom_bypass;
+
+    // an entry on the same row is two cycles later, so no bypass is needed
+    assign half_read = write_enable[3] ? row_read[359:180] : row_read[179:0];
+    assign row_update = (fresh_q ? half_read : '0) ^ operand_q;
+    for (genvar macro = 0; macro < 6; macro++) begin : g_slice
+      assign macro_write[macro] = {4'h0, row_update[(macro % 3)*60 +: 60]};
+    end
+  end
+
+  // close pass data tracking
+  always_ff @(posedge clk) begin
+    if (state == FIRST_PASS || state == SECOND_PASS) begin
+      if (read_enable[0]) begin
+        data_valid <= !lost;
+        data_fresh <= row_written[read_row];
+      end else if (take) begin
+        data_valid <= 1'b0;
+      end
+    end else begin
+      data_valid <= 1'b0;
+    end
+    if (rst_q)
+      data_valid <= 1'b0;
+  end
+
+  // column carry
+  bicm_ldpc_carry u_carry (
+    .column (cw_data),
+    .carry  (carry)
+  );
+
+  // output register, which also holds the group, the column sum and the running row
+  always_ff @(posedge clk) begin
+    if (cw_valid && cw_ready)
+      cw_valid <= 1'b0;
+
+    if (load_group) begin
+      cw_data <= window_bits;
+      cw_valid <= 1'b1;
+      cw_first <= groups_loaded == '0;
+      cw_last <= 1'b0;
+      cw_abort <= 1'b0;
+      cw_desc <= desc_q;
+    end
+
+    if (state == FIRST_PASS && take)
+      cw_data <= (pass_first ? '0 : cw_data) ^ row_masked;
+
+    if (state == CARRY)
+      cw_data <= carry;
+
+    if (state == SECOND_PASS && take) begin
+      cw_data <= cw_data ^ row_masked;
+      cw_valid <= 1'b1;
+      cw_first <= 1'b0;
+      cw_last <= close_row == frame_rows - 6'd1;
+      cw_abort <= 1'b0;
+      cw_desc <= desc_q;
+    end
+
+    if (state == ABORT && out_free) begin
+      cw_valid <= 1'b1;
+      cw_first <= groups_loaded == '0;
+      cw_last <= 1'b1;
+      cw_abort <= 1'b1;
+      cw_desc <= desc_q;
+    end
+
+    if (rst_q)
+      cw_valid <= 1'b0;
+  end
+
+endmodule
