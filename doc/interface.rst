@@ -196,9 +196,9 @@ Pass-through
 Register ring
 -------------
 
-The ring is a daisy chain of nodes clocked by ``clk_ring``. It has no flow control. Every node forwards every byte, with its ``valid`` and ``start`` bits, exactly 8 ring cycles after it received it, and changes only the bytes listed below. While the ring is in reset, ``ring_tx_valid`` and ``ring_tx_start`` are low and received bytes are neither taken nor forwarded.
+The ring is a daisy chain of nodes clocked by ``clk_ring``. It has no flow control. Every node forwards every byte, with its ``valid`` and ``start`` bits, exactly 8 ring cycles after it received it (a byte on ``ring_rx_*`` in cycle ``n`` is on ``ring_tx_*`` in cycle ``n + 8``), and changes only the bytes listed below. While the ring is in reset, ``ring_tx_valid`` and ``ring_tx_start`` are low and received bytes are neither taken nor forwarded.
 
-A packet is 9 bytes. The first has ``ring_rx_start`` high. Cycles with ``ring_rx_valid`` low may separate its bytes and are forwarded as they are. A packet cut short by a new start byte is forwarded unchanged and not executed.
+A packet is 9 bytes. The first has ``ring_rx_start`` high. Cycles with ``ring_rx_valid`` low may separate its bytes and are forwarded as they are. A packet cut short by a new start byte is not executed. Its bytes that are still in the node when the cut is seen are forwarded unchanged, and those already sent keep their changed hop count and ``TAKEN`` bit.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -219,7 +219,7 @@ A packet is 9 bytes. The first has ``ring_rx_start`` high. Cycles with ``ring_rx
 
 A node executes a packet that it receives with hop count 0 and ``TAKEN`` clear. Other packets pass unchanged apart from the hop count.
 
-A write is accepted when the core is out of reset and no earlier write of this node is still pending when byte 1 arrives. An accepted write is always completed, even if the core is reset before it lands, in which case it completes after that reset ends. A read is accepted when the core is out of reset and no write is pending when byte 1 arrives, and its value has been fetched before byte 4 leaves the node. Otherwise the status is ``REFUSED``, the data bytes of a refused read pass unchanged, and a refused write changes nothing. The host must repeat a refused access.
+A write is accepted when the core is out of reset and no earlier write of this node is still pending when byte 1 arrives. An accepted write is always completed, even if the core is reset before it lands, in which case it completes after that reset ends. A read is accepted when the core is out of reset and no write is pending when byte 1 arrives, and its value has been fetched before byte 4 leaves the node. Otherwise the status is ``REFUSED``, the data bytes of a refused read pass unchanged, and a refused write changes nothing. A read also ends ``REFUSED`` when the core is reset while it is fetched, and when it closely follows a cut read whose fetch has not finished. Because a write is pending from its byte 1 until the core has acknowledged it (about 11 ring cycles), the second of two writes to this node sent without a gap is refused. The host must repeat a refused access.
 
 A start byte sent in the first ring cycle in which ``rst_ring_n`` is sampled high is taken.
 

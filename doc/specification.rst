@@ -113,7 +113,33 @@ The codeword is written column by column into ``Nc`` columns of ``Nr = 16200 / N
 Demultiplexer
 ~~~~~~~~~~~~~
 
-The read-out bits form cell words ``y_0 .. y_{eta-1}`` (EN 302 755, section 6.2.1). One row of 8 bits gives four QPSK cells, one row gives two 16QAM cells or two 64QAM cells, and one row gives one 256QAM cell. Input bit ``b_e`` of a row (``b_e = v_{R Nc + e}``) becomes output bit ``y_d`` of the row's output word, and the output word of width ``Nc`` is split into cells from ``y_0`` upwards. The permutation ``e -> d`` for each modulation is in the table source of the demultiplexer, cited there. QPSK uses ``d = e``.
+The read-out bits form cell words ``y_0 .. y_{eta-1}`` (EN 302 755, section 6.2.1). One row of 8 bits gives four QPSK cells, one row gives two 16QAM cells or two 64QAM cells, and one row gives one 256QAM cell. Input bit ``b_e`` of a row (``b_e = v_{R Nc + e}``) becomes output bit ``y_d`` of the row's output word, and the output word of width ``Nc`` is split into cells from ``y_0`` upwards. The permutations ``e -> d`` are the standard's for 16,200-bit codes (EN 302 755, section 6.2.1, tables 13(a) and 13(c)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - T2-Lite 1/3
+     - T2-Lite 2/5
+     - every other code
+   * - QPSK
+     - ``d = e``
+     - ``d = e``
+     - ``d = e``
+   * - 16QAM
+     - 6 0 3 4 5 2 1 7
+     - 7 5 4 0 3 1 2 6
+     - 7 1 4 2 5 3 6 0
+   * - 64QAM
+     - 4 2 0 5 6 1 3 7 8 9 10 11
+     - 4 0 1 6 2 3 5 8 7 10 9 11
+     - 11 7 3 10 6 2 9 5 1 8 4 0
+   * - 256QAM
+     - 4 0 1 2 5 3 6 7
+     - 4 0 5 1 2 3 6 7
+     - 7 3 1 5 2 6 4 0
+
+Note that the standard applies neither the column twist nor the demultiplexer to QPSK. This block writes QPSK into 8 columns with zero twist like the other modulations, so QPSK leaves in the order of a plain row and column interleaver and differs from the standard's bit order. NGH codes use the general permutations of the table above.
 
 Mapping and rotation
 ~~~~~~~~~~~~~~~~~~~~
@@ -143,7 +169,7 @@ The results have 12 bits with 1.0 at 2^9.
 Phase hopping (``ph`` revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a block whose channel has ``PH_EN`` set, ``x2`` of pair ``k`` is rotated by ``2 pi (k mod 9) / 9`` with ``W = round(2^11 cos)`` and ``V = round(2^11 sin)`` of that angle::
+For a block whose channel has ``PH_EN`` set, ``x2`` of pair ``k`` (counted from 0 at the block's first pair, the half pair of 256QAM included) is rotated by ``2 pi (k mod 9) / 9`` with ``W = round(2^11 cos)`` and ``V = round(2^11 sin)`` of that angle::
 
   I' = r11(I W - Q V)
   Q' = r11(I V + Q W)
@@ -240,7 +266,9 @@ The limit is 11 cycles, so one cycle is spare. A credit that arrives in cycle ``
 Throughput
 ~~~~~~~~~~
 
-The link carries one pair per cycle, so a 16QAM block takes 2,025 cycles and a 256QAM block 1,013. The encoder must finish a frame in less than the shortest block, 1,013 cycles. The longest BBFRAME (3/4, 11,712 bits) takes 183 intake cycles. Accumulation runs one table entry a cycle alongside the intake, at most 162 cycles for the 16K tables. Closing takes two passes of ``q`` cycles, at most 72, and writing the codeword into the frame store takes under 300 cycles. A frame is therefore encoded in under 600 cycles at ``PARITY_WIDTH`` 360. At 180 each table entry takes two cycles, and a frame takes under 800 cycles. Both fit in 1,013.
+The link carries one pair per cycle, so a 16QAM block takes 2,025 cycles and a 256QAM block 1,013. The encoder must finish a frame in less than the shortest block, 1,013 cycles. The longest BBFRAME (3/4, 11,712 bits) takes 183 intake cycles. Accumulation runs one table entry a cycle alongside the intake, at most 162 cycles for the 16K tables. Closing takes two passes of ``q`` cycles, at most 72, and writing the codeword into the frame store takes about 7 cycles a group, about 320 cycles in all, most of it alongside the intake. A frame is therefore encoded in under 700 cycles at ``PARITY_WIDTH`` 360. At 180 each table entry takes two cycles, and a frame takes under 850 cycles. Both fit in 1,013.
+
+The writer applies each column's twist as it writes, so the reader takes rows 0 to ``Nr - 1`` in order and every column changes word in the same cycle. Applied as the reader's start offset instead, a twisted column would open a block with a one-bit word (64QAM column 10, twist 7), and the two-word prefetch could not bridge the block boundary without losing pair slots.
 
 The frame store holds two blocks. The writer fills one buffer while the reader drains the other, and the intake stalls through ``bb_tready`` while both are full.
 
@@ -336,7 +364,7 @@ Frame store to mapper, link and address generator
    * - ``pr_mod[1:0]``, ``pr_chan[6:0]``
      - modulation and channel of the block
    * - ``set_latch``, ``set_mod``, ``set_chan``
-     - one cycle: the next block's coefficient set is taken now. Comes before that block's ``la_valid`` and ``blk_next_valid``.
+     - one cycle: the next block's coefficient set is taken now. Comes before that block's ``la_valid`` and ``blk_next_valid``, and at least 6 cycles after the first ``pr_valid`` of the block before it.
    * - ``la_valid``, ``la_bits[7:0]``
      - one cycle: the cell word of the next block's last cell, at least 2 cycles after ``set_latch`` and at least 4 cycles before that block's first ``pr_valid``
    * - ``blk_next_valid``, ``blk_next_chan``, ``blk_next_mod``

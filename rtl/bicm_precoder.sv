@@ -7,6 +7,7 @@ module bicm_precoder (
   // pairs from the mapper
   input  logic               mp_valid,
   input  logic               mp_first,
+  input  logic               mp_last,
   input  logic [6:0]         mp_chan,
   input  logic signed [13:0] mp_s1_i,
   input  logic signed [13:0] mp_s1_q,
@@ -27,7 +28,8 @@ module bicm_precoder (
   logic [15:0]        next_pre [0:3];
   logic [15:0]        active_pre [0:3];
   logic [15:0]        use_pre [0:3];
-  logic               block_start;
+  logic               in_flight;
+  logic               block_end;
   logic               multiply_valid;
   logic               sum_valid;
   logic [6:0]         multiply_chan;
@@ -49,16 +51,30 @@ module bicm_precoder (
     end
   end
 
-  // Switch sets with the block's first pair
-  assign block_start = mp_valid & mp_first;
+  // Switch sets between blocks
+  // The active set follows the next one while no block is in flight and is
+  // loaded again with the last pair of a block, so the multipliers see a
+  // register at every first pair. The next block's set always arrives after
+  // the last pair of the block ahead has passed this stage.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      in_flight <= 1'b0;
+    end else if (mp_valid & mp_last) begin
+      in_flight <= 1'b0;
+    end else if (mp_valid & mp_first) begin
+      in_flight <= 1'b1;
+    end
+  end
+
+  assign block_end = mp_valid & mp_last;
 
   always_ff @(posedge clk) begin
-    if (block_start) begin
+    if (block_end | ~in_flight) begin
       active_pre <= next_pre;
     end
   end
 
-  assign use_pre = block_start ? next_pre : active_pre;
+  assign use_pre = active_pre;
 
   // Precode I and Q of both antennas
   bicm_precoder_dot u_x1_i (
