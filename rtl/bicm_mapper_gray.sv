@@ -10,7 +10,8 @@ module bicm_mapper_gray
 );
 
   // Map one axis to its sign and level
-  // The amplitude is 2 level + 1.
+  // The amplitude is 2 level + 1, and y2 is the first bit of the Gray code
+  // (y0 100 is -7 and y0 000 is +7 for 64QAM).
   function automatic logic [3:0] axis(input logic [1:0] mode, input logic [3:0] bits);
     logic [2:0] level;
     case (mode)
@@ -21,22 +22,22 @@ module bicm_mapper_gray
         level = bits[1] ? 3'd0 : 3'd1;
       end
       MOD_64QAM: begin
-        case (bits[2:1])
+        case ({bits[1], bits[2]})
           2'b10:   level = 3'd0;
-          2'b00:   level = 3'd1;
+          2'b11:   level = 3'd1;
           2'b01:   level = 3'd2;
           default: level = 3'd3;
         endcase
       end
       default: begin
-        case (bits[3:1])
-          3'b110:  level = 3'd0;
-          3'b010:  level = 3'd1;
-          3'b000:  level = 3'd2;
-          3'b100:  level = 3'd3;
-          3'b101:  level = 3'd4;
-          3'b001:  level = 3'd5;
-          3'b011:  level = 3'd6;
+        case ({bits[1], bits[2], bits[3]})
+          3'b100:  level = 3'd0;
+          3'b101:  level = 3'd1;
+          3'b111:  level = 3'd2;
+          3'b110:  level = 3'd3;
+          3'b010:  level = 3'd4;
+          3'b011:  level = 3'd5;
+          3'b001:  level = 3'd6;
           default: level = 3'd7;
         endcase
       end
