@@ -65,6 +65,12 @@
   "top": "bicm_tb",
   "files": [
    "tb/model/bicm_model_pkg.sv",
+   "tb/bicm_tb_pkg.sv",
+   "tb/bicm_tb_source.sv",
+   "tb/bicm_tb_receiver.sv",
+   "tb/bicm_tb_scoreboard.sv",
+   "tb/bicm_tb_ring.sv",
+   "tb/bicm_tb_passthrough.sv",
    "tb/bicm_tb.sv"
   ],
   "inc": [],
@@ -72,8 +78,16 @@
    "tables/ldpc"
   ],
   "seconds": 40,
+  "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=modes",
+   "+test=resets",
+   "+test=credits",
+   "+test=ring",
+   "+test=review",
+   "+test=rejects",
+   "+test=passthrough"
   ]
  },
  "spec": "doc/specification.rst",
