@@ -1,0 +1,69 @@
+# Tools of the bicm build
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+SYNTHESIS_TOOL = gatesyn
+LAYOUT_TOOL = /usr/local/bin/laypnr
+EQUIVALENCE_TOOL = eqcheck
+
+# Synthesis: netlist and reports into $(SYNTH_DIR)
+define synthesize
+	@SYNTH_TOP=bicm SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	SYNTH_SDC=constraints/bicm_func.sdc SYNTH_FILES="$(RTL_FILES)" \
+	$(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]|^synth:" $(SYNTH_DIR)/synth.log
+endef
+
+# Layout: the open flow, with the layout tool in place of OpenROAD
+# The flow's own synthesis is skipped by handing it the netlist, and each step is called by its do- target, so that make
+# here decides what is out of date.
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=$(REV) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/bicm.v)
+
+# Layout tool on one script, for the checks and the netlist writer
+LAYOUT_SCRIPT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# Equivalence of a layout netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs one
+# level below. Scan outputs are taken off both sides and scan_en is held low, as scan is compared in shift simulation.
+# Where the reference names an x, an undriven net or a full or parallel case, an x of the RTL may take any value.
+EQUIVALENCE_DIR = $(realpath $(BUILD))/eqcheck
+define equivalence
+	@echo "eqcheck: $(1) against the RTL"
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/golden $(EQUIVALENCE_DIR)/candidate
+	@cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/stages
+	@$(SYNTHESIS_TOOL) ref --top bicm $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+		--remove-port scan_out \
+		-o $(EQUIVALENCE_DIR)/golden/bicm.v --findings $(EQUIVALENCE_DIR)/golden/findings.txt $(RTL_FILES) \
+		> $(EQUIVALENCE_DIR)/golden.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/golden.log; exit 1; }
+	@perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
+		$(1) > $(EQUIVALENCE_DIR)/candidate/bicm.v
+	@printf '%s\n' \
+		"input_paths:" \
+		"  - ['golden/bicm.v', 'golden/bicm.v.boxes']" \
+		"  - ['candidate/bicm.v', 'golden/bicm.v.boxes']" \
+		"verilog_design1_top: 'bicm'" \
+		"verilog_design2_top: 'bicm'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/golden/findings.txt && echo dont_care || echo free)" \
+		"coarse_cells: true" \
+		"clock: ['clk_core', 'clk_ring']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 1800" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_TOOL) --config job.yaml
+endef
+EQUIVALENCE_LIBS = $(wildcard $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+	$(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+space := $(subst ,, )
+comma := ,
