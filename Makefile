@@ -1,0 +1,132 @@
+# bicm build
+# Each stage keeps its database under build/ and runs again only when the content of its inputs changes.
+
+REV ?= base
+BUILD ?= build/bicm
+SYNTH_DIR = $(BUILD)/synth$(if $(filter-out base,$(REV)),-$(REV))
+LAYOUT_DIR = $(BUILD)/layout
+RESULTS = $(LAYOUT_DIR)/results/asap7/bicm/$(REV)
+REPORTS = $(LAYOUT_DIR)/reports/asap7/bicm/$(REV)
+STAMPS = $(BUILD)/stamps/$(REV)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan globalplace place timing eqcheck check-place-bad check-floorplan check-floorplan-bad early picture ci ci-signoff ci-layout clean
+.DELETE_ON_ERROR:
+all: place
+
+# Stamp of a stage: hashes of its inputs, rewritten only when they change
+# $(1) input files, $(2) a command that prints the settings that the stage reads
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); $(2) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(notdir $@) changed"; fi
+endef
+
+# Settings of one layout stage: the common head of flow/config.mk and the part under the stage's heading
+settings = { awk '/^\# Floorplan$$/ { exit } { print }' flow/config.mk; \
+	awk -v from='\# $(1)' -v to='\# $(2)' '$$0 == from { on = 1 } $$0 == to { on = 0 } on' flow/config.mk; }
+FORCE:
+
+# Synthesis
+synth: $(SYNTH_DIR)/bicm.v
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/bicm_func.sdc,true)
+$(SYNTH_DIR)/bicm.v: $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(words $(RTL_FILES)) source files"
+	$(synthesize)
+
+# Floorplan: pins, scan flops, macros, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+FLOORPLAN_SCRIPTS = flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/place_regions.tcl flow/pdn.tcl
+$(STAMPS)/floorplan: $(SYNTH_DIR)/bicm.v FORCE
+	$(call stamp,$(SYNTH_DIR)/bicm.v constraints/bicm_func.sdc $(FLOORPLAN_SCRIPTS),$(call settings,Floorplan,Global placement))
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/bicm.v $(RESULTS)/1_2_yosys.v
+	cp constraints/bicm_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT) do-1_synth do-floorplan
+
+# Global placement with scan stitched, and the checks that CI holds it to
+globalplace: $(RESULTS)/3_3_place_gp.odb
+$(STAMPS)/globalplace: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb constraints/bicm_shift.sdc flow/scan_stitch.tcl flow/global_place_post.tcl flow/check_place.tcl,$(call settings,Global placement,Detailed placement))
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/globalplace
+	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	CHECK_DB=$@ CHECK_SDC="constraints/bicm_func.sdc constraints/bicm_shift.sdc" CHECK_REPORTS=$(REPORTS) \
+		$(LAYOUT_SCRIPT) flow/check_place.tcl
+
+# Repair and detailed placement
+place: $(RESULTS)/3_place.odb
+$(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb,$(call settings,Detailed placement,Clock tree))
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed timing at the slow corner
+timing: $(REPORTS)/placed_timing.rpt
+$(REPORTS)/placed_timing.rpt: $(RESULTS)/3_place.odb flow/report_timing.tcl constraints/bicm_func.sdc
+	TIMING_DB=$< TIMING_SDC=constraints/bicm_func.sdc TIMING_REPORT=$@ FLOW_HOME=$(FLOW_HOME) \
+		$(LAYOUT_SCRIPT) flow/report_timing.tcl
+
+# Layout and netlist for the tools that cannot read the database
+%.def: %.odb
+	EXPORT_DB=$< EXPORT_DEF=$@ $(LAYOUT_SCRIPT) flow/export.tcl
+%.v: %.odb
+	EXPORT_DB=$< EXPORT_VERILOG=$@ $(LAYOUT_SCRIPT) flow/export.tcl
+
+# The placement checks must fail on damaged constraints and a damaged placement
+check-place-bad: $(RESULTS)/3_3_place_gp.odb
+	cat constraints/bicm_func.sdc tests/cases/place_bad.sdc > $(BUILD)/place_bad.sdc
+	GOOD_DB=$< BAD_DB=$(BUILD)/place_bad.odb $(LAYOUT_SCRIPT) tests/cases/place_bad.tcl
+	CHECK_DB=$(BUILD)/place_bad.odb CHECK_SDC="$(BUILD)/place_bad.sdc constraints/bicm_shift.sdc" CHECK_REPORTS=$(BUILD) \
+		$(LAYOUT_SCRIPT) flow/check_place.tcl > $(BUILD)/place_bad.log 2>&1 \
+		&& { echo "check-place-bad: the checks passed a damaged placement"; exit 1; } || true
+	grep -E "FAIL get_ports bb_tstrb matches nothing" $(BUILD)/place_bad.log
+	grep -E "FAIL .*check_setup gives" $(BUILD)/place_bad.log
+	grep -E "FAIL .* overlaps " $(BUILD)/place_bad.log
+	grep -E "FAIL (VSS grid|.*/VSS is not on a GROUND net)" $(BUILD)/place_bad.log
+	@echo "check-place-bad: the placement checks fail on the damaged inputs, as they must"
+
+# Floorplan and scan check on the placed design, and its failure on a damaged copy
+UTILIZATION_LIMIT = 52
+FLOORPLAN_CHECK = FLOW_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	$(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+check-floorplan: $(RESULTS)/3_place.def
+	FLOORPLAN_DEF=$< $(FLOORPLAN_CHECK)
+check-floorplan-bad: $(RESULTS)/3_place.def
+	GOOD_DEF=$< BAD_DEF=$(BUILD)/floorplan_bad.def FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) tests/cases/floorplan_bad.tcl
+	FLOORPLAN_DEF=$(BUILD)/floorplan_bad.def $(FLOORPLAN_CHECK) > $(BUILD)/floorplan_bad.log 2>&1 \
+		&& { echo "check-floorplan-bad: the check passed a damaged floorplan"; exit 1; } || true
+	grep -E "FAIL .*turned to R90" $(BUILD)/floorplan_bad.log
+	grep -E "FAIL bb_tvalid is not on the north edge" $(BUILD)/floorplan_bad.log
+	grep -E "FAIL chain [0-9]+ does not run" $(BUILD)/floorplan_bad.log
+	@echo "check-floorplan-bad: the check fails on the damaged floorplan, as it must"
+
+# Equivalence of the netlist after global placement with the RTL
+eqcheck: $(RESULTS)/3_3_place_gp.v
+	$(call equivalence,$<)
+
+# Sign-off's early run on the placed layout
+early: $(RESULTS)/3_place.def
+	signoff run signoff/bicm.toml --early $<
+
+# Layout picture for the documents
+PICTURE = doc/layout.png
+picture: $(RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=640 FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -exit flow/picture.tcl
+
+# Checks of every landing
+# The sign-off part reads the sources alone. The layout part runs the flow through global placement with its checks,
+# proves that netlist equal to the RTL, places in detail for the floorplan check and sign-off's early run, and shows that
+# both own checks fail on damaged inputs.
+ci: ci-signoff ci-layout
+ci-signoff:
+	signoff run signoff/bicm.toml --only lock,design,bench
+ci-layout: globalplace check-place-bad eqcheck check-floorplan check-floorplan-bad early
+
+clean:
+	rm -rf $(BUILD)

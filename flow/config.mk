@@ -1,0 +1,74 @@
+# bicm layout settings
+
+# Design
+export DESIGN_NAME = bicm
+export DESIGN_NICKNAME = bicm
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export SDC_FILE = $(PROJECT_DIR)/constraints/bicm_func.sdc
+
+# Libraries
+# RVT comes first, so flops, clock buffers, taps and fill are RVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+SRAM_MACROS = fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells that repair may not take
+# The platform sets this list after the design does, so it is overridden. Flops stay the SDFH of the scan swap, and
+# clock gates stay those of the RTL.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG*
+
+# Floorplan
+# Core of 23,000 um2 at 2:1. The scan-inserted base netlist takes 11,050 um2 with its macros and taps, which is 48%.
+export CORE_WIDTH = 214.4
+export CORE_HEIGHT = 107.2
+export CORE_SPACE = 2.16
+export DIE_AREA = $(shell awk 'BEGIN { print 0, 0, $(CORE_WIDTH) + 2 * $(CORE_SPACE), $(CORE_HEIGHT) + 2 * $(CORE_SPACE) }')
+export CORE_AREA = $(shell awk 'BEGIN { print $(CORE_SPACE), $(CORE_SPACE), $(CORE_WIDTH) + $(CORE_SPACE), $(CORE_HEIGHT) + $(CORE_SPACE) }')
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pass-through band, as a share of the die height, with a strip for each register stage beside its pins
+export PASS_BAND_LOW = 0.405
+export PASS_BAND_HIGH = 0.715
+export PASS_STAGE_WIDTH = 8
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/place_regions.tcl
+
+# Macros
+# Paired macros face one shared channel with their pins. The frame store channels are wider for the prefetch registers.
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PARITY_CHANNEL = 12
+export FRAME_CHANNEL = 16
+export FRAME_STORE_X = 30
+export MOUTH_DEPTH = 4
+export PAIR_GAP = 2
+export STATE_CHANNEL = 12
+
+# Precoder region
+# Sized for the phase-hopping drop (about 9,000 cells at 52%). In the base revision the precoder alone fills about 36%
+# of it, spread by a partial blockage of 45%.
+export PRECODER_WIDTH = 44
+export PRECODER_HEIGHT = 48
+export PRECODER_DENSITY = 45
+
+# Taps and power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Global placement
+# Scan is stitched by location after a first placement without timing, and the placement is then made again with the chains.
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+
+# Detailed placement
+# The stock repair and legalization run here, with no settings of their own.
