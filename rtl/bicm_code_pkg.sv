@@ -33,7 +33,7 @@ package bicm_code_pkg;
 
   // beats of a BBFRAME
   function automatic logic [7:0] code_beats(input code_info_t info);
-    return 8'((code_kbch(info) + 63) / 64);
+    return 8'((32'(code_kbch(info)) + 63) / 64);
   endfunction
 
 endpackage

@@ -79,6 +79,7 @@ module bicm_ldpc
 
   // parity store ports
   logic [5:0]               read_row;
+  logic                     read_row_written;
   logic [5:0]               read_enable;
   logic [5:0]               write_row;
   logic [5:0]               write_enable;
@@ -305,11 +306,16 @@ module bicm_ldpc
     .rotated    (rotated)
   );
 
+  // Look up the written flag of the row being read
+  // The row counter runs past the last row while idle, so an index beyond the
+  // table reads as not written instead of as an unknown.
+  assign read_row_written = (read_row < 6'(MAX_ROWS)) ? row_written[read_row] : 1'b0;
+
   // write stage, registered in front of the macros
   always_ff @(posedge clk) begin
     operand_q <= rotated;
     write_row <= read_row;
-    fresh_q <= row_written[read_row];
+    fresh_q <= read_row_written;
     write_enable <= '0;
     if (entry_valid && state == ACCUMULATE)
       write_enable <= read_enable;
@@ -385,7 +391,7 @@ module bicm_ldpc
     if (state == FIRST_PASS || state == SECOND_PASS) begin
       if (read_enable[0]) begin
         data_valid <= !lost;
-        data_fresh <= row_written[read_row];
+        data_fresh <= read_row_written;
       end else if (take) begin
         data_valid <= 1'b0;
       end
