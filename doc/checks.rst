@@ -1,0 +1,130 @@
+Project checks
+==============
+
+Sign-off covers function, timing and layout of ``bicm``. Five short checks of the project cover what it does not measure: the scan chains in shift simulation, unknown control outputs after reset, the SLVT share, the utilization of the core against the plan, and a report of the clock arrival at the port registers. Each one prints its progress, ends with a line that names its figure, and fails with a non-zero exit when it misses its limit or cannot run. A missing file, a line that cannot be read and a simulation that does not finish are failures.
+
+The checks take their inputs from make variables, so the same targets run on the placed and on the routed design. By default they read ``3_place`` of the revision that ``REV`` names. For the routed design, set ``CHECK_STAGE=6_final`` and ``CLOCK_STAGE=6_final``. The scripts are in ``scripts/``, and the simulator's command line is in ``tools/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Target
+     - Input
+     - Passes when
+   * - ``check-scan``
+     - ``$(CHECK_STAGE).v``, scan report
+     - every one of the 16 chains shifts a pattern from ``scan_in`` to ``scan_out``
+   * - ``check-xstate``
+     - RTL and ``$(CHECK_STAGE).v``
+     - no control output is unknown after the resets end
+   * - ``check-slvt``
+     - ``$(CHECK_STAGE).def``
+     - SLVT cells are at most 32% of the standard cells
+   * - ``check-utilization``
+     - ``$(CHECK_STAGE).def``
+     - cells and macros fill at most ``UTILIZATION_LIMIT`` percent of the core
+   * - ``port-clock``
+     - ``$(CLOCK_STAGE).odb``, SPEF if present
+     - the layout has a clock tree and every port register has an arrival at both corners
+
+``make checks`` runs all five. ``make checks-bad`` runs each on its damaged input from ``tests/cases/`` and passes only when every check fails there with the expected message.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` follows each chain in the netlist from ``scan_out[i]`` back to ``scan_in[i]`` through the SI pins, buffers and inverters. It counts the flops and the inversions, and it fails when a chain passes through any other cell, when a scan flop is on no chain, or when the chain differs from the scan report that the stitch step writes. Every SDFH inverts because it has only QN, so a chain with an odd number of flops and inverters returns the complement of its input.
+
+The testbench ``scripts/scan_shift_tb.sv`` then simulates the netlist in four states with the kit's cell models, which are read from the platform at run time. The kit has models for RVT cells alone, so a copy of the netlist names the RVT cell in place of each LVT and SLVT cell of the same function. Both clocks run at 10 ns in phase, ``scan_en`` is high, and the resets and functional inputs are held. Each chain takes its own pattern (a flush of ``0011`` and then a pseudo-random sequence), and after its length in cycles ``scan_out`` must give that pattern, inverted where the trace says so, for at least 96 bits. An unknown bit is a mismatch.
+
+The check shows that each chain is connected, has the length of the trace, shifts on its clock with ``scan_en`` high, and has the polarity that the trace gives. Note that it runs without delays, so hold in shift mode is left to timing. It does not show that a chain holds only the flops of one clock. The floorplan check covers that from the netlist.
+
+Reset with unknown start
+------------------------
+
+``scripts/xstate_tb.sv`` runs the RTL and then the netlist from an all-unknown start, with the macro models of ``models/``. Every input other than the resets is held at its idle value from time 0 (valid and start bits low, data zero, ``scan_en`` low). Both resets are held low for four ring cycles and end together on a falling edge of ``clk_ring``. After that, ``bb_tready``, ``cl_valid`` and ``cl_up`` are sampled on every falling edge of ``clk_core``, and ``ring_tx_valid`` and ``ring_tx_start`` on every falling edge of ``clk_ring``, for 300 ring cycles. ``pt_out_valid`` is sampled from the second core clock on, even in reset, because the pass-through has no reset. Any X or Z fails the run.
+
+Data outputs and ``scan_out`` are not control outputs and are not sampled.
+
+SLVT share
+----------
+
+``scripts/check_vt_share.py`` counts the cells of the DEF by the suffix of their names (``_R``, ``_L``, ``_SL``), with sizes and classes taken from the kit's LEF. Taps, fill and decap cells carry no logic, so they are counted out and their number is printed. Macros are not standard cells. The limit is the specification's Vt mix, at most 32% of the cells (``SLVT_LIMIT``).
+
+Utilization
+-----------
+
+``scripts/check_utilization.py`` divides the area of the standard cells and the macros by the core, which is the bounding box of the rows in the DEF. Taps, fill and decap are counted out and printed. The result is printed against the planned figure of the revision (48% for ``base``, about 52% for ``ph``). The check fails above ``UTILIZATION_LIMIT``, which is 52 by default. Note that sign-off's own utilization counts the taps as well, so its figure is about 0.5 points higher on this design.
+
+Clock arrival at the port registers
+-----------------------------------
+
+``scripts/port_clock_report.tcl`` reads the database at the slow (SS) and fast (FF) corners with propagated clocks, from the SPEF when one is given and from placement estimates otherwise. It collects the flops on the timed paths of each interface (baseband, pass-through and cell link on ``clk_core``, the ring on ``clk_ring``). For each clock and corner it prints the insertion delay over all flops (mean, least and greatest), the arrival at the port flops of each interface, and the port flop farthest from the mean of the port flops. Each arrival is taken midway between its early and late values.
+
+The window itself (30 ps, the smaller of 5% of the period and 30 ps) is judged by sign-off's clock check, not here. The report is for work on the clock tree before routing. It fails when the layout has no clock tree, which it detects as a clock port that drives more than 8 pins, and when a port register has no arrival.
+
+Running the checks
+------------------
+
+Run the checks from the root of the repository::
+
+  make checks
+  make checks CHECK_STAGE=6_final CLOCK_STAGE=6_final
+  make check-utilization REV=ph UTILIZATION_LIMIT=54
+  make checks-bad
+
+Each check writes its logs to ``build/bicm/checks/REV/``. Every run takes less than a minute with four threads.
+
+.. list-table:: Damaged inputs
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Target
+     - Damage
+     - Expected failure
+   * - ``check-scan-bad``
+     - ``tests/cases/scan_shift_bad.sed`` ties the scan enable of the first scan flop in the netlist low
+     - bits wrong on that flop's chain
+   * - ``check-xstate-bad``
+     - ``tests/cases/xstate_bad.sed`` removes the reset of ``bb_tready`` in a copy of the RTL
+     - ``bb_tready`` unknown after reset
+   * - ``check-slvt-bad``
+     - ``tests/cases/vt_share_bad.def``, 4 SLVT cells of 10, with 6 taps and 8 fill cells that would hide them if counted
+     - 40% SLVT
+   * - ``check-utilization-bad``
+     - ``tests/cases/utilization_bad.def``, 20 scan flops in a core of 11.7 um2
+     - 62.5% utilization
+   * - ``port-clock-bad``
+     - ``tests/cases/port_clock_bad.tcl`` moves the core flops from the tree onto the clock port
+     - no clock tree
+
+Results on the placed base design
+---------------------------------
+
+These figures come from the database of detailed placement. The clock report ran on a clock tree built for the purpose with the tree builder's defaults and placement parasitics, so its figures only show that the report works.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Result
+     - Limit
+   * - scan shift
+     - 16 chains pass, 15 core chains of 560 or 561 flops, ring chain of 228
+     - every chain
+   * - unknown after reset
+     - none, on the RTL and on the netlist
+     - none
+   * - SLVT share
+     - 4.4% (2,177 of 49,344 cells, 3,739 taps counted out)
+     - 32%
+   * - utilization
+     - 48.8% (7,412 um2 of cells and 3,792 um2 of macros in 22,979 um2)
+     - 52%, planned 48%
+   * - port register arrival, slow corner
+     - 12.4 ps from the mean of 699 core port flops, insertion delay 305.6 ps on average
+     - sign-off, 30 ps
+   * - port register arrival, fast corner
+     - 10.8 ps from the mean, insertion delay 156.1 ps on average
+     - sign-off, 30 ps
