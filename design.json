@@ -101,8 +101,7 @@
  "flow": {
   "config": "flow/config.mk",
   "sdc": [
-   "constraints/bicm_func.sdc",
-   "constraints/bicm_shift.sdc"
+   "constraints/bicm_func.sdc"
   ]
  },
  "goal": {

@@ -298,6 +298,89 @@ The configuration registers are cleared only while both domains are in reset. Th
 
 The pass-through stages and their valid bits have no reset, so the DRAM bus keeps flowing through a core reset.
 
+Sizes and margins
+-----------------
+
+Parity store
+~~~~~~~~~~~~
+
+A row holds the 360 parity bits ``p_{t + q j}`` of one row index ``t``, 60 bits in each of the six 64-word macros, so a code needs ``q`` words (at most 36). Two frames would need 72 words, so the store is single buffered and the next frame's accumulation waits for the second close pass of the frame before it. That wait is at most 72 cycles and is hidden behind the block on the link. Rows are not cleared between frames. A flag per row marks it as written in the current frame, and a row read before its first write in a frame is taken as zero.
+
+Frame store
+~~~~~~~~~~~
+
+A column of 2,025 bits takes 32 words of 64 bits and one of 1,350 bits takes 22. Column ``c`` is in bank ``c mod 6``, so a bank holds at most two columns of a block (64 words, or 44 for 64QAM), and two buffers fill at most the 128 words of a bank. A pair reads at most 2 bits of a column (256QAM), so every column needs a new word at most every 32 pairs and a bank at most two refills every 32 pairs. The read port is free for the rest of the time, which is when the next block's last cell is read.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline is given above: 10 cycles from the read to ``cl_valid``, against the limit of 11. The throughput derivation is in the section on throughput. The testbench measures both in its workload run (``frame_cycles`` 2,025 and ``latency_cycles`` 10 on the RTL of this revision).
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The area follows from the register count. Synthesis of the full RTL (run s4 of the run table) gives 40,039 cells, of which 8,632 are registers, in 9,696 um2 with the macros. The macros take 3,792 um2 (P 1,405, F 1,685, S 702), so the standard cells take 5,904 um2, about 0.35 um2 a register and 0.09 um2 a logic cell. The register count is above the 5,300 of the first estimate, mostly because of the configuration registers (1,167 in ``bicm_cfg``, among them two coefficient sets of 384 bits), the frame store writer's alignment registers beside the 1,536 prefetch bits (2,496 in ``bicm_bil``) and the pipeline registers of the BCH, mapper and precoder (1,711), which that estimate left out. Scan flops take 0.3645 um2 against 0.2916 um2 for the plain flop, which adds about 630 um2. The core is sized so that the scan-inserted netlist with its macros and taps fills 48% of it at 2:1 (width to height). The outline is fixed at RTL freeze from that netlist and written into the floorplan settings, where the die and core sizes are given.
+
+Floorplan
+---------
+
+Data runs from the north pins down through the LDPC to the frame store on the south edge and east to the cell link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Object
+     - Placement
+   * - Parity store P0 to P5
+     - Along the north edge, centred, in three pairs.
+   * - Frame store F0 to F5
+     - Along the south edge from the west, in three pairs.
+   * - State memory S
+     - South-east corner.
+   * - Pass-through stage 1 and stage 2
+     - In strips beside the west and east pins, with the 256-bit bus in a band across the middle of the die.
+   * - Precoder
+     - A region in the south-east sized for the phase-hopping drop (about 2,100 um2), held to a lower density by a partial blockage in the base revision.
+   * - Intake and BCH, ring node and configuration
+     - North-west and north-east, beside their pins.
+
+Macros stand in pairs whose pin edges face one shared channel (one macro ``MY``, its partner ``R0``), 12 um wide for the parity store and 16 um for the frame store, with soft blockages at the channel mouths. Only ``R0``, ``MY``, ``MX`` and ``R180`` are used, so the macros' M4 pins stay horizontal. Every macro has a 1 um halo.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - north, west half
+     - ``bb_*``
+     - M5, M7
+   * - north, centre
+     - ``clk_core``, ``rst_core_n``
+     - M5, M7
+   * - north, east half
+     - ``clk_ring``, ``rst_ring_n``, ``ring_*``, then ``scan_*`` at the east end
+     - M5, M7
+   * - west
+     - ``pt_in_*``
+     - M4, M6
+   * - east
+     - ``pt_out_*``
+     - M4, M6
+   * - south, east half
+     - ``cl_*``
+     - M5, M7
+
+Signals are routed on M1 to M7. Power is a mesh on M9 over the whole core with M8 straps over the macros, joined to the M1 rails by via stacks and to the macros' M4 power pins by M5 straps. The static drop must stay within 3% of the supply on each rail, with 3 mW added for every macro.
+
+Clock tree
+----------
+
+The flow's tree builder builds both trees. The SRAM clock pins are taken off the tree before it is built and hung on the register tree afterwards with an early offset of about 30 to 40 ps, which absorbs the 50 ps hold time of the SRAM inputs and gives the read paths the same time back. Every register on a port path sits behind exactly one clock gate at a balanced level of the tree (the pass-through stages behind their valid bit, the baseband capture registers behind a transfer, the cell link registers behind an issued pair), so that all port registers reach the sign-off window around their mean arrival (30 ps on ASAP7). Synthesis adds gates for enabled register sets of 16 bits and more.
+
+Synthesis uses RVT and LVT cells, and SLVT where a path needs it. SLVT cells must stay at or below 32% of all cells.
+
 Scan
 ----
 

@@ -11,6 +11,7 @@ ci-sources:
 
 # Check the LDPC tables, and show the check failing on the damaged table
 ci-tables:
+	@mkdir -p $(BUILD)
 	python3 scripts/check_ldpc_tables.py
 	@if python3 scripts/check_ldpc_tables.py tests/cases/ldpc_table_bad > $(BUILD)/ldpc_table_bad.log 2>&1; then \
 		echo "ci-tables: the table check passed a damaged table"; exit 1; fi
