@@ -19,32 +19,32 @@ Plan review
      - With registered parity macro outputs a row update took three or four edges, so table entries two or three apart that hit one row read the old row. The 16K rate 1/2 table has such a pair in its first group (2386 and 4061, both on row 11).
      - high
      - The read-modify-write loop is one cycle, from ``rdata_out`` through the bypass select and XOR to ``wdata_in``. The bypass covers distance 1 and its select is a registered ROM bit set by the table generator.
-     - every 16K rate 1/2 frame in ``modes`` and ``workload``, checked against the model; placed timing of the loop at the slow corner
+     - the rate 1/2 frames of ``review`` and ``modes``, checked against the model; placed timing of the loop at the slow corner
    * - R2
      - Two blocks of one channel back to back: the second block's state read came before the first block's write-back, so addresses repeated. Waiting would cost 2 to 3 cycles a block.
      - high
      - On a match of the next block's channel with the active one, the address generator continues from its live state and discards the memory read.
-     - ``workload`` (one channel back to back), addresses against the model and ``frame_cycles``
+     - ``review`` (one channel back to back, addresses against the model) and ``workload`` (``frame_cycles``)
    * - R3
      - The first close pass read row 0 in the cycle in which the last entry of rate 1/2 (3450) wrote it.
      - high
      - The close starts only after the last write has landed.
-     - 16K rate 1/2 parity in ``modes`` and ``workload``
+     - 16K rate 1/2 parity in ``review``
    * - R4
      - A core reset cleared the rotation and precoding registers while channel setup stayed, and a ring read in flight could return the cleared read data.
      - high
      - Configuration is cleared only while both domains are in reset. The held crossing registers have no reset, and read data is taken only with the acknowledge of a live request.
-     - ``core_reset`` (ring read in flight, first frame after the reset)
+     - ``review`` (ring read in flight at a core reset, first frame after it)
    * - R5
      - A receiver that returned its full depth as credits after a core reset could be overrun by the cells it still held.
      - high
      - The cell link rule: no credit while ``cl_up`` is low, then one per entry free when it rises, then one per entry freed.
-     - ``core_reset`` with the receiver part full, the bench's receiver checking for overflow
+     - ``review`` (core reset with the receiver part full) and ``resets``, the bench's receiver checking for overflow
    * - R6
      - A two-flop synchronizer on ``rst_ring_n`` left the node blind for two or three ring cycles, so a start byte sent in the first cycle after reset was lost.
      - medium
      - ``rst_ring_n`` is synchronous to ``clk_ring``, registered once and used directly, and synchronized only into ``clk_core``.
-     - ``ring_reset`` (start byte in the first ring cycle)
+     - ``review`` and ``resets`` (start byte in the first ring cycle)
    * - R7
      - Phase hopping adds 3,700 to 4,000 cells to a 5,000-cell precoder, which ten points of density headroom cannot absorb.
      - medium
@@ -79,27 +79,27 @@ These cases were found by reading the plan and the requirements against the spec
      - A frame cut by a core reset, or one that is simply too short, had already been accumulated into the parity rows, and the next good frame would have been sent with wrong parity. The plan gave no outcome for such a frame.
      - high
      - A rejected frame is taken in full, emits no pair and leaves nothing behind. Parity rows are fresh for every frame by a flag per row, so no clearing cycles are needed.
-     - ``errors`` (early and missing ``bb_tlast``) and ``core_reset`` (the rest of a cut frame), the next frame against the model
+     - ``rejects`` (early and missing ``bb_tlast``) and ``resets`` (the rest of a cut frame), the next frame against the model
    * - S2
      - The per-channel interleaver state had no start value, so the first block of a channel started at whatever the state memory held, and channel setup in a single-port memory cannot be cleared by a reset.
      - high
      - A started flag per channel, cleared by core reset and when the channel is enabled, makes the channel start at phase 0. Channel setup is undefined until the host writes it.
-     - ``config`` and ``core_reset``, addresses against the model
+     - ``ring`` and ``resets``, addresses against the model
    * - S3
      - A configuration write sent during a core reset was taken by the ring node and silently lost, because the ring has no flow control and the plan had no status.
      - high
      - The packet carries a status byte. Accesses during a core reset or behind a pending write are refused, and an accepted write is held through a core reset and completed after it.
-     - ``core_reset`` and ``config``
+     - ``resets`` and ``ring``
    * - S4
      - A core reset cleared the pass-through stages and dropped DRAM beats that the sender cannot hold back, because the pass-through has no ready.
      - medium
      - The pass-through stages and their valid bits have no reset and keep flowing through a core reset.
-     - every run checks the pass-through, ``core_reset`` across the reset
+     - ``passthrough``, and every other run, ``resets`` across the reset
    * - S5
      - A rotation or precoding change written as several register writes could take effect in the middle of a block, splitting it between two sets, and the look-ahead cell could use another set than the block.
      - medium
      - Writes go to a shadow set, and a commit moves it to the active set at a block boundary. A block takes its whole set once, before its look-ahead.
-     - ``config`` (commit while traffic runs)
+     - ``ring`` (commit while traffic runs)
    * - S6
      - The bench cannot see the frame store read, so the read-to-output latency could not be measured at the ports.
      - low
