@@ -64,5 +64,6 @@ Other targets:
 * `doc/interface.rst`: ports, ring packets, registers, resets and shared resources.
 * `doc/integration.rst`: views, pin order and timing at the top.
 * `doc/design_review.rst`: the review cases and what covers them.
+* `doc/verification.rst`: the testbench, its runs, the mutant survivors and the known gaps.
 * `doc/checks.rst`: the project's own checks.
 * `runs/`: the run table and the records of decisive runs.
