@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan globalplace place timing eqcheck check-place-bad check-floorplan check-floorplan-bad early picture ci ci-signoff ci-layout clean
+.PHONY: all synth floorplan globalplace place cts globalroute route final signoff timing eqcheck check-place-bad check-floorplan check-floorplan-bad early picture picture-routed ci ci-signoff ci-layout clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -64,6 +64,47 @@ $(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call stamp,$(RESULTS)/3_3_place_gp.odb,$(call settings,Detailed placement,Clock tree))
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, with the SRAMs hung on the register tree and timing repaired at both corners
+cts: $(RESULTS)/4_cts.odb
+CTS_SCRIPTS = flow/clock_tree_pre.tcl flow/clock_tree_post.tcl constraints/bicm_func.sdc
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),$(call settings,Clock tree,Global route))
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(LAYOUT) do-4_1_cts do-4_cts
+	@grep -E "^clock:" $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/4_1_cts.log
+
+# Global route with repair on its wires, judged before detailed routing
+globalroute: $(RESULTS)/5_1_grt.odb
+$(STAMPS)/globalroute: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb,$(call settings,Global route,Detailed route))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/globalroute
+	$(LAYOUT) do-5_1_grt
+	@grep -E "GRT-0096|GRT-0018|^(setup|hold)|overflow" $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/5_1_grt.log | tail -8 || true
+
+# Row fill and detailed route
+route: $(RESULTS)/5_route.odb
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(RESULTS)/5_1_grt.odb flow/route_fill.tcl,$(call settings,Detailed route,Final))
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and GDS for sign-off
+final: $(RESULTS)/6_final.gds
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(RESULTS)/5_route.odb flow/final_pre.tcl,$(call settings,Final,End))
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@ls -l $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
+
+# Whole sign-off on a layout built from a clean tree, then the project's own checks
+# The build is removed first, so every stage runs again from synthesis.
+SIGNOFF_VARS = -D rev=$(REV) -D build=$(BUILD)
+signoff:
+	$(MAKE) --no-print-directory clean BUILD=$(BUILD)
+	$(MAKE) --no-print-directory final BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS)
+	signoff run signoff/bicm.toml $(SIGNOFF_VARS) -j $(THREADS)
+	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS)
 
 # Placed timing at the slow corner
 timing: $(REPORTS)/placed_timing.rpt
@@ -119,13 +160,18 @@ picture: $(RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=640 FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -exit flow/picture.tcl
 
+# Picture of the routed layout
+picture-routed: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=640 \
+		PICTURE_ROUTING=1 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl
+
 # Checks of every landing
 # The sign-off part reads the sources alone. The layout part runs the flow through global placement with its checks,
 # proves that netlist equal to the RTL, places in detail for the floorplan check and sign-off's early run, and shows that
 # both own checks fail on damaged inputs.
-ci: ci-signoff ci-layout
-ci-signoff:
-	signoff run signoff/bicm.toml --only lock,design,bench
+include scripts/ci.mk
+include scripts/checks.mk
+ci: ci-tables ci-generated ci-model ci-sources ci-layout
 ci-layout: globalplace check-place-bad eqcheck check-floorplan check-floorplan-bad early
 
 clean:

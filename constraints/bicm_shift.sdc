@@ -35,8 +35,10 @@ set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
 # Tester timing on every port
+# rst_core_n has no tester delay here. The tester holds it while it shifts, and its bound to the synchronizer below
+# would otherwise start 3 ns late against a bound of one core period.
 set core_inputs [get_ports {
-    bb_tdata[*] bb_tvalid bb_tlast bb_tuser[*] pt_in_data[*] pt_in_valid cl_credit scan_en rst_core_n
+    bb_tdata[*] bb_tvalid bb_tlast bb_tuser[*] pt_in_data[*] pt_in_valid cl_credit scan_en
 }]
 set core_outputs [get_ports {bb_tready pt_out_data[*] pt_out_valid cl_valid cl_data[*] cl_addr[*] cl_chan[*] cl_up}]
 set ring_inputs [get_ports {ring_rx_data[*] ring_rx_valid ring_rx_start rst_ring_n}]

@@ -14,7 +14,12 @@ export CORNER = WC
 SRAM_MACROS = fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
-export GDS_ALLOW_EMPTY = fake.*
+
+# Timing corners
+# Every stage times and repairs at the slow and the fast corner. The SRAMs have a typical view only, which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Cells that repair may not take
 # The platform sets this list after the design does, so it is overridden. Flops stay the SDFH of the scan swap, and
@@ -72,3 +77,31 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 
 # Detailed placement
 # The stock repair and legalization run here, with no settings of their own.
+
+# Clock tree
+# The constraints are read again once the tree stands, so that port budgets count from the registers' mean arrival,
+# and the hook repairs setup and hold after that.
+export CTS_ARGS = -max_skew 30 -no_inverters
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_post.tcl
+export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/bicm_func.sdc
+export SRAM_CLOCK_LEAD = 35
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# The stock repair of slew, setup and hold runs on the global routes, then antennas are repaired.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Detailed route
+# Rows are filled before routing, so the stage after routing has nothing to add. Each threshold needs fill of its own
+# implant beside its cells.
+export ROW_FILL_CELLS = $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+	DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+override export FILL_CELLS =
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_fill.tcl
+
+# Final
+# The fake SRAMs have no layout, so the merge leaves them as empty cells.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl

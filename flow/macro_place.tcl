@@ -24,10 +24,24 @@ proc width_of {inst} { microns [[$inst getMaster] getWidth] }
 proc height_of {inst} { microns [[$inst getMaster] getHeight] }
 
 # Place a macro with its lower left corner on the site grid in x and on the M4 track pitch in y, so that its M4 pins
-# sit on tracks. Positions are rounded down.
+# sit on tracks. Positions are rounded down, then moved right by whole sites until no M5 track crosses the pin column.
+# A via dropped onto a pin there lands beside the macro's own M4 supply bars and breaks their spacing, while pins
+# without an M5 track over them are reached by an M4 wire from outside.
 proc place_at {inst x y orient} {
     set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
     set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set origin [lindex [$tracks getGridPatternX 0] 0]
+    set pitch [lindex [$tracks getGridPatternX 0] 2]
+    set width [[$inst getMaster] getWidth]
+    for {set step 0} {$step < 8} {incr step} {
+        set left [expr {round($x * $dbu)}]
+        set pins [expr {$orient in {MY R180} ? $left + $width - round(0.024 * $dbu) : $left}]
+        set offset [expr {($pins - $origin) % $pitch}]
+        if {$offset != 0 && $offset < $pitch - round(0.024 * $dbu)} break
+        set x [expr {$x + 0.054}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 

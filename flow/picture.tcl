@@ -11,7 +11,7 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw macros, pins and the cell density, without the supply wires that would hide them
+# Draw macros, pins and the cell density, without the supply wires that would hide them, and the signal wires of a routed layout
 # Single cells are too small to show at this size, so the placement density map stands for them. The drawing commands
 # need the window, which the offscreen platform provides, so they run inside it.
 set view {
@@ -20,7 +20,7 @@ set view {
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible [info exists ::env(PICTURE_ROUTING)]
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true

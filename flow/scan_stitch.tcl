@@ -48,7 +48,40 @@ foreach inst $first_stages {
     set follower [sta::sta_to_db_inst [[lindex $ends 0] instance]]
     if {[[lindex $ends 0] port_name] ne "D" || ![string match SDFH* [[$follower getMaster] getName]]} continue
     if {$domain([$follower getName]) ne $domain([$inst getName])} continue
+    set sources [get_fanin -to [lindex $ends 0] -startpoints_only -flat]
+    if {[llength $sources] != 1} continue
     dict set next_stage [$inst getName] $follower
+}
+
+# Keep one first stage for each second stage, and cut any loop of stages
+# A register that takes its own value back through a loop of crossings would otherwise lead no chain and be left out.
+set claimed {}
+dict for {first second} $next_stage {
+    if {[dict exists $claimed [$second getName]]} {
+        dict unset next_stage $first
+    } else {
+        dict set claimed [$second getName] $first
+    }
+}
+set reached {}
+dict for {first second} $next_stage {
+    if {[dict exists $claimed $first]} continue
+    set name $first
+    while {[dict exists $next_stage $name]} {
+        dict set reached $name 1
+        set name [[dict get $next_stage $name] getName]
+    }
+}
+dict for {first second} $next_stage {
+    if {[dict exists $reached $first]} continue
+    set name $first
+    while {![dict exists $reached $name]} {
+        dict set reached $name 1
+        set last $name
+        set name [[dict get $next_stage $name] getName]
+    }
+    dict unset next_stage $last
+    puts "scan: loop of crossing flops cut after $last"
 }
 set second_stages [lmap {first second} $next_stage { $second getName }]
 puts "scan: [dict size $next_stage] synchronizer first stages kept ahead of their second stage"
@@ -102,6 +135,10 @@ proc chains_of {flops count next_stage second_stages} {
 set chains [chains_of $core_flops [expr {$::env(SCAN_CHAINS) - 1}] $next_stage $second_stages]
 lappend chains [lindex [chains_of $ring_flops 1 $next_stage $second_stages] 0]
 if {[llength $chains] != $::env(SCAN_CHAINS)} { error "scan: made [llength $chains] chains, not $::env(SCAN_CHAINS)" }
+set chained [lsort -unique [lmap inst [concat {*}$chains] { $inst getName }]]
+if {[llength $chained] != [llength $all_flops] || [llength [concat {*}$chains]] != [llength $all_flops]} {
+    error "scan: the chains hold [llength [concat {*}$chains]] places for [llength $chained] of [llength $all_flops] flops"
+}
 
 # Net on a flop output, made if the flop drives nothing yet
 proc output_net {inst} {

@@ -1,0 +1,10 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+flow2-gp1,5eb92ee,globalplace,,,,,,,47045,placement check failed on 16 unconstrained SI pins of the ring chain
+flow2-place1,5eb92ee+,place,-27.2,-181,18.2,,,,44374,slow corner only; estimate before the clock tree
+flow2-place2,5eb92ee+,place,5.7,0,18.4,,,10840,44352,slow and fast corners; estimate before the clock tree
+flow2-cts1,5eb92ee+,cts,,,,,,,,SRAM clock pins straight on tree nets arrived 41 to 313 ps after their launching registers
+flow2-cts2,5eb92ee+,cts,18.8,0,10.0,,,10969,,one buffer per SRAM; lead 29 to 43 ps (slow); port registers within 14.7 ps of the mean
+flow2-route1,5eb92ee+,route,0.0,0,,1467,871,11308,,871 router violations on M4 at four frame store pin columns; GDS written without extraction
+flow2-signoff1,5eb92ee+,signoff,-2456.9,,,,871,11308,,whole sign-off on flow2-route1 stopped after slack; shift-mode reset bound fails
+flow2-route2,5eb92ee+,final,11.3,0,,1376,0,11315,48784,macros moved so that no M5 track crosses a pin column; cell link registers 90 ps late (slow)
+flow2-signoff2,5eb92ee+,signoff,-2465.9,,,1376,0,11315,48784,whole sign-off after make signoff on a clean build; func setup and hold met at SS TT FF; shift reset bound fails; crossings listed afterwards
