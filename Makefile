@@ -103,8 +103,12 @@ SIGNOFF_VARS = -D rev=$(REV) -D build=$(BUILD)
 signoff:
 	$(MAKE) --no-print-directory clean BUILD=$(BUILD)
 	$(MAKE) --no-print-directory final BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS)
-	signoff run signoff/bicm.toml $(SIGNOFF_VARS) -j $(THREADS)
-	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/bicm.toml $(SIGNOFF_VARS) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) \
+		CHECK_STAGE=6_final CLOCK_STAGE=6_final || status=1; \
+	exit $$status
 
 # Placed timing at the slow corner
 timing: $(REPORTS)/placed_timing.rpt

@@ -27,9 +27,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG*
 
 # Floorplan
-# Core of 23,000 um2 at 2:1. The scan-inserted base netlist takes 11,050 um2 with its macros and taps, which is 48%.
-export CORE_WIDTH = 214.4
-export CORE_HEIGHT = 107.2
+# Core of 21,950 um2 at 2:1, fixed at RTL freeze. The scan-inserted base netlist takes 10,535 um2 with its macros and
+# taps (40,241 cells, 8,632 scan flops, 3,739 taps), which is 48%. 3,880 sites by 388 rows.
+export CORE_WIDTH = 209.52
+export CORE_HEIGHT = 104.76
 export CORE_SPACE = 2.16
 export DIE_AREA = $(shell awk 'BEGIN { print 0, 0, $(CORE_WIDTH) + 2 * $(CORE_SPACE), $(CORE_HEIGHT) + 2 * $(CORE_SPACE) }')
 export CORE_AREA = $(shell awk 'BEGIN { print $(CORE_SPACE), $(CORE_SPACE), $(CORE_WIDTH) + $(CORE_SPACE), $(CORE_HEIGHT) + $(CORE_SPACE) }')
