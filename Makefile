@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan globalplace place cts globalroute route final signoff timing eqcheck check-place-bad check-floorplan check-floorplan-bad early picture picture-routed ci ci-signoff ci-layout clean
+.PHONY: all synth floorplan globalplace place cts globalroute route final signoff timing equivalence check-place-bad check-floorplan check-floorplan-bad early picture picture-routed ci ci-signoff ci-layout clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -151,7 +151,7 @@ check-floorplan-bad: $(RESULTS)/3_place.def
 	@echo "check-floorplan-bad: the check fails on the damaged floorplan, as it must"
 
 # Equivalence of the netlist after global placement with the RTL
-eqcheck: $(RESULTS)/3_3_place_gp.v
+equivalence: $(RESULTS)/3_3_place_gp.v
 	$(call equivalence,$<)
 
 # Sign-off's early run on the placed layout
@@ -176,7 +176,7 @@ picture-routed: $(RESULTS)/6_final.gds
 include scripts/ci.mk
 include scripts/checks.mk
 ci: ci-tables ci-generated ci-model ci-sources ci-layout
-ci-layout: globalplace check-place-bad eqcheck check-floorplan check-floorplan-bad early
+ci-layout: globalplace check-place-bad equivalence check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf $(BUILD)

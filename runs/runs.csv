@@ -1,4 +1,9 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+s1,3baca92,synthesis,-139,-8827,,,,10230,45137,PARITY_WIDTH 360 without inferred clock gates; worst path the precoder's coefficient select ahead of the multiplier
+s2,3baca92,synthesis,,,,,,9797,42401,PARITY_WIDTH 180 from a copy of the RTL
+s3,fefef10,synthesis,,,,,,9780,39966,clock gates inferred from 4 bits: 768 gates
+s4,fefef10,synthesis,,,,,,9696,40039,clock gates inferred from 16 bits: 285 gates; kept
+flow1-place,3baca92,place,-16.3,-66,20.2,,,,49344,first placement of s1's netlist with the flow scripts later committed as 5eb92ee; 8 endpoints in the precoder's multiply stage
 flow2-gp1,5eb92ee,globalplace,,,,,,,47045,placement check failed on 16 unconstrained SI pins of the ring chain
 flow2-place1,5eb92ee+,place,-27.2,-181,18.2,,,,44374,slow corner only; estimate before the clock tree
 flow2-place2,5eb92ee+,place,5.7,0,18.4,,,10840,44352,slow and fast corners; estimate before the clock tree
