@@ -95,7 +95,8 @@ set frame_right [place_pairs $frame $frame_left $core_bottom $::env(FRAME_CHANNE
 puts "macros: frame store from x $frame_left to [format %.1f $frame_right]"
 
 # Place the state macro in the south-east corner, pins facing west
-set state_left [expr {$core_right - [width_of $state]}]
+# Leave 8 sites at the core edge for the shift off the M5 tracks.
+set state_left [expr {$core_right - [width_of $state] - 8 * 0.054}]
 place_at $state $state_left $core_bottom R0
 puts "macros: state macro at x $state_left"
 
