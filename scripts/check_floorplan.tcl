@@ -195,7 +195,7 @@ proc driver_of {net} {
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
         if {$driver eq ""} { return "" }
-        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return $driver }
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} { return $driver }
         set net [[$driver findITerm A] getNet]
     }
     return ""
