@@ -13,3 +13,4 @@ flow2-route1,5eb92ee+,route,0.0,0,,1467,871,11308,,871 router violations on M4 a
 flow2-signoff1,5eb92ee+,signoff,-2456.9,,,,871,11308,,whole sign-off on flow2-route1 stopped after slack; shift-mode reset bound fails
 flow2-route2,5eb92ee+,final,11.3,0,,1376,0,11315,48784,macros moved so that no M5 track crosses a pin column; cell link registers 90 ps late (slow)
 flow2-signoff2,5eb92ee+,signoff,-2465.9,,,1376,0,11315,48784,whole sign-off after make signoff on a clean build; func setup and hold met at SS TT FF; shift reset bound fails; crossings listed afterwards
+signoff-run1,ae65529,signoff,75.2,0,8.6,,3052,11331,49974,whole sign-off on the frozen outline; drc fails on power via-stack pads (M5.W.3 M6.W.2 M7.W.2); record missing; slack and clocks failed only on stale pending rows
