@@ -319,7 +319,22 @@ The pipeline is given above: 10 cycles from the read to ``cl_valid``, against th
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The area follows from the register count. Synthesis of the full RTL (run s4 of the run table) gives 40,039 cells, of which 8,632 are registers, in 9,696 um2 with the macros. The macros take 3,792 um2 (P 1,405, F 1,685, S 702), so the standard cells take 5,904 um2, about 0.35 um2 a register and 0.09 um2 a logic cell. The register count is above the 5,300 of the first estimate, mostly because of the configuration registers (1,167 in ``bicm_cfg``, among them two coefficient sets of 384 bits), the frame store writer's alignment registers beside the 1,536 prefetch bits (2,496 in ``bicm_bil``) and the pipeline registers of the BCH, mapper and precoder (1,711), which that estimate left out. Scan flops take 0.3645 um2 against 0.2916 um2 for the plain flop, which adds about 630 um2. The core is sized so that the scan-inserted netlist with its macros and taps fills 48% of it at 2:1 (width to height). The outline is fixed at RTL freeze from that netlist and written into the floorplan settings, where the die and core sizes are given.
+The area follows from the register count. Synthesis of the full RTL (run s4 of the run table) gives 40,039 cells, of which 8,632 are registers, in 9,696 um2 with the macros. The macros take 3,792 um2 (P 1,405, F 1,685, S 702), so the standard cells take 5,904 um2, about 0.35 um2 a register and 0.09 um2 a logic cell. The register count is above the 5,300 of the first estimate, mostly because of the configuration registers (1,167 in ``bicm_cfg``, among them two coefficient sets of 384 bits), the frame store writer's alignment registers beside the 1,536 prefetch bits (2,496 in ``bicm_bil``) and the pipeline registers of the BCH, mapper and precoder (1,711), which that estimate left out. Scan flops take 0.3645 um2 against 0.2916 um2 for the plain flop, which adds about 630 um2. The core is sized so that the scan-inserted netlist with its macros and taps fills 48% of it at 2:1 (width to height). At RTL freeze that netlist took 10,535 um2 (40,241 cells, 8,632 scan flops, 3,739 taps), so the outline is fixed at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 209.52 x 104.76 um (3,880 sites by 388 rows), 21,949 um2
+   * - Die
+     - 213.84 x 109.08 um, 23,326 um2
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``25b45b6``, the commit that fixed the outline, with the RTL last changed in ``72b8f07``. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Floorplan
 ---------
