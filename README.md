@@ -6,37 +6,39 @@
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, on the commit given. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off.
+Figures come from the runs named in `runs/`. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off. The sign-off figures are from run signoff-run1 (`make signoff` on a clean build of commit `ae65529`, the frozen RTL on the frozen outline).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 16QAM back to back (`frame_cycles`) | at most 2,025 cycles | 2,025 | testbench `workload`, `8440cf9` |
-| Read-to-output latency (`latency_cycles`) | at most 11 cycles | 10 | testbench `workload`, `8440cf9` |
-| Testbench runs on the RTL | all pass | 8 of 8 | sign-off `bench`, `8440cf9` |
-| Line and branch coverage | 90% | passed | sign-off `coverage`, `8440cf9` |
-| Mutants caught | 26 of 30 and 14 of 20 | passed, 6 survivors | sign-off `mutants`, `8440cf9` |
-| Setup at the slow corner, placed | WNS at least -47 ps (5%) | -16.3 ps | first placement, `5eb92ee` |
-| SLVT share | at most 32% | 4.4% (placed) | own check, `5e2d92d` |
-| Utilization | 48% at freeze | 48.8% (placed) | own check, `5e2d92d` |
-| Synthesized cells, `PARITY_WIDTH` 360 | about 46,000 placed | 40,039 synthesized, 49,344 placed before gating | runs s1 to s4 |
-| Static IR drop | 3% per rail | not run yet | |
+| Clock `clk_core`, setup at SS with 5% OCV | 943 ps, slack at least 0 | +75 ps (TT +211, FF +259) | signoff-run1 |
+| Hold at SS, TT and FF | slack at least 0 | +8.6 ps (FF) | signoff-run1 |
+| Shift mode, 100 MHz | slack at least 0 | setup +474 ps, hold +8.6 ps | signoff-run1 |
+| Port registers around their mean clock arrival | 30 ps | 21 ps | signoff-run1 |
+| Throughput, 16QAM back to back (`frame_cycles`) | at most 2,025 cycles | 2,025 | signoff-run1, testbench `workload` |
+| Read-to-output latency (`latency_cycles`) | at most 11 cycles | 10 | signoff-run1, testbench `workload` |
+| Static IR drop, 3 mW per SRAM | 3% per rail | 1.38% (estimate: typical SRAM views) | signoff-run1 |
+| SLVT share | at most 32% of cells | 4.4% (placed design) | own check, placed build of `5e2d92d` |
+| Utilization of the scan-inserted netlist | 48% at freeze | 48.0% | outline derivation in the specification |
+| Placed cells | about 46,000 (limit 92,000) | 49,974 | signoff-run1 |
+| Router violations, DRC | none beyond a stock block's | 0 router violations; DRC fails on 3 grid rules | signoff-run1 |
+| Testbench, coverage, mutants | all runs pass, 90%, 85% and 70% | 8 of 8; lines 97.9%, branches 98.6%; mutants 96.7%, control 75% | signoff-run1 |
+| Equivalence, crossings, LVS, gate-level simulation | pass | pass | signoff-run1 |
 
 ## Status
 
-Closed:
+The base revision is not signed off. The last whole sign-off (signoff-run1) passed 25 checks and failed drc, slack, clocks and record. slack and clocks failed only on pending rows left from an earlier build, which have since been removed. Open items, each listed in `signoff/pending`:
 
-* The specification, interface description and design review, with every case of the plan's review and of the specification's own review.
-* The full RTL at `PARITY_WIDTH` 360, the reference model and the self-checking testbench (eight runs, all passing), coverage and mutants.
-* Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan swap and stitch, and placement, with the CI checks on the placed design and equivalence of its netlist with the RTL.
+* DRC: the via stacks of the power grid leave landing pads on M5, M6 and M7 wider than the deck allows (M5.W.3, M6.W.2, M7.W.2, 3,052 markers in all).
+* record: no whole run has been made with `--record` yet.
 
-Open:
+Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at commit `25b45b6`; the reference model and the self-checking testbench; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS; timing, clocks, electrical rules, equivalence, crossings, LVS, power and IR drop in sign-off.
+
+Also open:
 
 * The NGH profile. Its 16K LDPC tables (EN 303 105) could not be obtained here, so the RTL holds only the T2-Lite codes and rejects NGH frames as unknown codes.
 * QPSK is interleaved in 8 columns like the other modulations, so its bit order differs from EN 302 755, which leaves QPSK without a column twist.
-* Clock tree, routing, GDS and the whole sign-off run are in progress, and every miss stands in `signoff/pending`.
+* The project's own checks have run on the placed design only (all passed there); on the routed design they run in the next `make signoff`.
 * The phase-hopping revision `ph`.
-
-The RTL is not frozen yet.
 
 ## Building and testing
 
