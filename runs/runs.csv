@@ -14,3 +14,8 @@ flow2-signoff1,5eb92ee+,signoff,-2456.9,,,,871,11308,,whole sign-off on flow2-ro
 flow2-route2,5eb92ee+,final,11.3,0,,1376,0,11315,48784,macros moved so that no M5 track crosses a pin column; cell link registers 90 ps late (slow)
 flow2-signoff2,5eb92ee+,signoff,-2465.9,,,1376,0,11315,48784,whole sign-off after make signoff on a clean build; func setup and hold met at SS TT FF; shift reset bound fails; crossings listed afterwards
 signoff-run1,ae65529,signoff,75.2,0,8.6,,3052,11331,49974,whole sign-off on the frozen outline; drc fails on power via-stack pads (M5.W.3 M6.W.2 M7.W.2); record missing; slack and clocks failed only on stale pending rows
+flow3-cts0,25b45b6,globalroute,9.9,0,10.1,1284,,,,committed flow rebuilt; cell link branch 27.8 ps after the register mean (slow); port registers 25.1 ps from their mean
+flow3-cts1,25b45b6+,cts,,,,,,,,gates of port registers moved after the tree; cell link branch +5.7 ps before repair and +27.8 ps after it under -max_skew 30
+flow3-cts2,25b45b6+,cts,18.3,0,10.0,,,,,-max_skew 0; port registers 20.1 ps from their mean (slow); SRAM lead 29.9 to 49.2 ps (slow)
+flow3-route0,25b45b6,final,10.1,0,10.1,1284,0,11439,49987,committed flow routed; port registers 21.2 ps (slow) and 14.7 ps (fast) from their mean on extraction; setup +70.0 ps (slow) there
+flow3-route1,25b45b6+,final,10.3,0,10.2,1331,0,11289,48810,-max_skew 0 with port gates and registers moved and SRAM buffers sized; port registers 19.6 ps (slow) and 12.5 ps (fast) from their mean; SRAM lead 29.1 to 38.8 ps; setup +16.3 ps (slow) on extraction; not adopted, the committed tree passes the clock window with more setup slack
