@@ -387,7 +387,7 @@ Macros stand in pairs whose pin edges face one shared channel (one macro ``MY``,
      - ``cl_*``
      - M5, M7
 
-Signals are routed on M1 to M7. Power is a mesh on M9 over the whole core with M8 straps over the macros, joined to the M1 rails by via stacks and to the macros' M4 power pins by M5 straps. The static drop must stay within 3% of the supply on each rail, with 3 mW added for every macro.
+Signals are routed on M1 to M7. Power is a mesh of 1.2 um M9 straps every 5.4 um over the whole core, with 0.6 um M8 straps every 3.6 um over the macros, joined to the M1 and M2 rails by via stacks and to the macros' M4 power pins by M5 straps. Each stack is held to four columns of cuts, so that its landing pads on M5 to M7 stay inside those layers' 640 nm maximum width. The static drop must stay within 3% of the supply on each rail, with 3 mW added for every macro.
 
 Clock tree
 ----------
