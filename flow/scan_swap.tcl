@@ -40,3 +40,35 @@ set plain [lmap inst [$block getInsts] {
 }]
 if {[llength $plain]} { error "scan: [llength $plain] flops have no scan twin, such as [lindex $plain 0]" }
 puts "scan: $swapped flops swapped to SDFH"
+
+# Open every clock gate in shift mode
+# Synthesis ties the test enable of the gates that it infers low, so the registers behind them would not shift. Each such
+# SE pin is moved to scan_en, and a tie cell left without loads is removed.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $scan_en} continue
+    $test_pin disconnect
+    $test_pin connect $scan_en
+    incr opened
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+    }
+    odb::dbNet_destroy $net
+}
+set closed [lmap inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SE] getNet] eq $scan_en} continue
+    $inst getName
+}]
+if {[llength $closed]} { error "scan: [llength $closed] clock gates are not opened by scan_en, such as [lindex $closed 0]" }
+puts "scan: $opened clock gates moved to scan_en"
