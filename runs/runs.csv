@@ -21,3 +21,4 @@ flow3-route0,25b45b6,final,10.1,0,10.1,1284,0,11439,49987,committed flow routed;
 flow3-route1,25b45b6+,final,10.3,0,10.2,1331,0,11289,48810,-max_skew 0 with port gates and registers moved and SRAM buffers sized; port registers 19.6 ps (slow) and 12.5 ps (fast) from their mean; SRAM lead 29.1 to 38.8 ps; setup +16.3 ps (slow) on extraction; not adopted, the committed tree passes the clock window with more setup slack
 flow4-pdn1,ae65529+,signoff,,,,,0,11267,,drc grid ir power routing only; core stacks held to four columns and SRAM stacks to five rows under 1.6 um M8 straps; M5.W.3 M6.W.2 M7.W.2 cleared; IR drop rose to 2.52% (VDD) and 2.07% (VSS) at the parity SRAMs
 flow4-pdn2,ae65529+,signoff,,,,,0,11315,,drc grid ir power routing only; M8 straps over the SRAMs 0.6 um wide every 3.6 um; M5.W.3 M6.W.2 M7.W.2 cleared; IR drop 1.05% (VDD) and 1.03% (VSS)
+signoff-run2,6e118d4,signoff,33.9,0,7.3,,0,11176,,SIGNOFF PASS with 28 checks; own scan shift simulation failed: inferred clock gates had SE tied low
