@@ -22,3 +22,4 @@ flow3-route1,25b45b6+,final,10.3,0,10.2,1331,0,11289,48810,-max_skew 0 with port
 flow4-pdn1,ae65529+,signoff,,,,,0,11267,,drc grid ir power routing only; core stacks held to four columns and SRAM stacks to five rows under 1.6 um M8 straps; M5.W.3 M6.W.2 M7.W.2 cleared; IR drop rose to 2.52% (VDD) and 2.07% (VSS) at the parity SRAMs
 flow4-pdn2,ae65529+,signoff,,,,,0,11315,,drc grid ir power routing only; M8 straps over the SRAMs 0.6 um wide every 3.6 um; M5.W.3 M6.W.2 M7.W.2 cleared; IR drop 1.05% (VDD) and 1.03% (VSS)
 signoff-run2,6e118d4,signoff,33.9,0,7.3,,0,11176,,SIGNOFF PASS with 28 checks; own scan shift simulation failed: inferred clock gates had SE tied low
+signoff-run3,e612c21,signoff,87.1,0,4.4,,0,11210,48712,SIGNOFF PASS with 28 checks; floorplan check and all five own checks pass on the routed design; figures recorded in runs/signoff.csv

@@ -6,39 +6,39 @@
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`. Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as signed off. The sign-off figures are from run signoff-run1 (`make signoff` on a clean build of commit `ae65529`, the frozen RTL on the frozen outline).
+The base revision is signed off: `make signoff` on a clean build of commit `e612c21` gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the routed design (run signoff-run3 in `runs/`). Figures from that run unless another run is named. Figures that rest on the SRAM views are estimates, because those views are typical only.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock `clk_core`, setup at SS with 5% OCV | 943 ps, slack at least 0 | +75 ps (TT +211, FF +259) | signoff-run1 |
-| Hold at SS, TT and FF | slack at least 0 | +8.6 ps (FF) | signoff-run1 |
-| Shift mode, 100 MHz | slack at least 0 | setup +474 ps, hold +8.6 ps | signoff-run1 |
-| Port registers around their mean clock arrival | 30 ps | 21 ps | signoff-run1 |
-| Throughput, 16QAM back to back (`frame_cycles`) | at most 2,025 cycles | 2,025 | signoff-run1, testbench `workload` |
-| Read-to-output latency (`latency_cycles`) | at most 11 cycles | 10 | signoff-run1, testbench `workload` |
-| Static IR drop, 3 mW per SRAM | 3% per rail | 1.38% (estimate: typical SRAM views) | signoff-run1 |
-| SLVT share | at most 32% of cells | 4.4% (placed design) | own check, placed build of `5e2d92d` |
-| Utilization of the scan-inserted netlist | 48% at freeze | 48.0% | outline derivation in the specification |
-| Placed cells | about 46,000 (limit 92,000) | 49,974 | signoff-run1 |
-| Router violations, DRC | none beyond a stock block's | 0 router violations; DRC fails on 3 grid rules | signoff-run1 |
-| Testbench, coverage, mutants | all runs pass, 90%, 85% and 70% | 8 of 8; lines 97.9%, branches 98.6%; mutants 96.7%, control 75% | signoff-run1 |
-| Equivalence, crossings, LVS, gate-level simulation | pass | pass | signoff-run1 |
+| Target | Limit | Measured |
+|---|---|---|
+| Setup, `clk_core` 943 ps at SS with 5% OCV | slack at least 0 | +87 ps (TT +224, FF +272) |
+| Hold at SS, TT and FF | slack at least 0 | +4.4 ps (TT) |
+| Shift mode, 100 MHz | slack at least 0 | setup +444 ps, hold +5.2 ps |
+| Port registers around their mean clock arrival | 30 ps | 19 ps |
+| Throughput, 16QAM back to back (`frame_cycles`) | at most 2,025 cycles | 2,025 |
+| Read-to-output latency (`latency_cycles`) | at most 11 cycles | 10 |
+| Static IR drop, 3 mW per SRAM | 3% per rail | 1.05% |
+| SLVT share | at most 32% of cells | 11.1% |
+| Utilization of the scan-inserted netlist | 48% at freeze | 48.0% (51.1% routed) |
+| Outline | 2:1 | die 213.84 x 109.08 um (23,326 um2), core 209.52 x 104.76 um |
+| Placed cells | about 46,000 (limit 92,000) | 48,712 |
+| Router violations, DRC | none beyond a stock block's | 0, 0 |
+| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 8 of 8; lines 97.9%, branches 98.6%; 96.7% and 75% |
+| Scan chains in shift simulation | all 16 shift | 16 of 16 |
+| Control outputs after reset, four-state simulation | none unknown | none |
+| Equivalence, crossings, LVS, gate-level simulation | pass | pass |
+| Power at the workload | (recorded) | 126 mW, 112 mW of it in the 13 SRAMs |
 
 ## Status
 
-The base revision is not signed off. The last whole sign-off (signoff-run1) passed 25 checks and failed drc, slack, clocks and record. slack and clocks failed only on pending rows left from an earlier build, which have since been removed. Open items, each listed in `signoff/pending`:
+Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at commit `25b45b6`; the reference model and the self-checking testbench; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS; the whole sign-off of the base revision and the project's own checks. `signoff/pending` is empty.
 
-* DRC: the via stacks of the power grid leave landing pads on M5, M6 and M7 wider than the deck allows (M5.W.3, M6.W.2, M7.W.2, 3,052 markers in all).
-* record: no whole run has been made with `--record` yet.
-
-Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at commit `25b45b6`; the reference model and the self-checking testbench; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS; timing, clocks, electrical rules, equivalence, crossings, LVS, power and IR drop in sign-off.
-
-Also open:
+Open:
 
 * The NGH profile. Its 16K LDPC tables (EN 303 105) could not be obtained here, so the RTL holds only the T2-Lite codes and rejects NGH frames as unknown codes.
 * QPSK is interleaved in 8 columns like the other modulations, so its bit order differs from EN 302 755, which leaves QPSK without a column twist.
-* The project's own checks have run on the placed design only (all passed there); on the routed design they run in the next `make signoff`.
-* The phase-hopping revision `ph`.
+* The cell link's free-running registers (`cl_valid`, `cl_up` and the credit input) sit behind no clock gate. They stay inside the clock window, 18 ps from the mean.
+* Six mutants survive that no port stimulus can reach; `doc/verification.rst` gives each one's reason and the testbench's known gaps.
+* The phase-hopping revision `ph` is not built yet.
 
 ## Building and testing
 
@@ -48,7 +48,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants), takes the design through global placement with its floorplan and placement checks, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. It takes about 8 minutes on 4 threads.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants), takes the design through global placement with its floorplan and placement checks, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. It takes about 10 minutes on 4 threads.
 
 Other targets:
 
