@@ -38,6 +38,7 @@ Open:
 * QPSK is interleaved in 8 columns like the other modulations, so its bit order differs from EN 302 755, which leaves QPSK without a column twist.
 * The cell link's free-running registers (`cl_valid`, `cl_up` and the credit input) sit behind no clock gate. They stay inside the clock window, 18 ps from the mean.
 * Six mutants survive that no port stimulus can reach; `doc/verification.rst` gives each one's reason and the testbench's known gaps.
+* The Makefile builds the GDS, the routed netlist and DEF, and the constraints stand in `constraints/`, but it writes no LEF abstract, Liberty views or SPEF for hand-off yet. Sign-off extracts its own parasitics.
 * The phase-hopping revision `ph` is not built yet.
 
 ## Building and testing
