@@ -18,11 +18,14 @@ endef
 # Layout: the open flow, with the layout tool in place of OpenROAD
 # The flow's own synthesis is skipped by handing it the netlist, and each step is called by its do- target, so that make
 # here decides what is out of date.
+# The tree builder's skew bound and inverter ban are options of this layout tool alone, so they are given here.
+LAYOUT_CTS_ARGS = -max_skew 30 -no_inverters
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=$(REV) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/bicm.v)
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/bicm.v) \
+	CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 
 # Layout tool on one script, for the checks and the netlist writer
 LAYOUT_SCRIPT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
