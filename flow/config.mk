@@ -81,8 +81,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 
 # Clock tree
 # The constraints are read again once the tree stands, so that port budgets count from the registers' mean arrival,
-# and the hook repairs setup and hold after that.
-export CTS_ARGS = -max_skew 30 -no_inverters
+# and the hook repairs setup and hold after that. The tree builder's own options come with the tool's command line.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_post.tcl

@@ -6,9 +6,9 @@ free tracks, 0.2% of the die over 100%) and met setup there, but detailed routin
 
 .. code-block:: text
 
-   Violations left: 366 Metal Spacing on M4, 165 Lef58SpacingEndOfLine on M4, 128 Lef58EolKeepOut on M4,
-   119 Short on M4, 53 Corner Spacing on M4, 10 Lef58EolKeepOut on M5, 4 Cut Spacing on V3, 4 Lef58EolKeepOut on M2.
-   [WARNING DRT-9910] 871 violations are left after 5 rounds; this layout does not close.
+   366 Metal Spacing on M4, 165 Lef58SpacingEndOfLine on M4, 128 Lef58EolKeepOut on M4,
+   119 Short on M4, 53 Corner Spacing on M4, 10 Lef58EolKeepOut on M5, 4 Cut Spacing on V3, 4 Lef58EolKeepOut on M2
+   871 in all after 5 rounds of the router
 
 All M4 markers lay on the pin columns of four frame store macros (x = 56.5, 91.2, 109.9 and 126.0 um), between pin
 wires and the macros' own M4 supply bars, which end 48 nm inside the macro edge. The clean macros were those where no

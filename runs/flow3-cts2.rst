@@ -13,7 +13,7 @@ at ``25b45b6`` and showed the same fault in a smaller measure:
    port_clock: slow clk_core farthest from the mean: u_link.cl_data[15]$_DFF_P_/CLK, 25.1 ps (sign-off window 30.0 ps)
 
 The tree builder holds back about 50 ps of the skew limit for what cells, legalization and routing may add, and its
-log of both runs states that this reserve takes up the whole limit of 30 ps. ``-max_skew 30`` therefore bound nothing,
+log of both runs states that this reserve takes up the whole limit of 30 ps. A skew bound of 30 ps therefore bound nothing,
 and the tree and the repair after it were free to move branches. In ``flow2-route2`` the tree builder itself left
 113.6 ps of skew. In ``flow3-cts1`` the hook measured the cell link branch at +5.7 ps from the register mean straight
 after the tree, and at +27.8 ps after repair. No path through the cell link registers needed that skew, since the
@@ -24,7 +24,7 @@ that region and the region keeps other cells out.
 Fix
 ---
 
-``CTS_ARGS`` now gives ``-max_skew 0``, which builds the tree without skew on purpose and keeps repair off it. After the
+The tree builder's skew bound is set to 0, which builds the tree without skew on purpose and keeps repair off it. After the
 tree, ``flow/clock_tree_post.tcl`` takes every port register, groups it by the clock gate in front of it, and moves a
 gate whose registers lie more than ``PORT_CLOCK_TOLERANCE`` (8 ps) from the register mean to the nearby tree net that
 brings them closest. Free-running port registers are moved the same way by their own clock pin. In ``flow3-route1``

@@ -15,10 +15,10 @@ flow2-route2,5eb92ee+,final,11.3,0,,1376,0,11315,48784,macros moved so that no M
 flow2-signoff2,5eb92ee+,signoff,-2465.9,,,1376,0,11315,48784,whole sign-off after make signoff on a clean build; func setup and hold met at SS TT FF; shift reset bound fails; crossings listed afterwards
 signoff-run1,ae65529,signoff,75.2,0,8.6,,3052,11331,49974,whole sign-off on the frozen outline; drc fails on power via-stack pads (M5.W.3 M6.W.2 M7.W.2); record missing; slack and clocks failed only on stale pending rows
 flow3-cts0,25b45b6,globalroute,9.9,0,10.1,1284,,,,committed flow rebuilt; cell link branch 27.8 ps after the register mean (slow); port registers 25.1 ps from their mean
-flow3-cts1,25b45b6+,cts,,,,,,,,gates of port registers moved after the tree; cell link branch +5.7 ps before repair and +27.8 ps after it under -max_skew 30
-flow3-cts2,25b45b6+,cts,18.3,0,10.0,,,,,-max_skew 0; port registers 20.1 ps from their mean (slow); SRAM lead 29.9 to 49.2 ps (slow)
+flow3-cts1,25b45b6+,cts,,,,,,,,gates of port registers moved after the tree; cell link branch +5.7 ps before repair and +27.8 ps after it under a skew bound of 30 ps
+flow3-cts2,25b45b6+,cts,18.3,0,10.0,,,,,skew bound 0; port registers 20.1 ps from their mean (slow); SRAM lead 29.9 to 49.2 ps (slow)
 flow3-route0,25b45b6,final,10.1,0,10.1,1284,0,11439,49987,committed flow routed; port registers 21.2 ps (slow) and 14.7 ps (fast) from their mean on extraction; setup +70.0 ps (slow) there
-flow3-route1,25b45b6+,final,10.3,0,10.2,1331,0,11289,48810,-max_skew 0 with port gates and registers moved and SRAM buffers sized; port registers 19.6 ps (slow) and 12.5 ps (fast) from their mean; SRAM lead 29.1 to 38.8 ps; setup +16.3 ps (slow) on extraction; not adopted, the committed tree passes the clock window with more setup slack
+flow3-route1,25b45b6+,final,10.3,0,10.2,1331,0,11289,48810,skew bound 0 with port gates and registers moved and SRAM buffers sized; port registers 19.6 ps (slow) and 12.5 ps (fast) from their mean; SRAM lead 29.1 to 38.8 ps; setup +16.3 ps (slow) on extraction; not adopted, the committed tree passes the clock window with more setup slack
 flow4-pdn1,ae65529+,signoff,,,,,0,11267,,drc grid ir power routing only; core stacks held to four columns and SRAM stacks to five rows under 1.6 um M8 straps; M5.W.3 M6.W.2 M7.W.2 cleared; IR drop rose to 2.52% (VDD) and 2.07% (VSS) at the parity SRAMs
 flow4-pdn2,ae65529+,signoff,,,,,0,11315,,drc grid ir power routing only; M8 straps over the SRAMs 0.6 um wide every 3.6 um; M5.W.3 M6.W.2 M7.W.2 cleared; IR drop 1.05% (VDD) and 1.03% (VSS)
 signoff-run2,6e118d4,signoff,33.9,0,7.3,,0,11176,,SIGNOFF PASS with 28 checks; own scan shift simulation failed: inferred clock gates had SE tied low

@@ -1,7 +1,7 @@
 Synthesis runs s1 to s4: size, clock gating and the parity width
 ================================================================
 
-These four runs synthesized the full RTL at the slow corner (SS) with the project's synthesis script, 4 threads. The worst slack below is the timer's figure with ideal clocks and fan-out wires, before any repair. The synthesizer's own layout estimate (FLOW-040) called the clock met in every run.
+These four runs synthesized the full RTL at the slow corner (SS) with the project's synthesis script, 4 threads. The worst slack below is the timer's figure with ideal clocks and fan-out wires, before any repair. The synthesizer's own layout estimate called the clock met in every run.
 
 .. list-table::
    :header-rows: 1
