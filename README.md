@@ -2,7 +2,7 @@
 
 `bicm` is the two-antenna BICM encoder of a broadcast head-end exciter for T2-Lite and NGH. It takes baseband frames of up to 128 channels from a 64-bit AXI4-Stream, encodes them with the 16,200-bit BCH and LDPC codes, interleaves the bits, maps them to rotated QPSK to 256QAM cells with the cyclic Q delay, precodes each cell pair across the two antennas (eSM), and sends one precoded pair per cycle on a credit-based cell link with its time-interleaver address. A 257-bit DRAM pass-through crosses the block in two register stages, and an 8-bit register ring on its own clock configures it. The block is one flat level in ASAP7 at 943 ps, with 13 SRAM macros.
 
-![placed layout](doc/layout.png)
+![routed layout, shown as placement density with the macros](doc/layout.png)
 
 ## Targets and results
 
