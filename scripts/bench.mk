@@ -14,7 +14,7 @@ BENCH_RTL ?= $(or $(RTL_FILES),$(BENCH_PACKAGES) $(filter-out $(BENCH_PACKAGES),
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_MODELS ?= $(sort $(wildcard models/*.v))
 
-BENCH_SOURCES := tb/model/bicm_model_pkg.sv \
+BENCH_SOURCES ?= tb/model/bicm_model_pkg.sv \
                  tb/bicm_tb_pkg.sv \
                  tb/bicm_tb_source.sv \
                  tb/bicm_tb_receiver.sv \
