@@ -27,6 +27,10 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/bicm.v) \
 	CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 
+# Wiring check of an ECO after its incremental route
+# The layout tool checks the routed wiring for opens by its own command, which the tool-neutral ECO scripts source.
+ROUTE_CHECK_TCL = $(CURDIR)/tools/route_check.tcl
+
 # Layout tool on one script, for the checks, the netlist writer and the hand-off views
 LAYOUT_SCRIPT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
