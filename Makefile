@@ -96,12 +96,15 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist and GDS for sign-off
+# An ECO revision has its own final stage, on the routed database of its start revision.
 final: $(RESULTS)/6_final.gds
+ifeq ($(filter $(REV),$(ECO_REVS)),)
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(RESULTS)/5_route.odb flow/final_pre.tcl,$(call settings,Final,End))
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@ls -l $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
+endif
 
 # Hand-off views from the routed database
 # Each timing corner is written in a session of its own from constraints without driving cells. The mode constraints

@@ -59,3 +59,55 @@ ifneq ($(filter $(REV),$(PATCHED_REVS)),)
 RTL_FILES := $(call rev_rtl_files,$(REV))
 $(STAMPS)/synth: $(call rev_dir,$(REV))/design.json
 endif
+
+# ECO stage on the routed database of the start revision
+# The start revision is built by its own rules first. The script edits a copy of its routed database and writes the
+# ECO's fill stage, from which the flow's final report writes DEF, netlist and GDS. The constraints stay those of the
+# start revision. The changed paths are then read at the slow and the fast corner, before and after routing, each in a
+# session of its own.
+ifneq ($(filter $(REV),$(ECO_REVS)),)
+ECO_START_REV = $(ECO_START.$(REV))
+ECO_START_RESULTS = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_START_REV)
+ECO_LOG = $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/6_0_eco.log
+ECO_NAME = $(lastword $(subst -, ,$(REV)))
+ECO_SCRIPT = flow/$(ECO_NAME).tcl
+
+$(ECO_START_RESULTS)/6_final.odb: FORCE
+	@$(MAKE) --no-print-directory final REV=$(ECO_START_REV) BUILD=$(BUILD) THREADS=$(THREADS)
+
+$(STAMPS)/final: $(ECO_START_RESULTS)/6_final.odb FORCE
+	$(call stamp,$(ECO_START_RESULTS)/6_final.odb $(ECO_SCRIPT) flow/final_pre.tcl constraints/bicm_func.sdc,$(call settings,Final,End))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	@mkdir -p $(RESULTS) $(REPORTS) $(dir $(ECO_LOG))
+	@rm -f $(RESULTS)/6_1_fill.odb
+	@echo "eco: $(ECO_SCRIPT) on $(ECO_START_RESULTS)/6_final.odb"
+	@ECO_START_DB=$(abspath $(ECO_START_RESULTS)/6_final.odb) ROUTE_CHECK_TCL=$(ROUTE_CHECK_TCL) $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) \
+		RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	@grep -q "^$(ECO_NAME): wrote " $(ECO_LOG) || { tail -30 $(ECO_LOG); echo "eco: $(ECO_SCRIPT) failed"; exit 1; }
+	@grep -E "^$(ECO_NAME): " $(ECO_LOG)
+	cp $(ECO_START_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	cp $(ECO_START_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	$(LAYOUT) do-6_final.sdc do-6_report do-gds
+	@ls -l $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
+
+# Changed paths at both corners, before and after routing
+.PHONY: eco-paths
+eco-paths: $(foreach stage,placed routed,$(foreach corner,ss ff,$(REPORTS)/eco_paths_$(stage)_$(corner).rpt))
+	@paste $(REPORTS)/eco_paths_placed_ss.rpt $(REPORTS)/eco_paths_routed_ss.rpt \
+		$(REPORTS)/eco_paths_placed_ff.rpt $(REPORTS)/eco_paths_routed_ff.rpt \
+		| awk 'NR > 1 { printf "%-22s %9s %9s %9s %9s %9s %9s %9s %9s\n", $$1, $$2, $$3, $$5, $$6, $$8, $$9, $$11, $$12 }' \
+		> $(REPORTS)/eco_paths.rpt
+	@echo "eco-paths: setup and hold in ps, SS placed, SS routed, FF placed, FF routed"
+	@cat $(REPORTS)/eco_paths.rpt
+
+eco_paths_db.placed = $(RESULTS)/6_0_eco_placed.odb
+eco_paths_db.routed = $(RESULTS)/6_1_fill.odb
+$(REPORTS)/eco_paths_%.rpt: $(RESULTS)/6_final.gds flow/eco_paths.tcl
+	@PATHS_DB=$(eco_paths_db.$(word 1,$(subst _, ,$*))) PATHS_STAGE=$(word 1,$(subst _, ,$*)) \
+		PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_REPORT=$@ PATHS_CELLS='$(ECO_NAME)_*' \
+		PATHS_LIBS="$(call corner_libs,$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z))" \
+		PATHS_SDC=constraints/bicm_func.sdc PATHS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) flow/eco_paths.tcl > $(REPORTS)/eco_paths_$*.log 2>&1 \
+		|| { tail -20 $(REPORTS)/eco_paths_$*.log; exit 1; }
+endif
