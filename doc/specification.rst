@@ -224,6 +224,43 @@ Step 0 returns ``x2`` exactly, so a block without ``PH_EN`` is computed as step 
 
 In the ``base`` revision ``x2`` passes unchanged, and the pipeline has the same length.
 
+ECO 1 (``base-eco1`` and ``ph-eco1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 lets the host read ``DROPPED`` in service: a read returns the count and restarts it, as the interface description gives under Reading ``DROPPED``. It is built as a change of the routed ``base`` and ``ph`` layouts, so both revisions keep their placement, clock tree and timing views.
+
+``bicm_cfg`` fetches a register read in the cycle after its capture (``register_done``), which is also the cycle in which it raises ``cfg_ack``. The fetch of ``DROPPED`` restarts the count in that cycle. The count register then takes, in falling priority:
+
+* 0 while the core is in reset;
+* ``drop`` (0 or 1) on a fetch of ``DROPPED``, that is ``register_done``, a read, address 2, and neither ``access_abandoned`` nor ``ring_rst_sync``;
+* the count plus ``drop`` below 65,535, or the count otherwise.
+
+``cfg_rdata`` takes the count in the same edge, so the value read is the count before the restart and no frame is lost or counted twice. The fetch strobe never crosses a clock domain. Only ``cfg_rdata``, held until the next access, crosses back, as for any read.
+
+In ``bicm_ring`` a read whose request has to wait for the previous handshake (only a cut read can still be running) is dropped from the wait at its byte 4, and ends ``REFUSED`` without a fetch. A request that starts in the cycle of byte 4 has its value in the ring node four ring cycles later (the core acknowledges within six core cycles, well inside one ring cycle, and the acknowledge takes two ring synchronizer stages), while the node decides on the status six ring cycles after byte 4 arrived. So every read that is fetched is also accepted, unless the core is reset meanwhile.
+
+``ID`` gains bit 4, so ``base-eco1`` reads 0x42490011 and ``ph-eco1`` 0x42490012.
+
+The layout change is 34 cells, wired by register name on the routed database (``flow/eco1.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - Address decode (address 0 apart from bit 1)
+     - 5
+   * - Fetch strobe and its inverse
+     - 4
+   * - Next count (16 bits) and clock gate enable
+     - 17
+   * - ``drop`` from its register's inverted output
+     - 1
+   * - ``ID`` bit 4
+     - 2
+   * - Wait release at byte 4 in the ring node
+     - 5
+
 Block structure
 ---------------
 
