@@ -15,7 +15,7 @@ include scripts/eco.mk
 
 .PHONY: all synth floorplan globalplace place cts globalroute route final views views-commit signoff timing equivalence \
 	reference check-reference-bad check-place-bad check-floorplan check-floorplan-bad check-macros check-macros-bad pin-table \
-	early picture picture-routed ci ci-signoff ci-layout clean
+	early picture picture-routed picture-eco check-release check-release-bad eco-paths ci ci-signoff ci-layout clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -300,6 +300,12 @@ picture: $(RESULTS)/3_place.def
 picture-routed: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=640 \
 		PICTURE_ROUTING=1 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl
+
+# Picture of an ECO revision around its new cells, which are highlighted
+picture-eco: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=doc/$(lastword $(subst -, ,$(REV))).png \
+		PICTURE_WIDTH=640 PICTURE_CELLS='$(lastword $(subst -, ,$(REV)))_*' FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -exit flow/eco_picture.tcl
 
 # Checks of every landing
 # The sign-off part reads the sources alone. The layout part runs the flow through global placement with its checks,

@@ -241,7 +241,7 @@ In ``bicm_ring`` a read whose request has to wait for the previous handshake (on
 
 ``ID`` gains bit 4, so ``base-eco1`` reads 0x42490011 and ``ph-eco1`` 0x42490012.
 
-The layout change is 34 cells, wired by register name on the routed database (``flow/eco1.tcl``):
+The layout change is 37 cells, wired by register name on the routed database (``flow/eco1.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ The layout change is 34 cells, wired by register name on the routed database (``
    * - ``drop`` from its register's inverted output
      - 1
    * - ``ID`` bit 4
-     - 2
+     - 5
    * - Wait release at byte 4 in the ring node
      - 5
 

@@ -149,14 +149,16 @@ move_pin $enable $enable_next
 puts "eco1: count clock gate [$driver getName]"
 
 # Set bit 4 of ID
-# The read data register loads on every acknowledged read, so bit 4 is set whenever the address is 0.
-set id_hit [gate id_hit AND2x2 [list A $addr_zero B $addr_n(1)]]
-set rdata_flop [register "u_cfg.cfg_rdata\[4\]"]
-if {[clock_gate_of $rdata_flop] eq ""} {
-    error "eco1: cfg_rdata\[4\] has no clock gate, so its D input would load on every cycle"
-}
-set rdata_d [$rdata_flop findITerm D]
-move_pin $rdata_d [gate rdata_4 OR2x2 [list A [$rdata_d getNet] B $id_hit]]
+# cfg_rdata takes the register value on a read that is not a setup access finishing in that cycle, whose state
+# memory data would win. Bit 4 is set on such a read of address 0.
+set setup_request_n [register_net u_cfg.st_req QN]
+set setup_ack_n [register_net u_ti_addr.st_ack QN]
+set busy [gate busy INVx1 [list A $busy_n]]
+set id_read [gate id_read AND3x1 [list A $addr_zero B $addr_n(1) C $write_n]]
+set no_setup [gate no_setup OR2x2 [list A $setup_request_n B $setup_ack_n]]
+set id_load [gate id_load AND3x1 [list A $id_read B $busy C $no_setup]]
+set rdata_d [[register "u_cfg.cfg_rdata\[4\]"] findITerm D]
+move_pin $rdata_d [gate rdata_4 OR2x2 [list A [$rdata_d getNet] B $id_load]]
 
 # Registers of the ring node that the change reads
 set ring_reset_n [register_net u_ring.ring_rst QN]
@@ -315,6 +317,21 @@ puts $out "pins moved to new nets: [llength $moved_pins]"
 foreach line $moved_pins {
     puts $out "  $line"
 }
+set touched {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched [$net getName]
+        }
+    }
+}
+foreach line $moved_pins {
+    lappend touched [lindex $line 1]
+}
+set touched [lsort -unique $touched]
+puts $out "nets touched (new, with a new load, or with a pin moved off): [llength $touched]"
+puts "eco1: [llength $touched] nets touched"
 puts $out "fill cells taken out: [llength $fill_taken]"
 puts $out "fill cells put in: $refill"
 close $out

@@ -3,16 +3,16 @@
 CI_SIGNOFF_DIR ?= $(BUILD)/signoff-ci
 MODEL_DIR ?= $(BUILD)/model
 
-.PHONY: ci-sources ci-sources-ph ci-tables ci-generated ci-model
+.PHONY: ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-tables ci-generated ci-model
 
 # Sign-off's source checks: lock, design, bench, coverage and mutants
 ci-sources:
 	signoff run signoff/bicm.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 
-# The same checks of the phase-hopping revision, on its patched copy of the sources
-ci-sources-ph: $(PH_RTL_DIR)/design.json
-	signoff run signoff/bicm.toml -D rev=ph -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
-		--out $(CI_SIGNOFF_DIR)-ph
+# The same checks of each patched revision, on its copy of the sources
+$(foreach rev,$(PATCHED_REVS),ci-sources-$(rev)): ci-sources-%: $(BUILD)/rtl-%/design.json
+	signoff run signoff/bicm.toml -D rev=$* -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+		--out $(CI_SIGNOFF_DIR)-$*
 
 # Check the LDPC tables, and show the check failing on the damaged table
 ci-tables:

@@ -10,27 +10,33 @@ synth = "$build/synth-ph-eco1/bicm.v"
 [frozen]
 start = "$build/layout/results/asap7/bicm/ph/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "the ECO changes logic only: the ports, pins, outline, the placement of every start cell and the clock tree stay those of the routed ph layout; fill cells around the new cells are taken out to free their sites, and the sites left over are filled again under new names"
+reason = "the ECO changes logic only: the ports, pins, outline, the placement of every start cell and the clock tree stay those of the routed ph layout"
 
 # size of the change
-# The edit adds about 35 cells (flow/eco1.tcl gives the count by function). Repair of the touched nets may add a few
-# buffers or resize the new cells. Fill cells are removed only where the new cells go, and refilled around them.
+# The change is 37 cells (the specification lists them by function). The start layout meets every limit on the
+# changed paths with margin, so repair is expected to add nothing, and 3 cells are allowed for it. The new cells sit
+# in sites freed from fill, so no start cell is moved, removed or resized. The nets that the change touches are the
+# 37 new ones, the 19 that lose a register or clock gate pin to a new cell, and the 35 register outputs that feed a
+# new cell: 91 in all, which bounds the rerouted nets.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-max = 120
-
-[[goal]]
-figure = "cells_removed"
-max = 80
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 91
 
 # hand-off views, written by make views from the routed database
 [[rebuilt]]
