@@ -186,7 +186,7 @@ puts "eco1: [llength $new_cells] cells added to the netlist"
 
 # Place the new cells
 # Each new cell takes the run of fill cells nearest to the mean place of the cells that it joins, start cells first,
-# then its new neighbours. The fill of that run is removed. No start cell moves.
+# then its new neighbours, where no signal wire runs on M1 or M2. The fill of that run is removed. No start cell moves.
 proc neighbours {inst} {
     set places {}
     foreach iterm [$inst getITerms] {
@@ -212,7 +212,48 @@ foreach y [array names fill_rows] {
     set fill_rows($y) [lsort -integer -index 0 $fill_rows($y)]
 }
 
-# Take the run of adjacent fill cells nearest to a place that is at least a width long
+# Signal wiring on M1 and M2 over each row, as spans in x
+# A new cell is kept clear of it, because its pins would meet that wiring and the router would move it aside.
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set row_origin [lindex [$first_row getOrigin] 1]
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    $shape_iterator begin [$net getWire]
+    while {[$shape_iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [[$via getBottomLayer] getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        set low [expr {($row_origin + (([$shape yMin] - $row_origin) / $row_height) * $row_height)}]
+        for {set y $low} {$y < [$shape yMax]} {incr y $row_height} {
+            lappend wiring($y) [list [$shape xMin] [$shape xMax]]
+        }
+    }
+}
+
+# Whether a span of a row is clear of that wiring
+proc clear_of_wiring {y x_low x_high} {
+    if {![info exists ::wiring($y)]} {
+        return 1
+    }
+    foreach span $::wiring($y) {
+        if {[lindex $span 1] > $x_low && [lindex $span 0] < $x_high} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Take the run of adjacent fill cells nearest to a place that is at least a width long and clear of wiring
 proc take_fill {width target_x target_y} {
     set best {}
     foreach y [array names ::fill_rows] {
@@ -230,7 +271,7 @@ proc take_fill {width target_x target_y} {
                 if {$end - $x >= $width} break
                 incr last
             }
-            if {$end - $x >= $width && $last < [llength $row]} {
+            if {$end - $x >= $width && $last < [llength $row] && [clear_of_wiring $y $x [expr {$x + $width}]]} {
                 set best [list $cost $y $first $last]
             }
         }
@@ -303,6 +344,24 @@ if {$violations > 0} {
     puts "eco1: $violations violations after repair"
 }
 
+# Count the nets that the change touches
+# They are the new ones, the register outputs that gain a load and the nets that lose a pin to a new cell. The router
+# should reroute these alone.
+set touched {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched [$net getName]
+        }
+    }
+}
+foreach line $moved_pins {
+    lappend touched [lindex $line 1]
+}
+set touched [lsort -unique $touched]
+puts "eco1: [llength $touched] nets touched"
+
 # Route the changed nets in detail
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
 source $::env(ROUTE_CHECK_TCL)
@@ -317,21 +376,10 @@ puts $out "pins moved to new nets: [llength $moved_pins]"
 foreach line $moved_pins {
     puts $out "  $line"
 }
-set touched {}
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend touched [$net getName]
-        }
-    }
-}
-foreach line $moved_pins {
-    lappend touched [lindex $line 1]
-}
-set touched [lsort -unique $touched]
 puts $out "nets touched (new, with a new load, or with a pin moved off): [llength $touched]"
-puts "eco1: [llength $touched] nets touched"
+foreach name $touched {
+    puts $out "  $name"
+}
 puts $out "fill cells taken out: [llength $fill_taken]"
 puts $out "fill cells put in: $refill"
 close $out
