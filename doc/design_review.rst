@@ -140,3 +140,64 @@ Writing QPSK in the standard's bit order changed the LDPC and the frame store wr
      - low
      - None. The design is built at 360, and elaboration stops with an error at 180, so the setting cannot be taken by mistake.
      - elaboration at 180 (not a run)
+
+Review of ECO 1
+---------------
+
+ECO 1 makes a read of ``DROPPED`` restart the count, as a change of the routed layouts of both revisions. Each edge case below was worked through the interface description and the RTL of ``bicm_cfg`` and ``bicm_ring`` before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A frame rejected in the core cycle in which the read is fetched. Cleared to 0, it would be lost. Not cleared, it would also be in the value read, and counted twice.
+     - high
+     - The count restarts at ``drop`` rather than 0, and ``cfg_rdata`` takes the count before that edge, so the frame counts in the new interval only.
+     - ``dropped`` (a rejection swept across the fetch cycle, sums checked exactly)
+   * - E2
+     - A saturated count. A plain increment would wrap to 0 and hide every rejection.
+     - medium
+     - 65,535 holds until a read, which returns it and restarts the count.
+     - ``dropped`` (read at the limit)
+   * - E3
+     - A read refused at byte 1 (core in reset, or a write pending) must clear nothing.
+     - medium
+     - None needed. Such a read raises no request, so the core never fetches it.
+     - ``dropped`` (both refusals, count kept)
+   * - E4
+     - A read that follows a cut read waits for the cut read's handshake. Started late, it can be fetched after its byte 4 has left, end ``REFUSED``, and still restart the count, so the frames it fetched are lost.
+     - high
+     - The ring node gives up a waiting read that has not started by its byte 4, and refuses it without a fetch. A read started by byte 4 has its value in the node two ring cycles before the status is decided.
+     - ``dropped`` (a read behind a cut read, swept across the clock phase)
+   * - E5
+     - A read cut after its byte 3 is fetched, and its value cannot reach the host.
+     - low
+     - None in the design: the cut is the host's own. The interface description states that the count restarts and the value is lost, and that a host must not cut a read of ``DROPPED``.
+     - ``dropped`` (cut after and before byte 3)
+   * - E6
+     - A ring reset while the read is in the core. Its acknowledge is abandoned, so a restart at the fetch would lose the count.
+     - medium
+     - The restart takes the same condition as the acknowledge, so a read that the core abandons clears nothing. A ring reset after the acknowledge loses the value with the packet, as the interface description states.
+     - ``dropped`` (ring reset around a read)
+   * - E7
+     - A core reset while the read is in flight.
+     - low
+     - None needed. The core reset clears the count in every revision, and the read ends ``ACCEPTED`` with the value fetched before the reset or ``REFUSED``.
+     - ``dropped`` (read across a core reset)
+   * - E8
+     - The fetch strobe crossing a clock domain.
+     - low
+     - None needed. The strobe is built in ``clk_core`` from the synchronized request, and only ``cfg_rdata``, held until the next access, crosses back, as for every read.
+     - sign-off's crossing check of each ECO netlist
+   * - E9
+     - The host cannot tell a block with the change from one without.
+     - medium
+     - ``ID`` gains bit 4 (0x42490011 and 0x42490012).
+     - every run (the testbench selects the rule by ``ID``)
+
