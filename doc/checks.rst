@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off covers function, timing and layout of ``bicm``. Five short checks of the project cover what it does not measure: the scan chains in shift simulation, unknown control outputs after reset, the SLVT share, the utilization of the core against the plan, and a report of the clock arrival at the port registers. A sixth holds the macro placement of the ``ph`` revision to that of ``base``. Each one prints its progress, ends with a line that names its figure, and fails with a non-zero exit when it misses its limit or cannot run. A missing file, a line that cannot be read and a simulation that does not finish are failures.
+Sign-off covers function, timing and layout of ``bicm``. Five short checks of the project cover what it does not measure: the scan chains in shift simulation, unknown control outputs after reset, the SLVT share, the utilization of the core against the plan, and a report of the clock arrival at the port registers. A sixth holds the macro placement of the ``ph`` revision to that of ``base``, and a seventh holds a clean build of ``base`` and ``ph`` to the checksums of release 1.0. Each one prints its progress, ends with a line that names its figure, and fails with a non-zero exit when it misses its limit or cannot run. A missing file, a line that cannot be read and a simulation that does not finish are failures.
 
 The checks take their inputs from make variables, so the same targets run on the placed and on the routed design. By default they read ``3_place`` of the revision that ``REV`` names. For the routed design, set ``CHECK_STAGE=6_final`` and ``CLOCK_STAGE=6_final``. The scripts are in ``scripts/``, and the simulator's command line is in ``tools/checks.mk``.
 
@@ -77,6 +77,16 @@ Run it on the routed layouts of both revisions::
 
   make check-macros REV=ph
 
+Released views of the frozen revisions
+--------------------------------------
+
+The ECO revisions start from the routed ``base`` and ``ph`` layouts, which must stay those of release 1.0. ``make check-release REV=base`` (or ``ph``) builds the revision's views and compares the checksum list of all 13 files (LEF, Liberty, constraints, both netlists, DEF, GDS and the three SPEF files) with ``views/REV/MANIFEST.sha256``, which holds the released checksums. Any difference fails it. ``make signoff`` of an ECO revision runs it on the start revision. ``make check-release-bad`` changes one checksum in a copy of the list and passes only when the comparison then fails.
+
+ECO revisions
+-------------
+
+For ``base-eco1`` and ``ph-eco1``, ``make checks CHECK_STAGE=6_final CLOCK_STAGE=6_final`` reads the ECO layout for the scan shift, the four-state reset (on the patched RTL and the ECO netlist), the SLVT share and the port clock report. The utilization check and the floorplan check read the start revision's placement, because the ECO keeps every cell of it in place and adds only the cells that sign-off's frozen check counts. ``make eco-paths REV=base-eco1`` reports the worst setup and hold path through each new cell at SS and FF, before and after routing, one corner to a session. It is a report and has no limit. Sign-off's timing judges the same paths.
+
 Running the checks
 ------------------
 
@@ -111,6 +121,9 @@ Each check writes its logs to ``build/bicm/checks/REV/``. Every run takes less t
    * - ``port-clock-bad``
      - ``tests/cases/port_clock_bad.tcl`` moves the core flops from the tree onto the clock port
      - no clock tree
+   * - ``check-release-bad``
+     - the first checksum of ``views/REV/MANIFEST.sha256`` changed in a copy
+     - the build differs from its release
    * - ``check-macros-bad``
      - ``tests/cases/macro_moved.sed`` moves the state macro one M4 track up and mirrors the second parity macro in a copy of the revision's routed DEF
      - the state macro at 2.208 um, and the parity macro turned ``FN`` in place of ``N``

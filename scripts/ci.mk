@@ -10,9 +10,12 @@ ci-sources:
 	signoff run signoff/bicm.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 
 # The same checks of each patched revision, on its copy of the sources
+# The ECO revisions run their testbench here, and their coverage and mutants in the whole sign-off, so that CI stays
+# near 20 minutes.
+CI_SOURCE_CHECKS = lock,design,bench,coverage,mutants
+$(foreach rev,$(ECO_REVS),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design,bench
 $(foreach rev,$(PATCHED_REVS),ci-sources-$(rev)): ci-sources-%: $(BUILD)/rtl-%/design.json
-	signoff run signoff/bicm.toml -D rev=$* -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
-		--out $(CI_SIGNOFF_DIR)-$*
+	signoff run signoff/bicm.toml -D rev=$* -D build=$(BUILD) --only $(CI_SOURCE_CHECKS) --out $(CI_SIGNOFF_DIR)-$*
 
 # Check the LDPC tables, and show the check failing on the damaged table
 ci-tables:
