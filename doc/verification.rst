@@ -189,6 +189,218 @@ The ``switchover`` run places its ring packets against block starts and first be
      - the next three blocks keep the moved set, and the first block after the next ``COMMIT`` carries the writes
      - as required
 
+ECO 1 runs
+----------
+
+ECO 1 changes what a read of ``DROPPED`` does. In ``base-eco1`` and ``ph-eco1`` a fetched read returns the count and restarts it, and a read that waits behind a cut read is refused without a fetch unless it has started by its byte 4. The testbench for these revisions is part of the ECO patch, so the frozen testbench stays as it is. You build and run it on a revision with ``make bench-base-eco1`` or ``make bench-ph-eco1``, which run every run that the revision's ``design.json`` lists, the ``dropped`` run included.
+
+The testbench tells the revisions apart by ``ID``. Bit 4 marks ECO 1, and it selects the rule by which every read of ``DROPPED`` is judged: counted since the core reset (1.0), or since the last fetched read (ECO 1).
+
+Judging a read of ``DROPPED``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fetch cycle of a read is not seen at the ports, so the scoreboard judges each accepted read against a window. Frames that the scoreboard saw rejected before byte 1 of the read reached the node were certainly counted before the fetch, and frames whose first beat came before the status byte left the node may have been. The reference model numbers the rejected frames in order and keeps the range of frames that earlier fetches have taken. An accepted read must return a value that this range allows, and the range then moves to the frames that the read took. A read in a quiet period has a window with no rejection in it, so its value is exact and the values of all reads since the core reset must add up to the frames rejected. A read whose value is lost with its packet (a cut read, or a ring reset after the fetch) moves the range without a value, and a read that may or may not have been fetched widens it. The next read in a quiet period makes the range exact again. A frame rejected in the fetch cycle is counted after the fetch, in the interval of the next read, and a count past 65,535 reads as 65,535.
+
+The window assumes that the intake counts a rejected frame within the two ring cycles between byte 1 and byte 3 of a read. A cut read is taken as fetched within nine ring cycles of its byte 3, the time by which an uncut read must be fetched.
+
+In the ECO revisions the existing runs read ``DROPPED`` by the same rule. ``rejects`` drives the count past 65,535 without reading it, because a read would restart it, and then checks 65,535 and 0 in two reads.
+
+The ``dropped`` run
+~~~~~~~~~~~~~~~~~~~
+
+Every case prints a progress line. One-beat frames, rejected at the cost of one cycle each, give the rejections. In ``base`` and ``ph`` the same run checks the 1.0 rule, in which no read changes the count, and does not require the outcomes that only ECO 1 produces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What is checked
+   * - Reads during a burst
+     - Reads back to back during 3,000 rejected frames. Each read lies within its window, and the reads and a closing read in a quiet period add up exactly to the frames rejected.
+   * - Rejection in the fetch cycle
+     - One frame per read, queued 20 to 99 core cycles after the read, so that the frame crosses the fetch cycle. The frame must fall before the fetch for some offsets and after it for others, and the values must add up to the 80 frames.
+   * - Write to ``DROPPED``
+     - Accepted, and the count is kept.
+   * - Read refused behind a pending write
+     - A read sent right after a write is refused at byte 1, and the count is kept.
+   * - Read refused in a core reset
+     - Byte 1 arrives with the core in reset, and the reset ends before byte 3. Six frames are rejected before byte 3 and must all be counted by the next read.
+   * - Read cut after byte 3
+     - The fetch completes and its value is lost: the next read returns only the frames rejected after the cut.
+   * - Read cut before byte 3
+     - Not executed, and the count is kept.
+   * - Read behind a cut read
+     - A read of ``DROPPED`` follows a cut read of ``ID`` or of ``DROPPED`` with 0 to 3 idle ring cycles, 32 trials at drifting clock phases, while 200 frames are rejected. After a cut read of ``ID``, an accepted read and the next quiet read must add up to the frames rejected, and after a refused read the next quiet read must return all of them. After a cut read of ``DROPPED`` the frames before its fetch are lost, and the reads are held to their windows. Both outcomes must occur in the ECO revisions.
+   * - Read across a core reset
+     - ``rst_core_n`` falls 2 to 9 ring cycles after the read is sent, while the read passes the node. An accepted read must return the count before the reset, and the next read returns only the frames rejected after it. Both outcomes must occur.
+   * - Ring reset before byte 3
+     - The packet is lost without a fetch, and the count is kept.
+   * - Ring reset after the fetch
+     - The reset comes after byte 4 has left the node with the value. The count has restarted, and the value is lost.
+   * - Ring reset one or two ring cycles after byte 3
+     - One cycle after byte 3 the reset lands between the request and the fetch, and two cycles after it lands behind the fetch. Either outcome is legal, and the next read must return one of the two counts. The run prints which one it saw.
+   * - Read at the limit
+     - 65,537 frames, a read that returns 65,535, and a next read that returns only the three frames rejected after it.
+
+Results
+~~~~~~~
+
+All runs were made on the patched copies that ``make rtl-base-eco1`` and ``make rtl-ph-eco1`` build. The ``ph`` column is ``make bench-ph``, the frozen testbench on the ``ph`` copy, which ECO 1 does not touch. The times are wall-clock seconds of one run on a machine shared with other jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``base-eco1``
+     - ``ph-eco1``
+     - ``ph``
+   * - ``workload``
+     - pass, 0.8 s
+     - pass, 1.2 s
+     - pass, 0.8 s
+   * - ``modes``
+     - pass, 0.8 s
+     - pass, 1.2 s
+     - pass, 1.2 s
+   * - ``resets``
+     - pass, 0.7 s
+     - pass, 1.3 s
+     - pass, 1.2 s
+   * - ``credits``
+     - pass, 0.6 s
+     - pass, 1.1 s
+     - pass, 0.9 s
+   * - ``ring``
+     - pass, 1.5 s
+     - pass, 1.6 s
+     - pass, 1.0 s
+   * - ``review``
+     - pass, 1.3 s
+     - pass, 1.3 s
+     - pass, 1.0 s
+   * - ``rejects``
+     - pass, 6.5 s
+     - pass, 6.4 s
+     - pass, 3.9 s
+   * - ``passthrough``
+     - pass, 0.5 s
+     - pass, 0.4 s
+     - pass, 0.3 s
+   * - ``qpsk``
+     - pass, 1.4 s
+     - pass, 1.1 s
+     - pass, 1.8 s
+   * - ``switchover``
+     - pass, 1.3 s
+     - pass, 1.3 s
+     - pass, 1.7 s
+   * - ``hopping``
+     - pass, 1.3 s
+     - pass, 1.2 s
+     - pass, 0.7 s
+   * - ``dropped``
+     - pass, 5.2 s
+     - pass, 5.4 s
+     - not in the frozen testbench
+
+The ``workload`` run prints ``frame_cycles`` 2,025 and ``latency_cycles`` 10 in both ECO revisions, as in 1.0. The ``dropped`` run takes about 115,000 core cycles, most of them for the 65,537 frames of the limit case. Behind a cut read it saw 24 reads accepted and 8 refused, the refused ones all with no idle cycle between the packets, whatever the clock phase. Across a core reset 4 reads were accepted and 4 refused, and a ring reset one ring cycle after byte 3 kept the count each time, two cycles after it restarted the count each time.
+
+The same testbench was also built on the frozen ``base`` RTL, in a scratch copy, to check the 1.0 rule. There the ``dropped``, ``rejects``, ``resets``, ``ring``, ``review`` and ``switchover`` runs pass. A read behind a cut read was accepted in all 32 trials, as the 1.0 rule allows. That copy was built from the testbench one revision before the timed ring reset above.
+
+Sign-off's source checks ran on each ECO revision with ``signoff run signoff/bicm.toml -D rev=REV -D build=build/bicm --only lock,design,bench,coverage,mutants -j 4``. Both give SIGNOFF PARTIAL, which is the verdict of a run limited by ``--only``. The lock check had no locked limits beside the working tree and was not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``base-eco1``
+     - ``ph-eco1``
+     - ``base`` and ``ph`` at release 1.0
+   * - design, bench
+     - pass, 12 runs
+     - pass, 12 runs
+     - pass, 11 runs
+   * - Coverage, lines and branches
+     - 98.9%, 99.2%
+     - 98.5%, 98.9%
+     - 98.2%, 98.9% and 97.8%, 98.6%
+   * - Mutants caught, all and control
+     - 93.3%, 80%
+     - 93.3%, 85%
+     - 93.3%, 80% and 93.3%, 85%
+
+No line or branch of the changed RTL is left uncovered. The survivors are the six of ``base`` and five of ``ph`` listed above for 1.0, with the same reasons, and the default draw holds no mutant in the changed RTL.
+
+Wrong designs
+~~~~~~~~~~~~~
+
+Two wrong designs were built in scratch copies, with the ECO patch applied and one part of it taken away, and the ``dropped`` run fails on both:
+
+* Without the clear of ``DROPPED`` on a fetch, the first read during the burst fails: ``scoreboard: DROPPED read returned 475, expected 53 to 213 (611 frames rejected since the core reset)``.
+* Without the give-up at byte 4 in the ring node, the read behind a cut read is accepted in all 32 trials, and the run fails with ``dropped: the read behind a cut read did not reach both outcomes``. The value returned still adds up, because at this clock ratio the late fetch comes back before byte 4 leaves. So what the run sees is the missing refusal, not a lost count.
+
+These two copies carry the testbench of the first patch revision. The checks that failed there are the same in the final testbench, and the hand-made mutants below, run with a later testbench, fail the same checks for the same two changes.
+
+Mutants in the changed RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the default draw holds no mutant in the changed RTL, ten were put into a scratch copy by hand, each switched on by a plusarg, and the ``dropped`` run was run with each. Seven fail it. The three that pass also pass ``ring``, ``resets``, ``review``, ``rejects`` and ``passthrough``, and the RTL gives the reasons below why no port stimulus can make them differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Mutant
+     - Result
+     - Failing check or reason
+   * - No clear on a fetch
+     - fails
+     - first read in the burst above its window
+   * - Count restarts at 0, losing a frame rejected in the fetch cycle
+     - fails
+     - closing read of the burst 16 frames short, one for each read whose fetch met a rejection
+   * - Count restarts at 1 always
+     - fails
+     - closing read of the burst two frames over
+   * - Fetch strobe without ``!access_we``
+     - fails
+     - write to ``DROPPED`` clears the count
+   * - Fetch strobe without ``hit_dropped``
+     - fails
+     - an ``ID`` read clears the count
+   * - ``ID`` without bit 4
+     - fails
+     - the 1.0 rule is applied and a read in the burst is below its window
+   * - No give-up at byte 4
+     - fails
+     - no read behind a cut read is refused
+   * - Fetch strobe without ``!access_abandoned``
+     - passes
+     - ``access_abandoned`` is cleared by the capture and set one cycle after it, so it is always low in the fetch cycle of a register read.
+   * - Fetch strobe without ``!ring_rst_sync``
+     - passes
+     - The ring reset and the request both leave ring registers on ring edges and cross through equal two-stage synchronizers, so the reset reaches the core in the cycle of the capture, where it stops the access, or at least ten cycles after the fetch. It never arrives in the cycle between.
+   * - Give-up at byte 4 also for a waiting write
+     - passes
+     - A write starts at its byte 8, at least nine ring cycles after byte 3 of any earlier read, and the handshake of a read ends within six ring cycles of its byte 3 (the sweep behind a cut read puts the end between five and six), so a write never waits. Coverage confirms that the waiting branch of a write is never taken.
+
+A second draw of sign-off's mutant check (``--only mutants --seed 2``) on ``base-eco1`` also passes its bars, with 90% of all mutants and 80% of control mutants caught and seven survivors. It draws no mutant in the changed lines either. Two of the survivors lie in the ring node's waiting logic, next to the ECO change:
+
+* ``bicm_ring.sv:239``, ``request_write`` stuck at 0. A write never waits, for the reason in the last row above, so the register is always 0.
+* ``bicm_ring.sv:263``, ``request_wait`` inverted in the clear of a waiting read at a core reset. The read then keeps waiting through the reset and starts after it. In the ECO revisions that start must still come before the read's byte 4 arrives, which is one ring cycle after its byte 3 when the packet has no idle cycles, and the reset takes at least two ring cycles to be seen and two more to clear. A packet with idle cycles between byte 3 and byte 4 alone would reach it, and the ring driver of the testbench spaces all bytes of a packet alike, so no run reaches it. This is a gap of the testbench.
+
+The other five survivors of that draw lie outside the changed RTL (clock pins of a register file macro and of a clock gate, a rounding clamp of the mapper, the frame store writer and the LDPC read row) and were not analysed further.
+
+Not covered in the ECO runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Whether a read behind a cut read has started by its byte 4 is not seen at the ports. The run checks the counts after each outcome and asks for both outcomes, so a design that never gives up, or always does, fails, but one that gives up a cycle early or late may pass.
+* In the ECO revisions the count is never read at exactly 65,534 or 65,535, because a read would restart it. Only a read past the limit is made, in a quiet period, and no read meets the limit while frames are still rejected.
+* The reference model's ``DROPPED`` functions have a self-test case, which passes, but it is not in the ECO patch. The revision copy holds no model self-test, so the continuous-integration self-test checks the 1.0 model alone.
+* A read in flight at a core reset is now seen to end ``ACCEPTED`` with its value checked, but only for ``DROPPED`` in the ECO testbench. The frozen testbench still reaches ``REFUSED`` alone for its ``ROT_C`` read.
+* The frozen revisions ``base`` and ``ph`` run the frozen testbench, which has no ``dropped`` run. The 1.0 rule of the new testbench was checked once on the frozen ``base`` RTL in a scratch copy, as stated under Results.
+
 Known gaps and misses
 ---------------------
 
