@@ -246,7 +246,7 @@ Every case prints a progress line. One-beat frames, rejected at the cost of one 
 Results
 ~~~~~~~
 
-All runs were made on the patched copies that ``make rtl-base-eco1`` and ``make rtl-ph-eco1`` build. The ``ph`` column is ``make bench-ph``, the frozen testbench on the ``ph`` copy, which ECO 1 does not touch. The times are wall-clock seconds of one run on a machine shared with other jobs.
+All runs were made on the patched copies that ``make rtl-base-eco1`` and ``make rtl-ph-eco1`` build from the ECO patch of commit ``5c7cdcd``. The ``ph`` column is ``make bench-ph``, the frozen testbench on the ``ph`` copy, which ECO 1 does not touch. The times are wall-clock seconds of one run on a machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -256,52 +256,52 @@ All runs were made on the patched copies that ``make rtl-base-eco1`` and ``make 
      - ``ph-eco1``
      - ``ph``
    * - ``workload``
-     - pass, 0.8 s
      - pass, 1.2 s
+     - pass, 1.3 s
      - pass, 0.8 s
    * - ``modes``
-     - pass, 0.8 s
-     - pass, 1.2 s
+     - pass, 0.6 s
+     - pass, 1.0 s
      - pass, 1.2 s
    * - ``resets``
-     - pass, 0.7 s
-     - pass, 1.3 s
+     - pass, 1.0 s
+     - pass, 1.0 s
      - pass, 1.2 s
    * - ``credits``
-     - pass, 0.6 s
-     - pass, 1.1 s
+     - pass, 0.9 s
+     - pass, 0.8 s
      - pass, 0.9 s
    * - ``ring``
-     - pass, 1.5 s
      - pass, 1.6 s
+     - pass, 1.2 s
      - pass, 1.0 s
    * - ``review``
-     - pass, 1.3 s
-     - pass, 1.3 s
+     - pass, 1.1 s
+     - pass, 1.0 s
      - pass, 1.0 s
    * - ``rejects``
-     - pass, 6.5 s
-     - pass, 6.4 s
+     - pass, 3.6 s
+     - pass, 3.5 s
      - pass, 3.9 s
    * - ``passthrough``
-     - pass, 0.5 s
-     - pass, 0.4 s
+     - pass, 0.3 s
+     - pass, 0.3 s
      - pass, 0.3 s
    * - ``qpsk``
-     - pass, 1.4 s
      - pass, 1.1 s
+     - pass, 1.4 s
      - pass, 1.8 s
    * - ``switchover``
-     - pass, 1.3 s
-     - pass, 1.3 s
+     - pass, 1.0 s
+     - pass, 1.5 s
      - pass, 1.7 s
    * - ``hopping``
-     - pass, 1.3 s
-     - pass, 1.2 s
+     - pass, 0.7 s
+     - pass, 1.1 s
      - pass, 0.7 s
    * - ``dropped``
-     - pass, 5.2 s
-     - pass, 5.4 s
+     - pass, 3.2 s
+     - pass, 3.3 s
      - not in the frozen testbench
 
 The ``workload`` run prints ``frame_cycles`` 2,025 and ``latency_cycles`` 10 in both ECO revisions, as in 1.0. The ``dropped`` run takes about 115,000 core cycles, most of them for the 65,537 frames of the limit case. Behind a cut read it saw 24 reads accepted and 8 refused, the refused ones all with no idle cycle between the packets, whatever the clock phase. Across a core reset 4 reads were accepted and 4 refused, and a ring reset one ring cycle after byte 3 kept the count each time, two cycles after it restarted the count each time.
@@ -330,7 +330,7 @@ Sign-off's source checks ran on each ECO revision with ``signoff run signoff/bic
      - 93.3%, 85%
      - 93.3%, 80% and 93.3%, 85%
 
-No line or branch of the changed RTL is left uncovered. The survivors are the six of ``base`` and five of ``ph`` listed above for 1.0, with the same reasons, and the default draw holds no mutant in the changed RTL.
+No line or branch of the changed RTL is left uncovered. Three branches next to it are not reached: a ring reset while the core runs an access (``bicm_cfg.sv`` line 170), a waiting read at a core reset (``bicm_ring.sv`` line 263) and a waiting write (line 281 of the same file). The survivors are the six of ``base`` and five of ``ph`` listed above for 1.0, with the same reasons, and the default draw holds no mutant in the changed RTL.
 
 Wrong designs
 ~~~~~~~~~~~~~
