@@ -275,37 +275,7 @@ Addresses are in 32-bit words. Unlisted addresses read as 0, and writes to them 
      - RW
      - Setup of channel ``c`` (``DEPTH_M1`` in 31:28, ``BASE`` in 27:0), held in the state memory.
 
-Reading ``DROPPED``
-~~~~~~~~~~~~~~~~~~~
-
-``DROPPED`` rises by one for each rejected frame and holds at 65,535. In ``base`` and ``ph`` only a core reset clears it.
-
-In the ECO revisions (``base-eco1`` and ``ph-eco1``) a read also restarts the count. The core fetches a read's value in one core cycle, the cycle in which it acknowledges the read to the ring node. In that cycle ``DROPPED`` returns the count as it stands and restarts from 0, or from 1 if a frame is rejected in that same cycle. The values of successive accepted reads therefore add up exactly to the frames rejected between them, and no frame is counted twice. A saturated count holds 65,535 until the next read.
-
-.. list-table:: A read of ``DROPPED`` in the ECO revisions
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Case
-     - Outcome
-   * - Accepted read
-     - Returns the count and restarts it. A frame rejected in the fetch cycle counts in the new interval.
-   * - Read refused at byte 1 (core in reset, or a write pending)
-     - Never fetched. The count is kept.
-   * - Read that waits behind a cut read and is not started by its byte 4
-     - Refused without a fetch. The count is kept.
-   * - Packet cut before its byte 3 has arrived
-     - Not executed. The count is kept.
-   * - Packet cut after its byte 3 has arrived
-     - The fetch has started and completes. The count restarts, and the value is lost with the cut packet. A host that needs every rejected frame must not cut a read of ``DROPPED``.
-   * - Ring reset before the core fetches the read
-     - Not fetched. The count is kept.
-   * - Ring reset after the core has fetched the read
-     - The count has restarted, and the value is lost with the packet.
-   * - Core reset while the read is in flight
-     - The read ends ``ACCEPTED`` with the value fetched before the reset, or ``REFUSED``. The reset clears the count in either case, so frames rejected before the reset that no accepted read returned are not reported.
-
- (16-bit registers sign-extend). Written values wait in a shadow set until a ``COMMIT`` moves them into the active set.
+``ROT`` and ``PRE`` are read back as the values last written (16-bit registers sign-extend). Written values wait in a shadow set until a ``COMMIT`` moves them into the active set.
 
 A ``COMMIT`` write leaves the commit pending, and ``COMMIT`` reads 1 from the write until the move. The move happens in the core cycle in which the next block takes its set, which is the block boundary at which the commit applies by the rule below. On an idle link the commit therefore stays pending until the next frame has been encoded. The move copies the shadow set as it stands at the start of that cycle:
 
@@ -338,6 +308,36 @@ A block takes its coefficient set, its ``PH_EN`` bit and its channel's ``CH_SETU
      - undefined
 
 The rotation values are ``round(2^14 cos(phi) / sqrt(E))`` and ``round(2^14 sin(phi) / sqrt(E))`` with the angles phi of 29.0, 16.8, 8.6 and atan(1/16) degrees and the mean energies E of 2, 10, 42 and 170 of the integer constellations.
+
+Reading ``DROPPED``
+~~~~~~~~~~~~~~~~~~~
+
+``DROPPED`` rises by one for each rejected frame and holds at 65,535. In ``base`` and ``ph`` only a core reset clears it.
+
+In the ECO revisions (``base-eco1`` and ``ph-eco1``) a read also restarts the count. The core fetches a read's value in one core cycle, the cycle in which it acknowledges the read to the ring node. In that cycle ``DROPPED`` returns the count as it stands and restarts from 0, or from 1 if a frame is rejected in that same cycle. The values of successive accepted reads therefore add up exactly to the frames rejected between them, and no frame is counted twice. A saturated count holds 65,535 until the next read.
+
+.. list-table:: A read of ``DROPPED`` in the ECO revisions
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Accepted read
+     - Returns the count and restarts it. A frame rejected in the fetch cycle counts in the new interval.
+   * - Read refused at byte 1 (core in reset, or a write pending)
+     - Never fetched. The count is kept.
+   * - Read that waits behind a cut read and is not started by its byte 4
+     - Refused without a fetch. The count is kept.
+   * - Packet cut before its byte 3 has arrived
+     - Not executed. The count is kept.
+   * - Packet cut after its byte 3 has arrived
+     - The fetch has started and completes. The count restarts, and the value is lost with the cut packet. A host that needs every rejected frame must not cut a read of ``DROPPED``.
+   * - Ring reset before the core fetches the read
+     - Not fetched. The count is kept.
+   * - Ring reset after the core has fetched the read
+     - The count has restarted, and the value is lost with the packet.
+   * - Core reset while the read is in flight
+     - The read ends ``ACCEPTED`` with the value fetched before the reset, or ``REFUSED``. The reset clears the count in either case, so frames rejected before the reset that no accepted read returned are not reported.
 
 Resets
 ------
