@@ -85,7 +85,7 @@ The ECO revisions start from the routed ``base`` and ``ph`` layouts, which must 
 ECO revisions
 -------------
 
-For ``base-eco1`` and ``ph-eco1``, ``make checks CHECK_STAGE=6_final CLOCK_STAGE=6_final`` reads the ECO layout for the scan shift, the four-state reset (on the patched RTL and the ECO netlist), the SLVT share and the port clock report. The utilization check and the floorplan check read the start revision's placement, because the ECO keeps every cell of it in place and adds only the cells that sign-off's frozen check counts. ``make eco-paths REV=base-eco1`` reports the worst setup and hold path through each new cell at SS and FF, before and after routing, one corner to a session. It is a report and has no limit. Sign-off's timing judges the same paths.
+For ``base-eco1`` and ``ph-eco1``, ``make checks CHECK_STAGE=6_final CLOCK_STAGE=6_final`` reads the ECO layout for the scan shift, the four-state reset (on the patched RTL and the ECO netlist), the SLVT share and the port clock report. The scan shift traces the ECO netlist against the start revision's stitch report, since the ECO adds no flop. The utilization check and the floorplan check read the start revision's placement, because the ECO keeps every cell of it in place and adds only the cells that sign-off's frozen check counts. ``make eco-paths REV=base-eco1`` reports the worst setup and hold path through each new cell at SS and FF, before and after routing, one corner to a session. It is a report and has no limit. Sign-off's timing judges the same paths.
 
 Running the checks
 ------------------

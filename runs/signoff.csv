@@ -29,3 +29,33 @@ bicm-ph,setup_slack_ns,0.019266
 bicm-ph,synth_cells,43569
 bicm-ph,timed_endpoints,39600
 bicm-ph,wire_length_um,444712
+bicm-base-eco1,bench_frame_cycles,2025
+bicm-base-eco1,bench_latency_cycles,10
+bicm-base-eco1,cell_area_um2,7693.08
+bicm-base-eco1,core_area_um2,21949.3
+bicm-base-eco1,die_area_um2,23325.7
+bicm-base-eco1,excepted_endpoints,344
+bicm-base-eco1,exceptions,14
+bicm-base-eco1,hold_slack_ns,0.009903
+bicm-base-eco1,max_delays_ns,0.943
+bicm-base-eco1,period_ns,0.943
+bicm-base-eco1,power_mw,125.69
+bicm-base-eco1,setup_slack_ns,0.032204
+bicm-base-eco1,synth_cells,42400
+bicm-base-eco1,timed_endpoints,39256
+bicm-base-eco1,wire_length_um,434905
+bicm-ph-eco1,bench_frame_cycles,2025
+bicm-ph-eco1,bench_latency_cycles,10
+bicm-ph-eco1,cell_area_um2,7882.08
+bicm-ph-eco1,core_area_um2,21949.3
+bicm-ph-eco1,die_area_um2,23325.7
+bicm-ph-eco1,excepted_endpoints,344
+bicm-ph-eco1,exceptions,14
+bicm-ph-eco1,hold_slack_ns,0.006552
+bicm-ph-eco1,max_delays_ns,0.943
+bicm-ph-eco1,period_ns,0.943
+bicm-ph-eco1,power_mw,126.848
+bicm-ph-eco1,setup_slack_ns,0.019266
+bicm-ph-eco1,synth_cells,43235
+bicm-ph-eco1,timed_endpoints,39600
+bicm-ph-eco1,wire_length_um,445142

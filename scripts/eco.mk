@@ -70,6 +70,7 @@ ECO_START_REV = $(ECO_START.$(REV))
 ECO_START_RESULTS = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_START_REV)
 ECO_LOG = $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/6_0_eco.log
 UTILIZATION_DEF = $(ECO_START_RESULTS)/3_3_place_gp.def
+SCAN_REPORT = $(LAYOUT_DIR)/reports/asap7/bicm/$(ECO_START_REV)/scan_chains.txt
 ECO_NAME = $(lastword $(subst -, ,$(REV)))
 ECO_SCRIPT = flow/$(ECO_NAME).tcl
 
