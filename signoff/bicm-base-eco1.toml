@@ -16,8 +16,8 @@ reason = "the ECO changes logic only: the ports, pins, outline, the placement of
 # The change is 37 cells (the specification lists them by function). The start layout meets every limit on the
 # changed paths with margin, so repair is expected to add nothing, and 3 cells are allowed for it. The new cells sit
 # in sites freed from fill, so no start cell is moved, removed or resized. The nets that the change touches are the
-# 37 new ones, the 19 that lose a register or clock gate pin to a new cell, and the 35 register outputs that feed a
-# new cell: 91 in all, which bounds the rerouted nets.
+# 37 new ones, the 19 that lose a register or clock gate pin to a new cell, and the 33 register outputs that feed a
+# new cell: 89 in all (the ECO report counts them), which bounds the rerouted nets.
 [[goal]]
 figure = "cells_added"
 max = 40
@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 91
+max = 89
 
 # hand-off views, written by make views from the routed database
 [[rebuilt]]
