@@ -99,7 +99,7 @@ There are 16 chains. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the
 Hand-off views
 --------------
 
-``make views REV=base`` (or ``REV=ph``) builds every view from the routed database of that revision into ``build/bicm/views/REV/``. It writes ``MANIFEST.sha256`` there, the checksum list of all of them, which a release note can name. The LEF abstract, the three Liberty files and the mode constraints are kept in the repository under ``views/base/`` and ``views/ph/``, and sign-off compares them with a fresh build. Netlists, DEF, GDS and SPEF are not committed.
+``make views REV=base`` (or ``ph``, ``base-eco1``, ``ph-eco1``) builds every view from the routed database of that revision into ``build/bicm/views/REV/``. It writes ``MANIFEST.sha256`` there, the checksum list of all of them, which a release note can name. The LEF abstract, the three Liberty files and the mode constraints are kept in the repository under ``views/base/`` and ``views/ph/``, and sign-off compares them with a fresh build. Netlists, DEF, GDS and SPEF are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ Each committed view starts with a line that names its generator. The GDS is copi
 Revisions
 ---------
 
-Everything at the block's boundary is the same in both revisions. The differences are inside.
+Everything at the block's boundary is the same in all four revisions. The differences are inside. ``base`` and ``ph`` are release 1.0. ``base-eco1`` and ``ph-eco1`` are ECO 1 on their routed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -171,23 +171,49 @@ Everything at the block's boundary is the same in both revisions. The difference
    * - Figure
      - ``base``
      - ``ph``
-   * - Placed cells, without taps and fill
-     - 48,712
-     - 50,199
-   * - Core filled by cells and macros
-     - 51.1%
-     - 52.0%
+     - ``base-eco1``
+     - ``ph-eco1``
+   * - Placed cells, taps and fill left out
+     - 50,924
+     - 52,356
+     - 50,961
+     - 52,393
+   * - Core filled by cells and macros, with taps (sign-off's figure)
+     - 52.8%
+     - 53.7%
+     - 52.8%
+     - 53.7%
    * - Static drop, ``VDD``
      - 1.05%
      - 1.05%
+     - 1.05%
+     - 1.05%
    * - Setup slack, func, SS / TT / FF
-     - +87.1 / +224.0 / +272.2 ps
-     - +38.1 / +209.5 / +259.4 ps
+     - +32.2 / +195.6 / +251.5 ps
+     - +19.3 / +216.7 / +265.1 ps
+     - +32.2 / +194.9 / +250.3 ps
+     - +19.3 / +215.8 / +265.7 ps
    * - Hold slack, func, SS / TT / FF
-     - +6.2 / +4.4 / +5.2 ps
-     - +14.1 / +10.7 / +7.2 ps
-   * - ``clk_core`` port registers at SS, mean arrival and farthest from it
-     - 327.6 ps, 20.4 ps
-     - 312.5 ps, 17.1 ps
+     - +16.3 / +12.3 / +9.9 ps
+     - +19.8 / +12.8 / +5.9 ps
+     - +16.3 / +12.3 / +9.9 ps
+     - +18.3 / +12.0 / +6.6 ps
+   * - ``clk_core`` port registers, farthest from their mean arrival
+     - 17.6 ps
+     - 12.5 ps
+     - 17.6 ps
+     - 12.5 ps
 
-The slack figures come from sign-off's timing with extracted parasitics. Paths into and out of the SRAMs are estimates, because their views are typical only.
+The figures come from sign-off runs signoff-run5, signoff-ph3, signoff-base-eco1 and signoff-ph-eco1, and the slack figures from sign-off's timing with extracted parasitics. Paths into and out of the SRAMs are estimates, because their views are typical only.
+
+ECO 1 at the top level
+----------------------
+
+``base-eco1`` and ``ph-eco1`` change the block's behaviour at the register ring only:
+
+* A read of ``DROPPED`` returns the frames rejected since the previous read, or since the core reset, and restarts the count. Software that summed the values of 1.0, or read them as a running total, must now add the values up. A host must not cut a read of ``DROPPED``, because a cut read after its byte 3 restarts the count and loses the value.
+* ``ID`` reads 0x42490011 in ``base-eco1`` and 0x42490012 in ``ph-eco1``, so software can tell a block with the change by bit 4.
+* A read that closely follows a cut read is refused without a fetch when it cannot start by its byte 4. 1.0 refused such a read too, but after fetching it.
+
+The ECO leaves alone everything else at the boundary: the outline, pins and pin order, power pins and grid, macros, placement, clock tree and scan chains (the new gates hold no flop), the port budgets and the latency. The LEF abstract is the same as that of the 1.0 revision apart from its first line, so the top level can keep its abstract. The timing models and mode constraints are written anew from the ECO layout, and they differ from 1.0 in small amounts and in the register named as each port delay's reference pin, so time the ECO revision with its own views from ``views/base-eco1/`` or ``views/ph-eco1/``. The changed paths, all inside the block, have at least +69.8 ps of setup slack at SS and +50.8 ps of hold slack at FF after routing (the run records of the two ECO runs).
+

@@ -1,10 +1,100 @@
-Release 1.0
-===========
+Releases
+========
 
-This release hands over both revisions of ``bicm``, built from commit ``68ebe98``. Later commits change documents and run records only, none of the files that the build reads. Both revisions sit in the same outline (die 213.84 x 109.08 um), with the same pins and macro placement, so either can be placed at the top without moving anything.
+Release 1.1
+-----------
+
+Release 1.1 adds ECO 1 to both revisions of release 1.0. In ``base-eco1`` and ``ph-eco1`` a read of ``DROPPED`` returns the count and restarts it, and ``ID`` has bit 4 set, as the interface description gives. Each is the routed layout of its 1.0 revision with 37 gates added by ``flow/eco1.tcl``, so the outline, pins, macros, placement and clock tree of 1.0 stay. ``base`` and ``ph`` are handed over unchanged from release 1.0.
+
+The layouts and views of the ECO revisions were built from commit ``bc31b07``. Commits ``47a6270`` and ``5792ef4`` change only the scan check's report path and tighten the goal on rerouted nets from 91 to 89, and the release runs ran at ``5792ef4`` on the same builds. Later commits change documents and run records only.
 
 Sign-off
---------
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``make signoff`` (clean clone, with ``--record``)
+     - ``signoff run ... --release`` (same build)
+     - Project's own checks
+   * - ``base``
+     - SIGNOFF PASS, 28 checks (run signoff-run5, release 1.0)
+     - SIGNOFF PASS, 29 checks
+     - all pass
+   * - ``ph``
+     - SIGNOFF PASS, 29 checks (run signoff-ph3, release 1.0)
+     - SIGNOFF PASS, 30 checks
+     - all pass
+   * - ``base-eco1``
+     - SIGNOFF PASS, 29 checks with the frozen check against routed ``base`` (run signoff-base-eco1)
+     - RELEASE_BASE
+     - all pass, ``base`` equal to release 1.0
+   * - ``ph-eco1``
+     - SIGNOFF PASS, 29 checks with the frozen check against routed ``ph`` (run signoff-ph-eco1)
+     - RELEASE_PH
+     - all pass, ``ph`` equal to release 1.0
+
+The frozen check of each ECO revision found ports, pins, pin order, outline, placement and clock tree unchanged, 37 cells added, none moved, removed or resized, and 89 nets rerouted, which are the nets that the change touches. The runs' figures are in ``runs/signoff.csv`` and in the run records of both ECO runs.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make views REV=base-eco1`` and ``make views REV=ph-eco1`` build the same set of files as for 1.0. The LEF, Liberty and constraint files are kept in ``views/REV/`` with the checksum list of all of them (``MANIFEST.sha256``), and sign-off compares the kept views with each fresh build. Two builds in different folders, one of them the clean clone of the sign-off run, gave exactly these checksums (SHA-256).
+
+The LEF abstract of each ECO revision is the same as that of its 1.0 revision apart from the first line, which names the generator, so the top level needs no new abstract. The Liberty models and mode constraints are written anew from the ECO layouts. Their arcs differ from 1.0 by small amounts, and each constraint file names a different port register as the reference pin of its port delays, so time an ECO revision with its own views.
+
+``base-eco1``::
+
+  628c7e1f2c9f200b6107d5ebe989aebfcd608049656ca14b69058e26e39ba4fb  bicm.lef
+  ff8c85218afdb43c0e7021793d824dccfc3d209cddfbf1ade1ec1c5465bb80aa  bicm_ss.lib
+  3777dc51f574ac389efe9fb87fab49476f6d9c293abd66a9cf5a7c956655ef29  bicm_tt.lib
+  75fd0f991a72eefedd5ba95898372f579592f54e77f386267f0f57860264a19d  bicm_ff.lib
+  2eede9e9573560deba96ed2f24a996de327d3ebc4dfbeb8a92624e961fe41798  bicm_func.sdc
+  429f723d6375825ee2ee50eff61d091380def3b021bb321cabe5383af1dafc40  bicm_shift.sdc
+  95e936746b801e79c65c5e2e42136e0cab701295a706172db5345b609edd91d6  bicm.v
+  78b472288447ad24a0f989beac0370f827bb369b305906c192ff25e441d1ca9c  bicm_pg.v
+  5e3a1158309219b764c7024b2b7bb37edc70639e31c7b3fb7b8ff04cf25b0545  bicm.def
+  779f4a2cff3f554e9162f5d0186db7f98fbba4ef9264eab1f3e044782e432aad  bicm.gds
+  f66ceba1ea0d0fdcd2808a7bee236b8543cbca48a886096d57f7a464e03124c7  bicm_ss.spef
+  b55c65b5047a6057573daa463ab5194474bfef481383f14c5452ab2ab49fdcc6  bicm_tt.spef
+  710e722335237a2d38710f24f295308cdad77e9f695418057377e5af5340ee52  bicm_ff.spef
+
+``ph-eco1``::
+
+  6ab8cc161b617020ad37a237375bf52372c13a05f200ae8a3c0307009d72522e  bicm.lef
+  7dc376d48777172c69ce5c6b491de2a9f3bace37ebcaeb82e838be8ddc350439  bicm_ss.lib
+  9d8f6bd7a438f057712e08f9fd4372a720d424b2190f09fc93c01998c1ec2e9d  bicm_tt.lib
+  4e6be9258807838d364f6bbc5584ca36ffd3de26c3aff3ea26a906d66278fb4c  bicm_ff.lib
+  3543c6c7b1f2f9eddecd4ec4f2393b324457d0ec1e60cf1efdfa05ce8f299542  bicm_func.sdc
+  3da4404ff342924e80adef7add511d363f68dc0861e937ae8f33a8ed573afc9b  bicm_shift.sdc
+  ad4214fee511652dfe606a0561d193143a3ea596883bb37d632dd98989a25009  bicm.v
+  7a74d97663f6911f793db7628395774836f29ea246523aab32fcf2c57ba6accb  bicm_pg.v
+  1b636e3e7f55b11aaa124d03208a5834eaba81f1ddc60c82c39cb34213638091  bicm.def
+  33daf34ebe69d2cd801482a172538dd1b75240b0b63d4c85938dee35f67f03e4  bicm.gds
+  dd3b6012dd01f82b4c7fdbb3c82346c0f15897aa63d1d0141dcccff46e90c007  bicm_ss.spef
+  a3ccb5ee36f07ee7c75058965e50375739b307226f43bddf939c55764b3c6b74  bicm_tt.spef
+  af1d39f397089b16bce44baee81a4aabefcc971463df12485ad83f856485339c  bicm_ff.spef
+
+Open items
+~~~~~~~~~~
+
+Every open item of release 1.0 below stands for 1.1 as well. ECO 1 adds these:
+
+* A read of ``DROPPED`` whose packet is cut after its byte 3 restarts the count, and its value is lost. The interface description states this, and the host must not cut such a read.
+* The rule that a waiting read gives up at its byte 4 is checked through its outcomes in the ``dropped`` run, which sees both outcomes behind a cut read. A design that gave up a cycle early or late could pass it.
+* The testbench judges reads that overlap rejections against a window, because the fetch cycle is not seen at the ports. Reads in a quiet period are exact, and the sums over each sequence are checked exactly.
+* Mutants: the default draw holds no mutant of the changed RTL, and its survivors are those of 1.0. Of ten mutants of the changed RTL planted by hand in a scratch copy, seven fail the ``dropped`` run and three survive, each unreachable from the ports for the reason given in the verification document. A second draw leaves one survivor in the ring node (a waiting read at a core reset) that the testbench cannot reach, because its ring driver spaces the bytes of a packet evenly.
+* CI runs the testbench of the ECO revisions and leaves their coverage and mutants to the whole sign-off. The reference model's self-test in CI covers the 1.0 model only, so the ECO rule of the model is exercised by the testbench runs alone.
+* The sign-off runs of the ECO revisions found no locked limits beside their clean clones, so their lock check was not applicable. The release runs compared the lock and passed.
+
+Release 1.0
+-----------
+
+This release handed over both revisions of ``bicm``, built from commit ``68ebe98``. A clean build of any later commit gives the same files, which ``make check-release`` holds to the checksums below. Both revisions sit in the same outline (die 213.84 x 109.08 um), with the same pins and macro placement, so either can be placed at the top without moving anything.
+
+Sign-off
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +115,7 @@ Sign-off
 The figures of both runs are in ``runs/signoff.csv`` and the run record of run 5, and the README's target table gives them side by side.
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make views REV=base`` and ``make views REV=ph`` build every file below from the routed database into ``build/bicm/views/REV/``. The LEF, Liberty and constraint files are also kept in ``views/REV/``, and sign-off compares them with each fresh build. The others are not committed. The clean builds of the sign-off runs gave exactly these checksums (SHA-256), the same as an earlier build of the same commit in another folder.
 
@@ -64,7 +154,7 @@ Hand-off files
 The pin order, port budgets, clock latency, power pins and the register ring are described in the integration notes (Integration notes of bicm), and the ring's register map in the interface description.
 
 Open items
-----------
+~~~~~~~~~~
 
 * The NGH profile is not implemented. Its 16K LDPC tables (EN 303 105, DVB Document A160 annex E) could not be read here, and no table was made up. NGH frames are rejected at the intake.
 * The rule that QPSK takes parity interleaving only for the T2-Lite rates 1/3 and 2/5 is the T2-Lite annex of EN 302 755 as read, because the searches reached only the standard's contents, not the annex's text.
