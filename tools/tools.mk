@@ -1,6 +1,6 @@
 # Tools of the bicm build
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 SYNTHESIS_TOOL = gatesyn
 LAYOUT_TOOL = /usr/local/bin/laypnr
