@@ -28,11 +28,11 @@ Sign-off
      - all pass
    * - ``base-eco1``
      - SIGNOFF PASS, 29 checks with the frozen check against routed ``base`` (run signoff-base-eco1)
-     - RELEASE_BASE
+     - SIGNOFF PASS, 31 checks, the lock and the record compared
      - all pass, ``base`` equal to release 1.0
    * - ``ph-eco1``
      - SIGNOFF PASS, 29 checks with the frozen check against routed ``ph`` (run signoff-ph-eco1)
-     - RELEASE_PH
+     - SIGNOFF PASS, 31 checks, the lock and the record compared
      - all pass, ``ph`` equal to release 1.0
 
 The frozen check of each ECO revision found ports, pins, pin order, outline, placement and clock tree unchanged, 37 cells added, none moved, removed or resized, and 89 nets rerouted, which are the nets that the change touches. The runs' figures are in ``runs/signoff.csv`` and in the run records of both ECO runs.

@@ -41,3 +41,5 @@ eco1-try2,4944ca0,signoff,32.2,0,9.9,,0,11485,50958,base-eco1 (34-cell first ver
 eco1-ph-nets,550edd2,eco,,,,,,,,ph-eco1 frozen check on a copy of the 1.0 build: 91 nets rerouted of which 2 neighbours; gates now placed clear of M1 and M2 wiring and 89 rerouted
 signoff-base-eco1,bc31b07,signoff,32.2,0,9.9,,0,11485,50961,SIGNOFF PASS bicm-base-eco1 with 29 checks from a clean clone; frozen: 37 cells added and none moved removed or resized and 89 nets rerouted; base equals release 1.0; own checks pass after the scan report fix
 signoff-ph-eco1,bc31b07,signoff,19.3,0,6.6,,0,11674,52393,SIGNOFF PASS bicm-ph-eco1 with 29 checks from a clean clone; frozen: 37 cells added and none moved removed or resized and 89 nets rerouted; ph equals release 1.0; own checks pass after the scan report fix
+release-base-eco1,5792ef4,signoff,32.2,0,9.9,,0,11485,50961,signoff --release on the build of signoff-base-eco1 with the lock reachable: SIGNOFF PASS bicm-base-eco1 with 31 checks; lock and record compared
+release-ph-eco1,5792ef4,signoff,19.3,0,6.6,,0,11674,52393,signoff --release on the build of signoff-ph-eco1 with the lock reachable: SIGNOFF PASS bicm-ph-eco1 with 31 checks; lock and record compared

@@ -3,7 +3,7 @@ Sign-off run base-eco1: ECO 1 on the routed base layout
 
 ``make signoff REV=base-eco1 THREADS=8 SIGNOFF_ARGS=--record`` ran in a clean clone of commit ``bc31b07``. It removed the build folder, built the routed ``base`` layout from synthesis, ran the ECO stage (``flow/eco1.tcl``) on its database, wrote the views, resynthesised the patched RTL as the reference of equivalence, and ran the whole sign-off and the project's checks. It took 48 minutes on 8 threads, beside a second such run. Sign-off gave SIGNOFF PASS with 29 checks. ``make check-release`` found the ``base`` build equal to release 1.0 in all 13 files, and the floorplan check of ``base`` passed.
 
-The project's checks then stopped at the scan shift, which looked for the stitch report under the ECO revision, where the ECO writes none. The check now reads the start revision's report (commit ``47a6270``), because the ECO adds no flop, and all five checks passed on the same build. The same sign-off configuration with the goal on rerouted nets tightened from 91 to 89 (commit ``5792ef4``) ran with ``--release`` on that build, as given in the release note.
+The project's checks then stopped at the scan shift, which looked for the stitch report under the ECO revision, where the ECO writes none. The check now reads the start revision's report (commit ``47a6270``), because the ECO adds no flop, and all five checks passed on the same build. The same sign-off configuration with the goal on rerouted nets tightened from 91 to 89 (commit ``5792ef4``) ran with ``--release`` on that build, with the locked limits reachable: SIGNOFF PASS with 31 checks, the lock and the record compared.
 
 ::
 

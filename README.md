@@ -6,34 +6,37 @@
 
 ## Targets and results
 
-Both revisions are signed off in the same outline, with the same pins and macro placement. `make signoff` and `make signoff REV=ph`, each from a clean clone of commit `68ebe98`, gave SIGNOFF PASS from the machine's `signoff` command for `bicm-base` and `bicm-ph`, and the project's own checks passed on both routed layouts (runs signoff-run5 and signoff-ph3 in `runs/`). The figures below come from those two runs. Figures that rest on the SRAM views are estimates, because those views are typical only.
+Four revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), and the ECO revisions from commit `bc31b07` (runs signoff-base-eco1 and signoff-ph-eco1, whose own checks ran at `47a6270` after a fix of the scan check's report path). Figures that rest on the SRAM views are estimates, because those views are typical only.
 
-| Target | Limit | `base` (run 5) | `ph` (run ph3) |
-|---|---|---|---|
-| Setup, `clk_core` 943 ps with 5% OCV, SS (TT, FF) | slack at least 0 | +32 ps (+196, +252) | +19 ps (+217, +265) |
-| Hold, SS (TT, FF) | slack at least 0 | +16.3 ps (+12.3, +9.9) | +19.8 ps (+12.8, +5.9) |
-| Shift mode, 100 MHz, setup at SS and hold at FF | slack at least 0 | +515 ps, +9.9 ps | +549 ps, +5.9 ps |
-| Port registers around their mean clock arrival | 30 ps | 17.6 ps | 12.5 ps |
-| Throughput, 16QAM back to back (`frame_cycles`) | at most 2,025 cycles | 2,025 | 2,025 |
-| Read-to-output latency (`latency_cycles`) | at most 11 cycles | 10 | 10 |
-| Static IR drop, 3 mW per SRAM | 3% per rail | 1.05% | 1.05% |
-| SLVT share | at most 32% of cells | 9.5% | 11.0% |
-| Utilization of the scan-inserted netlist | 48% at freeze, about 52% with the drop | 50.0% (52.8% routed) | 50.8% (53.7% routed) |
-| Die, the same for both | 23,325 to 23,327 um2 | 213.84 x 109.08 um (23,325.7 um2) | the same, held by the frozen check |
-| Placed cells | about 46,000 and about 50,000 (limit 92,000) | 50,924 | 52,356 |
-| Router violations, DRC | none beyond a stock block's | 0, 0 | 0, 0 |
-| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 11 of 11; lines 98.2%, branches 98.9%; 93.3% and 80% | 11 of 11; 97.8%, 98.6%; 93.3% and 85% |
-| Scan chains in shift simulation | all 16 shift | 16 of 16 | 16 of 16 |
-| Control outputs after reset, four-state simulation | none unknown | none | none |
-| Equivalence, crossings, LVS, gate-level simulation, views rebuilt | pass | pass | pass |
-| Macro placement against `base` | unchanged | | 13 of 13 unchanged |
-| Power at the workload | (recorded) | 126 mW, 112 mW of it in the 13 SRAMs | 127 mW |
+| Target | Limit | `base` | `ph` | `base-eco1` | `ph-eco1` |
+|---|---|---|---|---|---|
+| Setup, `clk_core` 943 ps with 5% OCV, SS (TT, FF) | slack at least 0 | +32 ps (+196, +252) | +19 ps (+217, +265) | +32 ps (+195, +250) | +19 ps (+216, +266) |
+| Hold, SS (TT, FF) | slack at least 0 | +16.3 ps (+12.3, +9.9) | +19.8 ps (+12.8, +5.9) | +16.3 ps (+12.3, +9.9) | +18.3 ps (+12.0, +6.6) |
+| Shift mode, 100 MHz, setup at SS and hold at FF | slack at least 0 | +515 ps, +9.9 ps | +549 ps, +5.9 ps | +515 ps, +9.9 ps | +549 ps, +6.6 ps |
+| Port registers around their mean clock arrival | 30 ps | 17.6 ps | 12.5 ps | 17.6 ps | 12.5 ps |
+| Throughput, 16QAM back to back (`frame_cycles`) | at most 2,025 cycles | 2,025 | 2,025 | 2,025 | 2,025 |
+| Read-to-output latency (`latency_cycles`) | at most 11 cycles | 10 | 10 | 10 | 10 |
+| Static IR drop, 3 mW per SRAM | 3% per rail | 1.05% | 1.05% | 1.05% | 1.05% |
+| SLVT share | at most 32% of cells | 9.5% | 11.0% | 9.5% | 11.0% |
+| Utilization of the scan-inserted netlist | 48% at freeze, about 52% with the drop | 50.0% (52.8% routed) | 50.8% (53.7% routed) | as `base` (52.8% routed) | as `ph` (53.7% routed) |
+| Die, the same for all | 23,325 to 23,327 um2 | 213.84 x 109.08 um (23,325.7 um2) | the same, held by the frozen check | the same | the same |
+| Placed cells | about 46,000 and about 50,000 (limit 92,000) | 50,924 | 52,356 | 50,961 | 52,393 |
+| ECO against its start (frozen check) | no start cell moved; cells and nets as the change needs | | | 37 cells added, 0 moved, removed or resized, 89 nets rerouted | the same |
+| Router violations, DRC | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 11 of 11; lines 98.2%, branches 98.9%; 93.3% and 80% | 11 of 11; 97.8%, 98.6%; 93.3% and 85% | 12 of 12; 98.9%, 99.2%; 93.3% and 80% | 12 of 12; 98.5%, 98.9%; 93.3% and 85% |
+| Scan chains in shift simulation | all 16 shift | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
+| Control outputs after reset, four-state simulation | none unknown | none | none | none | none |
+| Equivalence, crossings, LVS, gate-level simulation, views rebuilt | pass | pass | pass | pass | pass |
+| Macro placement against `base` | unchanged | | 13 of 13 unchanged | all placement unchanged | all placement unchanged |
+| Power at the workload | (recorded) | 126 mW, 112 mW of it in the 13 SRAMs | 127 mW | 126 mW | 127 mW |
 
-On the same builds, `signoff run ... --release` also gave SIGNOFF PASS for both revisions, with the figures compared to the record (`doc/release.rst`).
+On the same builds, `signoff run ... --release` gave SIGNOFF PASS for every revision, with the figures compared to the record (`doc/release.rst`).
+
+![the 37 gates of ECO 1 in base-eco1, highlighted among the cells around them](doc/eco1.png)
 
 ## Status
 
-Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; the reference model and the self-checking testbench of both revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both revisions in one outline; the whole sign-off of both and the project's own checks; the hand-off views of both, with the LEF, Liberty and mode constraints kept in `views/`. `signoff/pending` is empty.
+Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. `signoff/pending` is empty.
 
 Open:
 
@@ -44,6 +47,7 @@ Open:
 * The cell link's free-running registers (`cl_valid`, `cl_up` and the credit input) sit behind no clock gate. Sign-off's port window passes (17.6 ps and 12.5 ps of 30).
 * Mutants survive that no port stimulus reaches (six in `base`, five in `ph`); `doc/verification.rst` gives each one's reason and the testbench's known gaps.
 * Hold at the fast corner is small in `ph` (+5.9 ps on a baseband capture register). Paths into and out of the SRAMs rest on their typical views at every corner.
+* ECO 1: a read of `DROPPED` cut after its byte 3 restarts the count and loses its value, as the interface description states. The byte-4 rule of the ring node is checked through its outcomes only. Three mutants of the changed RTL planted by hand survive as unreachable from the ports, and a second mutant draw leaves one in the ring node (a waiting read at a core reset) that the testbench cannot reach (`doc/verification.rst`). CI runs the ECO revisions' testbench but not their coverage and mutants, which run in `make signoff`, and the model's self-test in CI covers the 1.0 model only.
 * The netlists, DEF, GDS and SPEF of the hand-off are built by `make views` and named with their checksums in `doc/release.rst`, but are not committed, because committed netlists, GDS and SPEF are outside the project's scope. Sign-off therefore compares only the LEF, Liberty and constraint views with a fresh build.
 * The DRC deck ran on sign-off's default sample of 49 of the die's 242 windows.
 * The scan-inserted base netlist fills 50.0% of the core, not the 48% that fixed the outline at RTL freeze, because the QPSK change added about 1,900 cells in the frozen outline. The project's utilization check reads that netlist's first placement, where the specification states the figure, and passes under its limit of 52%. The drop adds only 2.6% of cells, against the planned 8%, so `ph` reaches 50.8% rather than 52%.
@@ -56,7 +60,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on both revisions, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. It takes 15 minutes on an otherwise idle machine.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of `base-eco1` and `ph-eco1`, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. It takes 15 minutes on an otherwise idle machine.
 
 Other targets:
 
@@ -67,9 +71,13 @@ Other targets:
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, port clock report) |
 | `make -f scripts/bench.mk bench` | every testbench run in Verilator |
 | `make rtl-ph`, `make bench-ph` | the patched sources of the phase-hopping revision, and every testbench run on them |
+| `make rtl-base-eco1`, `make bench-base-eco1` (and `ph-eco1`) | the same for the ECO revisions |
 | `make views REV=base` | hand-off views of a revision: LEF, Liberty at SS, TT and FF, netlists, DEF, GDS, SPEF and mode constraints, with a checksum list |
 | `make signoff` | everything from a clean tree to GDS, then the whole sign-off and the own checks |
 | `make signoff REV=ph` | the same for the phase-hopping revision, after the routed base layout that its frozen check starts from |
+| `make signoff REV=base-eco1` (or `ph-eco1`) | the start revision from a clean tree, its comparison with release 1.0, the ECO stage, views, the whole sign-off and the own checks |
+| `make eco-paths REV=base-eco1` | setup and hold through every gate of the ECO at SS and FF, before and after routing |
+| `make check-release REV=base` | a build's views against the checksums of its release |
 
 ## Documents
 
