@@ -246,7 +246,7 @@ Every case prints a progress line. One-beat frames, rejected at the cost of one 
 Results
 ~~~~~~~
 
-All runs were made on the patched copies that ``make rtl-base-eco1`` and ``make rtl-ph-eco1`` build from the ECO patch of commit ``5c7cdcd``. The ``ph`` column is ``make bench-ph``, the frozen testbench on the ``ph`` copy, which ECO 1 does not touch. The times are wall-clock seconds of one run on a machine shared with other jobs.
+All runs were made on the patched copies that ``make rtl-base-eco1`` and ``make rtl-ph-eco1`` build from the ECO patch as committed in ``bc31b07``. The ``ph`` column is ``make bench-ph``, the frozen testbench on the ``ph`` copy, which ECO 1 does not touch. The times are wall-clock seconds of one run on a machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
