@@ -60,7 +60,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of `base-eco1` and `ph-eco1`, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. It takes 15 minutes on an otherwise idle machine.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of `base-eco1` and `ph-eco1`, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `731655c` it passed in a clean clone with an empty HOME in 28 minutes, beside two sign-off runs. It has not been timed on an idle machine since the ECO revisions' testbench joined it, and it took 15 minutes there before.
 
 Other targets:
 
