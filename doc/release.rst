@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 adds ECO 1 to both revisions of release 1.0. In ``base-eco1`` and ``ph-eco1`` a read of ``DROPPED`` returns the count and restarts it, and ``ID`` has bit 4 set, as the interface description gives. Each is the routed layout of its 1.0 revision with 37 gates added by ``flow/eco1.tcl``, so the outline, pins, macros, placement and clock tree of 1.0 stay. ``base`` and ``ph`` are handed over unchanged from release 1.0.
 
-The layouts and views of the ECO revisions were built from commit ``bc31b07``. Commits ``47a6270`` and ``5792ef4`` change only the scan check's report path and tighten the goal on rerouted nets from 91 to 89, and the release runs ran at ``5792ef4`` on the same builds. Later commits change documents and run records only.
+Release 1.1 is built from commit ``731655c``. ``make signoff REV=base-eco1`` and ``make signoff REV=ph-eco1`` in clean clones of that commit gave SIGNOFF PASS with 31 checks each, the locked limits and the record compared, and every project check passed (runs rerun-base-eco1 and rerun-ph-eco1). The figures were recorded by the first runs, from commit ``bc31b07``, whose builds equal these, and ``--release`` ran on those builds. Commits after ``731655c`` change documents and run records only.
 
 Sign-off
 ~~~~~~~~
@@ -27,11 +27,11 @@ Sign-off
      - SIGNOFF PASS, 30 checks
      - all pass
    * - ``base-eco1``
-     - SIGNOFF PASS, 29 checks with the frozen check against routed ``base`` (run signoff-base-eco1)
+     - SIGNOFF PASS, 29 checks with the frozen check against routed ``base`` (run signoff-base-eco1, ``bc31b07``); again with 31 checks at ``731655c``, the lock and the record compared (run rerun-base-eco1)
      - SIGNOFF PASS, 31 checks, the lock and the record compared
      - all pass, ``base`` equal to release 1.0
    * - ``ph-eco1``
-     - SIGNOFF PASS, 29 checks with the frozen check against routed ``ph`` (run signoff-ph-eco1)
+     - SIGNOFF PASS, 29 checks with the frozen check against routed ``ph`` (run signoff-ph-eco1, ``bc31b07``); again with 31 checks at ``731655c``, the lock and the record compared (run rerun-ph-eco1)
      - SIGNOFF PASS, 31 checks, the lock and the record compared
      - all pass, ``ph`` equal to release 1.0
 
@@ -40,7 +40,7 @@ The frozen check of each ECO revision found ports, pins, pin order, outline, pla
 Hand-off files
 ~~~~~~~~~~~~~~
 
-``make views REV=base-eco1`` and ``make views REV=ph-eco1`` build the same set of files as for 1.0. The LEF, Liberty and constraint files are kept in ``views/REV/`` with the checksum list of all of them (``MANIFEST.sha256``), and sign-off compares the kept views with each fresh build. Two builds in different folders, one of them the clean clone of the sign-off run, gave exactly these checksums (SHA-256).
+``make views REV=base-eco1`` and ``make views REV=ph-eco1`` build the same set of files as for 1.0. The LEF, Liberty and constraint files are kept in ``views/REV/`` with the checksum list of all of them (``MANIFEST.sha256``), and sign-off compares the kept views with each fresh build. Three builds in different folders, two of them the clean clones of the sign-off runs, gave exactly these checksums (SHA-256).
 
 The LEF abstract of each ECO revision is the same as that of its 1.0 revision apart from the first line, which names the generator, so the top level needs no new abstract. The Liberty models and mode constraints are written anew from the ECO layouts. Their arcs differ from 1.0 by small amounts, and each constraint file names a different port register as the reference pin of its port delays, so time an ECO revision with its own views.
 
@@ -86,7 +86,7 @@ Every open item of release 1.0 below stands for 1.1 as well. ECO 1 adds these:
 * The testbench judges reads that overlap rejections against a window, because the fetch cycle is not seen at the ports. Reads in a quiet period are exact, and the sums over each sequence are checked exactly.
 * Mutants: the default draw holds no mutant of the changed RTL, and its survivors are those of 1.0. Of ten mutants of the changed RTL planted by hand in a scratch copy, seven fail the ``dropped`` run and three survive, each unreachable from the ports for the reason given in the verification document. A second draw leaves one survivor in the ring node (a waiting read at a core reset) that the testbench cannot reach, because its ring driver spaces the bytes of a packet evenly.
 * CI runs the testbench of the ECO revisions and leaves their coverage and mutants to the whole sign-off. The reference model's self-test in CI covers the 1.0 model only, so the ECO rule of the model is exercised by the testbench runs alone.
-* The sign-off runs of the ECO revisions found no locked limits beside their clean clones, so their lock check was not applicable. The release runs compared the lock and passed.
+* The first sign-off runs of the ECO revisions found no locked limits beside their clean clones, so their lock check was not applicable. The release runs and the second sign-off runs compared the lock and passed.
 
 Release 1.0
 -----------

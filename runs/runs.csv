@@ -43,3 +43,5 @@ signoff-base-eco1,bc31b07,signoff,32.2,0,9.9,,0,11485,50961,SIGNOFF PASS bicm-ba
 signoff-ph-eco1,bc31b07,signoff,19.3,0,6.6,,0,11674,52393,SIGNOFF PASS bicm-ph-eco1 with 29 checks from a clean clone; frozen: 37 cells added and none moved removed or resized and 89 nets rerouted; ph equals release 1.0; own checks pass after the scan report fix
 release-base-eco1,5792ef4,signoff,32.2,0,9.9,,0,11485,50961,signoff --release on the build of signoff-base-eco1 with the lock reachable: SIGNOFF PASS bicm-base-eco1 with 31 checks; lock and record compared
 release-ph-eco1,5792ef4,signoff,19.3,0,6.6,,0,11674,52393,signoff --release on the build of signoff-ph-eco1 with the lock reachable: SIGNOFF PASS bicm-ph-eco1 with 31 checks; lock and record compared
+rerun-base-eco1,731655c,signoff,32.2,0,9.9,,0,11485,50961,make signoff REV=base-eco1 from a clean clone with the lock reachable: SIGNOFF PASS with 31 checks (lock and record compared); base equals release 1.0; all own checks pass; views equal the committed checksums
+rerun-ph-eco1,731655c,signoff,19.3,0,6.6,,0,11674,52393,make signoff REV=ph-eco1 from a clean clone with the lock reachable: SIGNOFF PASS with 31 checks (lock and record compared); ph equals release 1.0; all own checks pass; views equal the committed checksums

@@ -19,6 +19,17 @@ The project's checks then stopped at the scan shift, which looked for the stitch
 
 The lock check was not applicable, because the clone had no locked limits beside it. The project's limits file is the locked one, and the release run compared it.
 
+A second ``make signoff REV=ph-eco1 THREADS=8`` ran in a clean clone of commit ``731655c``, which holds both fixes, with the locked limits reachable beside the clone (run rerun-ph-eco1). It gave SIGNOFF PASS with 31 checks, the lock and the record compared, and ``make`` ended with every project check passed, in 40 minutes beside a second such run::
+
+  check-release: the ph build equals its release in all 13 files
+  SIGNOFF PASS bicm-ph-eco1: 31 passed; not applicable: antenna, levels, faults
+  check_floorplan: all checks pass
+  check-scan: all 16 chains shift
+  check-xstate: no control output is unknown after reset
+  port_clock: done
+
+Its views equal the committed checksums, so three builds in different folders gave the same files.
+
 The change
 ----------
 

@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Four revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), and the ECO revisions from commit `bc31b07` (runs signoff-base-eco1 and signoff-ph-eco1, whose own checks ran at `47a6270` after a fix of the scan check's report path). Figures that rest on the SRAM views are estimates, because those views are typical only.
+Four revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), and the ECO revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal). Figures that rest on the SRAM views are estimates, because those views are typical only.
 
 | Target | Limit | `base` | `ph` | `base-eco1` | `ph-eco1` |
 |---|---|---|---|---|---|
