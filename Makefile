@@ -172,24 +172,27 @@ views-commit: $(VIEWS_DIR)/MANIFEST.sha256
 # Whole sign-off on a layout built from a clean tree, then the project's own checks
 # The build is removed first, so every stage runs again from synthesis. The ph revision is built in the frozen outline,
 # so the routed base layout is built first as the start of its frozen check and macro comparison. An ECO revision
-# builds its start revision on the way, whose views must equal the released ones; its resynthesised netlist is the
-# reference of equivalence, and the floorplan and utilization checks read its start revision's placement, which the
-# frozen check holds it to.
+# builds its start revision on the way, whose views, and those of the revision that first placed its cells, must equal
+# the released ones. Its resynthesised netlist is the reference of equivalence, and the floorplan and utilization
+# checks read the placement of that first revision, which the frozen checks hold every later one to.
 SIGNOFF_VARS = -D rev=$(REV) -D build=$(BUILD)
 SIGNOFF_ARGS ?=
 SIGNOFF_START = $(or $(ECO_START.$(REV)),$(REV))
+SIGNOFF_ROOT = $(call eco_root,$(REV))
+SIGNOFF_RELEASED = $(sort $(SIGNOFF_START) $(SIGNOFF_ROOT))
 signoff:
 	$(MAKE) --no-print-directory clean BUILD=$(BUILD)
 	$(if $(filter ph,$(REV)),$(MAKE) --no-print-directory final BUILD=$(BUILD) REV=base THREADS=$(THREADS))
 	$(MAKE) --no-print-directory final views $(if $(ECO_START.$(REV)),synth) BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS)
 	status=0; \
-	$(if $(ECO_START.$(REV)),$(MAKE) --no-print-directory check-release BUILD=$(BUILD) REV=$(SIGNOFF_START) THREADS=$(THREADS) || status=1;) \
+	$(if $(ECO_START.$(REV)),$(foreach rev,$(SIGNOFF_RELEASED),$(MAKE) --no-print-directory check-release BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS) || status=1;)) \
 	signoff run signoff/bicm.toml $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) REV=$(SIGNOFF_START) THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) REV=$(SIGNOFF_ROOT) THREADS=$(THREADS) || status=1; \
 	$(if $(filter ph,$(REV)),$(MAKE) --no-print-directory check-macros BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) \
 		CHECK_STAGE=6_final CLOCK_STAGE=6_final || status=1; \
-	$(if $(ECO_START.$(REV)),$(MAKE) --no-print-directory eco-paths BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
+	$(if $(filter $(REV),$(LOGIC_ECO_REVS)),$(MAKE) --no-print-directory eco-paths BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
+	$(if $(filter $(REV),$(SPARE_REVS)),$(MAKE) --no-print-directory spares check-spares-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	exit $$status
 
 # Released views of a revision
@@ -302,9 +305,10 @@ picture-routed: $(RESULTS)/6_final.gds
 		PICTURE_ROUTING=1 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl
 
 # Picture of an ECO revision around its new cells, which are highlighted
+ECO_CELLS = $(if $(filter $(REV),$(SPARE_REVS)),spare_*,$(lastword $(subst -, ,$(REV)))_*)
 picture-eco: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=doc/$(lastword $(subst -, ,$(REV))).png \
-		PICTURE_WIDTH=640 PICTURE_CELLS='$(lastword $(subst -, ,$(REV)))_*' FLOW_HOME=$(FLOW_HOME) \
+		PICTURE_WIDTH=640 PICTURE_CELLS='$(ECO_CELLS)' FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -exit flow/eco_picture.tcl
 
 # Checks of every landing
@@ -313,7 +317,7 @@ picture-eco: $(RESULTS)/6_final.gds
 # both own checks fail on damaged inputs.
 include scripts/ci.mk
 include scripts/checks.mk
-ci: ci-tables ci-generated ci-model ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-layout
+ci: ci-tables ci-generated ci-model ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-layout
 ci-layout: globalplace check-place-bad equivalence check-reference-bad check-floorplan check-floorplan-bad early
 
 clean:

@@ -3,7 +3,7 @@
 CI_SIGNOFF_DIR ?= $(BUILD)/signoff-ci
 MODEL_DIR ?= $(BUILD)/model
 
-.PHONY: ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-tables ci-generated ci-model
+.PHONY: ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-tables ci-generated ci-model
 
 # Sign-off's source checks: lock, design, bench, coverage and mutants
 ci-sources:
@@ -11,9 +11,10 @@ ci-sources:
 
 # The same checks of each patched revision, on its copy of the sources
 # The ECO revisions run their testbench here, and their coverage and mutants in the whole sign-off, so that CI stays
-# near 20 minutes.
+# near 20 minutes. The revisions with spare cells have the sources and testbench of ECO 1, which CI has run already.
 CI_SOURCE_CHECKS = lock,design,bench,coverage,mutants
 $(foreach rev,$(ECO_REVS),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design,bench
+$(foreach rev,$(SPARE_REVS),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design
 $(foreach rev,$(PATCHED_REVS),ci-sources-$(rev)): ci-sources-%: $(BUILD)/rtl-%/design.json
 	signoff run signoff/bicm.toml -D rev=$* -D build=$(BUILD) --only $(CI_SOURCE_CHECKS) --out $(CI_SIGNOFF_DIR)-$*
 

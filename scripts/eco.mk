@@ -5,12 +5,20 @@
 PATCHES.ph = eco/ph.patch
 PATCHES.base-eco1 = eco/eco1.patch
 PATCHES.ph-eco1 = eco/ph.patch eco/eco1.patch
-PATCHED_REVS = ph base-eco1 ph-eco1
+PATCHES.base-eco2 = $(PATCHES.base-eco1)
+PATCHES.ph-eco2 = $(PATCHES.ph-eco1)
+PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2
 
 # A revision whose layout is an ECO on the routed database of an earlier one
 ECO_START.base-eco1 = base
 ECO_START.ph-eco1 = ph
-ECO_REVS = base-eco1 ph-eco1
+ECO_START.base-eco2 = base-eco1
+ECO_START.ph-eco2 = ph-eco1
+ECO_REVS = base-eco1 ph-eco1 base-eco2 ph-eco2
+
+# The revision whose flow placed every start cell, and the ECO revisions that change the logic
+eco_root = $(if $(ECO_START.$(1)),$(call eco_root,$(ECO_START.$(1))),$(1))
+LOGIC_ECO_REVS = base-eco1 ph-eco1
 
 FROZEN_RTL_FILES := $(RTL_FILES)
 FROZEN_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -62,15 +70,18 @@ endif
 
 # ECO stage on the routed database of the start revision
 # The start revision is built by its own rules first. The script edits a copy of its routed database and writes the
-# ECO's fill stage, from which the flow's final report writes DEF, netlist and GDS. The constraints stay those of the
+# ECO's fill stage, from which the flow's final report writes DEF, netlist and GDS. A script that asks for another
+# attempt has listed places to avoid, which the next attempt reads. The constraints stay those of the
 # start revision. The changed paths are then read at the slow and the fast corner, before and after routing, each in a
 # session of its own.
 ifneq ($(filter $(REV),$(ECO_REVS)),)
 ECO_START_REV = $(ECO_START.$(REV))
 ECO_START_RESULTS = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_START_REV)
 ECO_LOG = $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/6_0_eco.log
-UTILIZATION_DEF = $(ECO_START_RESULTS)/3_3_place_gp.def
-SCAN_REPORT = $(LAYOUT_DIR)/reports/asap7/bicm/$(ECO_START_REV)/scan_chains.txt
+ECO_AVOID = $(RESULTS)/6_0_eco_avoid.txt
+ECO_ROOT_REV = $(call eco_root,$(REV))
+UTILIZATION_DEF = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_ROOT_REV)/3_3_place_gp.def
+SCAN_REPORT = $(LAYOUT_DIR)/reports/asap7/bicm/$(ECO_ROOT_REV)/scan_chains.txt
 ECO_NAME = $(lastword $(subst -, ,$(REV)))
 ECO_SCRIPT = flow/$(ECO_NAME).tcl
 
@@ -84,8 +95,13 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 	@mkdir -p $(RESULTS) $(REPORTS) $(dir $(ECO_LOG))
 	@rm -f $(RESULTS)/6_1_fill.odb
 	@echo "eco: $(ECO_SCRIPT) on $(ECO_START_RESULTS)/6_final.odb"
-	@ECO_START_DB=$(abspath $(ECO_START_RESULTS)/6_final.odb) ROUTE_CHECK_TCL=$(ROUTE_CHECK_TCL) $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) \
-		RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	@rm -f $(ECO_AVOID)
+	@for attempt in 1 2 3 4 5 6 7 8; do \
+		ECO_START_DB=$(abspath $(ECO_START_RESULTS)/6_final.odb) ROUTE_CHECK_TCL=$(ROUTE_CHECK_TCL) \
+			ECO_AVOID=$(abspath $(ECO_AVOID)) ECO_AVOID_OUT=$(abspath $(ECO_AVOID)) \
+			$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
+		grep -E "^$(ECO_NAME): retry" $(ECO_LOG) || break; \
+	done
 	@grep -q "^$(ECO_NAME): wrote " $(ECO_LOG) || { tail -30 $(ECO_LOG); echo "eco: $(ECO_SCRIPT) failed"; exit 1; }
 	@grep -E "^$(ECO_NAME): " $(ECO_LOG)
 	cp $(ECO_START_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
@@ -113,3 +129,23 @@ $(REPORTS)/eco_paths_%.rpt: $(RESULTS)/6_final.gds flow/eco_paths.tcl
 		FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) flow/eco_paths.tcl > $(REPORTS)/eco_paths_$*.log 2>&1 \
 		|| { tail -20 $(REPORTS)/eco_paths_$*.log; exit 1; }
 endif
+
+# Spare cells of a revision that adds them
+# The report lists every cluster and fails when a placed cell lies further than the radius from the nearest cluster.
+# The gates of ECO 1 are mapped onto the free spares as a trial of the mix and the lattice.
+SPARE_REVS = base-eco2 ph-eco2
+SPARE_RADIUS = 20
+SPARE_CHECK = python3 scripts/spare_report.py $(addprefix --lef ,$(CHECK_LEFS)) --radius $(SPARE_RADIUS) --trial eco1_
+.PHONY: spares check-spares-bad
+spares: $(REPORTS)/spares.ok
+$(REPORTS)/spares.ok: $(RESULTS)/6_final.def scripts/spare_report.py
+	$(SPARE_CHECK) --def $< --report $(REPORTS)/spares.rpt
+	@touch $@
+
+# The check must fail on the layout with the cluster nearest the middle of the core taken out
+check-spares-bad: $(REPORTS)/spares.ok
+	python3 tests/cases/spares_remove_cluster.py $(RESULTS)/6_final.def $(BUILD)/spares_bad.def
+	@if $(SPARE_CHECK) --def $(BUILD)/spares_bad.def --report $(BUILD)/spares_bad.rpt > $(BUILD)/spares_bad.log 2>&1; then \
+		cat $(BUILD)/spares_bad.log; echo "check-spares-bad: the check passed a layout with a cluster missing"; exit 1; fi
+	grep -E "^spares: FAIL .* um from the nearest cluster, over $(SPARE_RADIUS) um" $(BUILD)/spares_bad.log
+	@echo "check-spares-bad: the reach check fails on a layout with a cluster taken out, as it must"
