@@ -261,6 +261,76 @@ The layout change is 37 cells, wired by register name on the routed database (``
    * - Wait release at byte 4 in the ring node
      - 5
 
+ECO 2 (``base-eco2`` and ``ph-eco2``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 adds spare cells to the routed ``base-eco1`` and ``ph-eco1`` layouts before their base layers are handed off, so that a later change can be made in metal alone. The function, the RTL, the testbench and ``ID`` are those of ECO 1. No start cell moves, and the spares take sites that fill held.
+
+Every placed standard cell lies within 20 um (Manhattan) of a cluster of spares, measured to the cluster's centre, the mean of its cells' centres. The clusters start from a lattice whose rows are one step ``s`` apart, with the points of a row ``2 s`` apart and every other row shifted by ``s``. A place between two rows is then at most ``s`` from a point, because the nearest point of one of the two rows lies at most ``s/2`` across and ``s/2`` up or down from it. The outermost rows lie on the core's edges, so the edges are covered too. The step is the largest that divides the core into whole steps and leaves 2.5 um of the radius for a cluster's centre to lie off its point:
+
+* core height 104.76 um in 6 steps and width 209.52 um in 12 steps, so ``s`` = 17.46 um;
+* 7 rows of 7 and 6 points, 46 points, of which 16 lie on a macro or its halo and move just beside it;
+* a point that is the nearest to no placed cell is dropped (one in both revisions).
+
+Where fill is scarce or crowded by wiring, as in the pass-through band and beside the macros, a cluster spreads and its centre moves off its point. The stage therefore measures every placed cell against the clusters' centres once they are built, and adds a cluster at the furthest cell until every cell is within the radius. This gave 56 clusters in ``base-eco2`` (11 added) and 64 in ``ph-eco2`` (19 added).
+
+Each cluster holds the same 25 spares in groups of up to four, with a tie cell in the middle of each group, 32 cells in all. This gives 1,792 cells in ``base-eco2`` and 2,048 in ``ph-eco2``, 3.5% and 3.9% of the placed cells of their start layouts. That is more than the 1% first planned, for two reasons. A cluster must hold at least 18 kinds of cell, and this core with its 13 macros needs at least 45 clusters for the radius, which is already 1.6% of the placed cells. And the mapping of ECO 1 onto the spares (below) asked for more of the gates that a change of a whole register takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``SDFHx1``
+     - 1
+     - the design's flop, for a new register (scan pins tied like the others)
+   * - ``ICGx1``
+     - 1
+     - the design's clock gate, for a new enable of a register group
+   * - ``AND2x2``
+     - 4
+     - ECO 1's most used gate (16 of its 37), which gates each bit of a register
+   * - ``AND3x1``, ``AND4x1``
+     - 2 each
+     - address decode and enables, as in ECO 1
+   * - ``OR2x2``
+     - 2
+     - enables and read data, as in ECO 1
+   * - ``AND3x2``, ``NAND3x2``, ``NAND3x1``, ``NOR3x1``, ``NOR2x1``
+     - 1 each
+     - the other gates of ECO 1 (the x2 drives for strobes with a large fanout)
+   * - ``AO22x1``, ``OA22x2``
+     - 1 each
+     - an AND-OR (a two-way select, used in ECO 1) and an OR-AND
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+     - data path changes (parity, sign, compare)
+   * - ``NAND2x1``, ``BUFx2``
+     - 1 each
+     - general logic, and a buffer to split a load
+   * - ``INVx1``
+     - 2
+     - inversions, as in ECO 1
+   * - ``TIELOx1``
+     - 7
+     - one tie cell for each group of spares
+
+Every cell is RVT, as ECO 1's cells and the design's flops and clock gates are, so the spares add no SLVT cell. Drives follow ECO 1's cells. The x0.5 drives of XOR2 and XNOR2 are the smallest of their kind in the library.
+
+Every spare input is tied low by the tie cell of its group, the flop's clock, data and scan pins and the clock gate's clock, enable and test enable included, so the clock tree gains no sink and no spare toggles. Every output is left open. Cells are named ``spare_cNN_KIND_I`` (cluster ``NN``, kind in lower case, index ``I``), the tie cells ``spare_cNN_tielo_I`` and their nets ``spare_cNN_tie_I``. The spares are marked do-not-touch, so that repair in a later change leaves them alone.
+
+A group takes the run of fill nearest to its cluster's point that is clear of M1 wiring by two sites on each side. A run clear of M2 wiring too is preferred, counting the others as 6 um further away, and those others serve only where at most three of the seven M2 tracks over the run are taken and every pin that the tie net reaches has a free M2 track over it. Before a cluster is built, its point moves up to 6 um in each direction towards fill, clear of M1 wiring, that holds one and a half times the cluster's width within 2.5 um. The router still moves a wire of the start layout now and then to reach a spare's pins. The stage then lists the rows and spans of the groups next to each moved wire, and is run again from the start layout with those places kept free of spares, until the router moves no wire of the start layout. ``base-eco2`` took seven attempts and ``ph-eco2`` four.
+
+Trial of ECO 1 on the spares
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+ECO 1's 37 gates were mapped, without applying it, onto the free spares of the ``base-eco2`` layout as a metal-only change would use them. In the order of their names, each gate takes the free spare of its own cell that is nearest to where ECO 1 placed it, which was the fill nearest to the cells that it joins. The spare-cell report lists every gate with its spare, the distance from its place and the wire that it would add (the distance to each other pin of its nets), and counts the gates whose spare lies beyond the radius.
+
+The first mix held one cell of each kind, two inverters and two ``AND2x2``. Its trial found a spare within 20 um for 17 of the 37 gates, and missed 12 ``AND2x2``, 4 ``AND4x1``, 3 ``AND3x1`` and 1 ``OR2x2``. Those are the gates of the count's restart (16 bits) and of the address decode, which ECO 1 put into an area of about 23 by 33 um. The mix was changed to four ``AND2x2`` and two each of ``AND4x1``, ``AND3x1`` and ``OR2x2``. The grid was not changed, because the misses come from demand in one place and not from a gap in the lattice.
+
+With the final mix the trial finds a spare within the radius for 21 of 37 gates in ``base-eco2`` and for 34 of 37 in ``ph-eco2`` (runs listed in the run records). The misses in ``base-eco2`` are 9 ``AND2x2``, 3 ``AND4x1``, 2 ``AND3x1``, 1 ``AO22x1`` and 1 ``OR2x2``. Within 20 um of ECO 1's count there are only one or two clusters, so no fixed mix of this size can hold 16 gates of one kind there. A change of that kind would take its farther gates from the next clusters, up to the distances that the report gives, or build them from other spares. This is listed as a limit of the spares.
+
 Block structure
 ---------------
 
