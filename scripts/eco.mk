@@ -3,8 +3,8 @@
 # The frozen RTL and testbench stay as they are. Every later revision is a copy of them under the build folder, with
 # its patches of eco/ applied in order. The copy holds the sources, the testbench and a design.json that names them.
 PATCHES.ph = eco/ph.patch
-PATCHES.base-eco1 = eco/eco1.patch
-PATCHES.ph-eco1 = eco/ph.patch eco/eco1.patch
+PATCHES.base-eco1 = eco/eco1.patch eco/eco1_bench.patch
+PATCHES.ph-eco1 = eco/ph.patch eco/eco1.patch eco/eco1_bench.patch
 PATCHED_REVS = ph base-eco1 ph-eco1
 
 # A revision whose layout is an ECO on the routed database of an earlier one
