@@ -3,7 +3,8 @@
 CI_SIGNOFF_DIR ?= $(BUILD)/signoff-ci
 MODEL_DIR ?= $(BUILD)/model
 
-.PHONY: ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-tables ci-generated ci-model
+.PHONY: ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-tables ci-generated ci-model ci-model-eco1 \
+	check-model-eco1-bad
 
 # Sign-off's source checks: lock, design, bench, coverage and mutants
 ci-sources:
@@ -34,10 +35,36 @@ ci-generated:
 	@echo "ci-generated: generated RTL matches its generators"
 
 # Self-test of the reference model
+# $(1) folder of the sources, $(2) build folder
+define model_selftest
+	@mkdir -p $(2)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir $(2)/obj \
+		$(1)rtl/bicm_pkg.sv $(1)tb/model/bicm_model_pkg.sv $(1)tb/model/model_selftest.sv --top-module model_selftest \
+		> $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+	$(2)/obj/Vmodel_selftest | tee $(2)/selftest.log | tail -3
+	grep -q "MODEL SELFTEST PASS" $(2)/selftest.log
+endef
+
 ci-model:
-	@mkdir -p $(MODEL_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir $(MODEL_DIR)/obj \
-		rtl/bicm_pkg.sv tb/model/bicm_model_pkg.sv tb/model/model_selftest.sv --top-module model_selftest \
-		> $(MODEL_DIR)/build.log 2>&1 || { tail -20 $(MODEL_DIR)/build.log; exit 1; }
-	$(MODEL_DIR)/obj/Vmodel_selftest | tee $(MODEL_DIR)/selftest.log | tail -3
-	grep -q "MODEL SELFTEST PASS" $(MODEL_DIR)/selftest.log
+	$(call model_selftest,,$(MODEL_DIR))
+
+# The same on the copy of ECO 1, whose model and self-test add the rule of reading DROPPED
+MODEL_ECO1_SOURCES ?= $(BUILD)/rtl-base-eco1/
+ci-model-eco1: $(BUILD)/rtl-base-eco1/design.json
+	$(call model_selftest,$(MODEL_ECO1_SOURCES),$(MODEL_DIR)-base-eco1)
+	grep -q "model_selftest: DROPPED since the last read" $(MODEL_DIR)-base-eco1/selftest.log
+
+# Show the ECO 1 self-test failing on a model whose reads keep the count
+MODEL_BAD = $(BUILD)/model-eco1-bad
+check-model-eco1-bad: $(BUILD)/rtl-base-eco1/design.json
+	rm -rf $(MODEL_BAD) && mkdir -p $(MODEL_BAD)/src/rtl $(MODEL_BAD)/src/tb/model
+	cp $(BUILD)/rtl-base-eco1/rtl/bicm_pkg.sv $(MODEL_BAD)/src/rtl/
+	cp $(BUILD)/rtl-base-eco1/tb/model/model_selftest.sv $(MODEL_BAD)/src/tb/model/
+	sed -f tests/cases/model_dropped_kept.sed $(BUILD)/rtl-base-eco1/tb/model/bicm_model_pkg.sv \
+		> $(MODEL_BAD)/src/tb/model/bicm_model_pkg.sv
+	@! cmp -s $(BUILD)/rtl-base-eco1/tb/model/bicm_model_pkg.sv $(MODEL_BAD)/src/tb/model/bicm_model_pkg.sv \
+		|| { echo "$@: model_dropped_kept.sed matched nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory ci-model-eco1 MODEL_ECO1_SOURCES=$(MODEL_BAD)/src/ MODEL_DIR=$(MODEL_BAD) \
+		> $(MODEL_BAD)/make.log 2>&1; then echo "$@: the self-test passed a model whose reads keep the count"; exit 1; fi
+	grep -E "^model_selftest: FAIL second read returns the 8 frames since the first" $(MODEL_BAD)-base-eco1/selftest.log
+	@echo "$@: the self-test fails on a model whose reads keep the count, as it must"

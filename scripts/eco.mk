@@ -1,7 +1,8 @@
 # Revisions built from patches
 
 # The frozen RTL and testbench stay as they are. Every later revision is a copy of them under the build folder, with
-# its patches of eco/ applied in order. The copy holds the sources, the testbench and a design.json that names them.
+# its patches of eco/ applied in order. The copy holds the sources, the testbench, the model's self-test and a
+# design.json that names them.
 PATCHES.ph = eco/ph.patch
 PATCHES.base-eco1 = eco/eco1.patch eco/eco1_bench.patch
 PATCHES.ph-eco1 = eco/ph.patch eco/eco1.patch eco/eco1_bench.patch
@@ -14,6 +15,7 @@ ECO_REVS = base-eco1 ph-eco1
 
 FROZEN_RTL_FILES := $(RTL_FILES)
 FROZEN_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MODEL_SELFTEST = tb/model/model_selftest.sv
 rev_dir = $(BUILD)/rtl-$(1)
 rev_rtl_files = $(addprefix $(call rev_dir,$(1))/,$(FROZEN_RTL_FILES))
 rev_bench_files = $(addprefix $(call rev_dir,$(1))/,$(FROZEN_BENCH_FILES))
@@ -26,12 +28,12 @@ define patched_revision
 rtl-$(1): $(call rev_dir,$(1))/design.json
 
 $(BUILD)/stamps/rtl-$(1): FORCE
-	$$(call stamp,design.json $(FROZEN_RTL_FILES) $(FROZEN_BENCH_FILES) $(PATCHES.$(1)),true)
+	$$(call stamp,design.json $(FROZEN_RTL_FILES) $(FROZEN_BENCH_FILES) $(MODEL_SELFTEST) $(PATCHES.$(1)),true)
 
 $(call rev_dir,$(1))/design.json: $(BUILD)/stamps/rtl-$(1)
 	rm -rf $(call rev_dir,$(1))
 	mkdir -p $(call rev_dir,$(1))
-	cp --parents design.json $(FROZEN_RTL_FILES) $(FROZEN_BENCH_FILES) $(call rev_dir,$(1))
+	cp --parents design.json $(FROZEN_RTL_FILES) $(FROZEN_BENCH_FILES) $(MODEL_SELFTEST) $(call rev_dir,$(1))
 	$(foreach patch,$(PATCHES.$(1)),patch -p1 -F 0 -s --no-backup-if-mismatch -d $(call rev_dir,$(1)) -i $(abspath $(patch))
 	)
 	python3 -c 'import json, sys; folder = sys.argv[1]; design = json.load(open(folder + "/design.json")); \
