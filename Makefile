@@ -313,6 +313,7 @@ picture-eco: $(RESULTS)/6_final.gds
 # both own checks fail on damaged inputs.
 include scripts/ci.mk
 include scripts/checks.mk
+include scripts/eco_bad.mk
 ci: ci-tables ci-generated ci-model ci-model-eco1 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-layout
 ci-layout: globalplace check-place-bad equivalence check-reference-bad check-floorplan check-floorplan-bad early
 
