@@ -192,7 +192,11 @@ The ``switchover`` run places its ring packets against block starts and first be
 ECO 1 runs
 ----------
 
-ECO 1 changes what a read of ``DROPPED`` does. In ``base-eco1`` and ``ph-eco1`` a fetched read returns the count and restarts it, and a read that waits behind a cut read is refused without a fetch unless it has started by its byte 4. The testbench for these revisions is part of the ECO patch, so the frozen testbench stays as it is. You build and run it on a revision with ``make bench-base-eco1`` or ``make bench-ph-eco1``, which run every run that the revision's ``design.json`` lists, the ``dropped`` run included.
+ECO 1 changes what a read of ``DROPPED`` does. In ``base-eco1`` and ``ph-eco1`` a fetched read returns the count and restarts it, and a read that waits behind a cut read is refused without a fetch unless it has started by its byte 4. The testbench for these revisions is part of the ECO patches, so the frozen testbench stays as it is. ``eco/eco1.patch`` carries the testbench of release 1.1, and ``eco/eco1_bench.patch``, applied after it, adds the cases that space a read's bytes apart, the rounding limits in ``modes`` and the model's self-test of the ECO 1 rule. You build and run it on a revision with ``make bench-base-eco1`` or ``make bench-ph-eco1``, which run every run that the revision's ``design.json`` lists, the ``dropped`` run included.
+
+The ring driver of this testbench can put its own number of idle ring cycles before each byte of a packet, not only the same number between all bytes. The ``dropped`` run uses it to move a read's byte 4 and byte 5 away from its byte 3.
+
+In the ECO revisions ``modes`` ends with two 256QAM blocks at ``ROT_C`` and ``ROT_S`` of 16384 (1.0), about 13 times their values after reset, so that every rounder of the mapper passes both of its 14-bit limits. The scoreboard compares them with the reference model as any block, and the run fails unless the second block carries the new set.
 
 The testbench tells the revisions apart by ``ID``. Bit 4 marks ECO 1, and it selects the rule by which every read of ``DROPPED`` is judged: counted since the core reset (1.0), or since the last fetched read (ECO 1).
 
@@ -232,8 +236,12 @@ Every case prints a progress line. One-beat frames, rejected at the cost of one 
      - Not executed, and the count is kept.
    * - Read behind a cut read
      - A read of ``DROPPED`` follows a cut read of ``ID`` or of ``DROPPED`` with 0 to 3 idle ring cycles, 32 trials at drifting clock phases, while 200 frames are rejected. After a cut read of ``ID``, an accepted read and the next quiet read must add up to the frames rejected, and after a refused read the next quiet read must return all of them. After a cut read of ``DROPPED`` the frames before its fetch are lost, and the reads are held to their windows. Both outcomes must occur in the ECO revisions.
+   * - Byte 4 of a read behind a cut read
+     - A read of ``DROPPED`` right behind a cut read of ``ID``, with 0 to 3 idle ring cycles before its byte 4 and 0 to 2 before its byte 5, in 12 trials while 300 frames are rejected. The cut read's fetch ends in the same ring cycle of every trial, whatever the clock phase, so in the ECO revisions the read must be refused in every trial whose byte 4 arrives before that cycle and accepted in every trial whose byte 4 arrives in it or later. Both outcomes must occur. The values must add up as behind a cut read of ``ID`` above.
    * - Read across a core reset
      - ``rst_core_n`` falls 2 to 9 ring cycles after the read is sent, while the read passes the node. An accepted read must return the count before the reset, and the next read returns only the frames rejected after it. Both outcomes must occur.
+   * - Read waiting at a core reset
+     - A read of ``DROPPED`` waits behind a cut read of ``ID``, with 8 idle ring cycles before its byte 4. ``rst_core_n`` falls 0 to 20 core cycles after the read's byte 2 reaches the node and stays low for 16 core cycles, so that the node sees the reset while the read waits and sees it end before byte 4. The read must end ``REFUSED``, or ``ACCEPTED`` with the count before the reset, and the next read returns only the frames rejected after the reset.
    * - Ring reset before byte 3
      - The packet is lost without a fetch, and the count is kept.
    * - Ring reset after the fetch
@@ -246,7 +254,7 @@ Every case prints a progress line. One-beat frames, rejected at the cost of one 
 Results
 ~~~~~~~
 
-All runs were made on the patched copies that ``make rtl-base-eco1`` and ``make rtl-ph-eco1`` build from the ECO patch as committed in ``bc31b07``. The ``ph`` column is ``make bench-ph``, the frozen testbench on the ``ph`` copy, which ECO 1 does not touch. The times are wall-clock seconds of one run on a machine shared with other jobs.
+The ECO columns are runs on the patched copies that ``make rtl-base-eco1`` and ``make rtl-ph-eco1`` build from ``eco/eco1.patch`` and ``eco/eco1_bench.patch`` as committed in ``1aa197c``. Each revision passed all 12 runs in ``make bench-base-eco1`` and ``make bench-ph-eco1``, and the times are wall-clock seconds of one more run of each, on a machine shared with other jobs. The ``ph`` column is ``make bench-ph``, the frozen testbench on the ``ph`` copy, from the runs of commit ``bc31b07``.
 
 .. list-table::
    :header-rows: 1
@@ -256,59 +264,75 @@ All runs were made on the patched copies that ``make rtl-base-eco1`` and ``make 
      - ``ph-eco1``
      - ``ph``
    * - ``workload``
-     - pass, 1.2 s
+     - pass, 1.0 s
      - pass, 1.3 s
      - pass, 0.8 s
    * - ``modes``
-     - pass, 0.6 s
-     - pass, 1.0 s
+     - pass, 0.9 s
+     - pass, 1.2 s
      - pass, 1.2 s
    * - ``resets``
-     - pass, 1.0 s
-     - pass, 1.0 s
+     - pass, 0.9 s
+     - pass, 0.9 s
      - pass, 1.2 s
    * - ``credits``
-     - pass, 0.9 s
-     - pass, 0.8 s
+     - pass, 0.7 s
+     - pass, 0.7 s
      - pass, 0.9 s
    * - ``ring``
-     - pass, 1.6 s
-     - pass, 1.2 s
+     - pass, 1.3 s
+     - pass, 1.3 s
      - pass, 1.0 s
    * - ``review``
-     - pass, 1.1 s
+     - pass, 0.8 s
      - pass, 1.0 s
      - pass, 1.0 s
    * - ``rejects``
-     - pass, 3.6 s
-     - pass, 3.5 s
+     - pass, 4.8 s
+     - pass, 5.3 s
      - pass, 3.9 s
    * - ``passthrough``
-     - pass, 0.3 s
-     - pass, 0.3 s
+     - pass, 0.4 s
+     - pass, 0.4 s
      - pass, 0.3 s
    * - ``qpsk``
      - pass, 1.1 s
-     - pass, 1.4 s
+     - pass, 1.1 s
      - pass, 1.8 s
    * - ``switchover``
-     - pass, 1.0 s
-     - pass, 1.5 s
+     - pass, 1.3 s
+     - pass, 1.2 s
      - pass, 1.7 s
    * - ``hopping``
+     - pass, 0.8 s
      - pass, 0.7 s
-     - pass, 1.1 s
      - pass, 0.7 s
    * - ``dropped``
-     - pass, 3.2 s
+     - pass, 4.2 s
      - pass, 3.3 s
      - not in the frozen testbench
 
-The ``workload`` run prints ``frame_cycles`` 2,025 and ``latency_cycles`` 10 in both ECO revisions, as in 1.0. The ``dropped`` run takes about 115,000 core cycles, most of them for the 65,537 frames of the limit case. Behind a cut read it saw 24 reads accepted and 8 refused, the refused ones all with no idle cycle between the packets, whatever the clock phase. Across a core reset 4 reads were accepted and 4 refused, and a ring reset one ring cycle after byte 3 kept the count each time, two cycles after it restarted the count each time.
+The ``workload`` run prints ``frame_cycles`` 2,025 and ``latency_cycles`` 10 in both ECO revisions, as in 1.0. ``modes`` now checks 10 blocks, and its two blocks at the rounding limits took the new set. The ``dropped`` run takes about 128,000 core cycles, most of them for the 65,537 frames of the limit case. The outcomes were the same in both revisions:
 
-The same testbench was also built on the frozen ``base`` RTL, in a scratch copy, to check the 1.0 rule. There the ``dropped``, ``rejects``, ``resets``, ``ring``, ``review`` and ``switchover`` runs pass. A read behind a cut read was accepted in all 32 trials, as the 1.0 rule allows. That copy was built from the testbench one revision before the timed ring reset above.
+.. list-table::
+   :header-rows: 1
 
-Sign-off's source checks ran on each ECO revision with ``signoff run signoff/bicm.toml -D rev=REV -D build=build/bicm --only lock,design,bench,coverage,mutants -j 4``. Both give SIGNOFF PARTIAL, which is the verdict of a run limited by ``--only``. The lock check had no locked limits beside the working tree and was not applicable.
+   * - Case
+     - Seen
+   * - Read behind a cut read
+     - 24 accepted, 8 refused, the refused ones all with no idle cycle between the packets
+   * - Byte 4 of a read behind a cut read
+     - refused in all 3 trials with byte 4 five ring cycles after byte 3 of the cut read, accepted in all 9 trials with byte 4 six to eight ring cycles after it, whatever the idle cycles before byte 5. Every accepted read returned 116 or 117 of the 300 frames, so it was fetched at the same time whatever the spacing.
+   * - Read across a core reset
+     - 4 accepted, 4 refused
+   * - Read waiting at a core reset
+     - refused in all 11 trials, and the next read returned the 3 frames after the reset each time
+   * - Ring reset one or two ring cycles after byte 3
+     - one cycle after it kept the count each time, two cycles after it restarted the count each time
+
+The same testbench of release 1.1 was also built on the frozen ``base`` RTL, in a scratch copy, to check the 1.0 rule. There the ``dropped``, ``rejects``, ``resets``, ``ring``, ``review`` and ``switchover`` runs pass. A read behind a cut read was accepted in all 32 trials, as the 1.0 rule allows. That copy was built from the testbench one revision before the timed ring reset above, and the cases of ``eco/eco1_bench.patch`` have not been run on the 1.0 RTL.
+
+Sign-off's source checks ran on each ECO revision with ``signoff run signoff/bicm.toml -D rev=REV -D build=build/bicm --only bench,coverage,mutants -j 3 --out build/signoff-REV-src``, on the copies of commit ``1aa197c``. Both give SIGNOFF PARTIAL, which is the verdict of a run limited by ``--only``. The release column is from the sign-off runs of the release commit ``731655c`` (rerun-base-eco1 and rerun-ph-eco1).
 
 .. list-table::
    :header-rows: 1
@@ -316,31 +340,52 @@ Sign-off's source checks ran on each ECO revision with ``signoff run signoff/bic
    * - Check
      - ``base-eco1``
      - ``ph-eco1``
-     - ``base`` and ``ph`` at release 1.0
-   * - design, bench
+     - release 1.1, ``base-eco1`` and ``ph-eco1``
+   * - bench
      - pass, 12 runs
      - pass, 12 runs
-     - pass, 11 runs
+     - pass, 12 runs
    * - Coverage, lines and branches
-     - 98.9%, 99.2%
-     - 98.5%, 98.9%
-     - 98.2%, 98.9% and 97.8%, 98.6%
+     - 99.3%, 99.5%
+     - 99.3%, 99.5%
+     - 98.9%, 99.2% and 98.5%, 98.9%
    * - Mutants caught, all and control
-     - 93.3%, 80%
-     - 93.3%, 85%
+     - 93.3% (28 of 30), 80% (16 of 20)
+     - 93.3% (28 of 30), 85% (17 of 20)
      - 93.3%, 80% and 93.3%, 85%
 
-No line or branch of the changed RTL is left uncovered. Three branches next to it are not reached: a ring reset while the core runs an access (``bicm_cfg.sv`` line 170), a waiting read at a core reset (``bicm_ring.sv`` line 263) and a waiting write (line 281 of the same file). The survivors are the six of ``base`` and five of ``ph`` listed above for 1.0, with the same reasons, and the default draw holds no mutant in the changed RTL.
+No line or branch of the changed RTL is left uncovered. The waiting read at a core reset (``bicm_ring.sv`` line 263) is now reached, and coverage rises to 99.3% of lines and 99.5% of branches in both revisions. Two branches next to the change are still not reached: a ring reset while the core runs an access (``bicm_cfg.sv`` line 170) and a waiting write (``bicm_ring.sv`` line 281), which no legal stimulus reaches (see the waiting write below).
 
 Wrong designs
 ~~~~~~~~~~~~~
 
-Two wrong designs were built in scratch copies, with the ECO patch applied and one part of it taken away, and the ``dropped`` run fails on both:
+Two wrong designs were built in scratch copies of release 1.1, with the ECO patch applied and one part of it taken away, and the ``dropped`` run fails on both:
 
 * Without the clear of ``DROPPED`` on a fetch, the first read during the burst fails: ``scoreboard: DROPPED read returned 475, expected 53 to 213 (611 frames rejected since the core reset)``.
 * Without the give-up at byte 4 in the ring node, the read behind a cut read is accepted in all 32 trials, and the run fails with ``dropped: the read behind a cut read did not reach both outcomes``. The value returned still adds up, because at this clock ratio the late fetch comes back before byte 4 leaves. So what the run sees is the missing refusal, not a lost count.
 
 These two copies carry the testbench of the first patch revision. The checks that failed there are the same in the final testbench, and the hand-made mutants below, run with a later testbench, fail the same checks for the same two changes.
+
+Three more wrong ring nodes are kept as edits of ``tests/cases/`` and built by make on a copy of the patched sources (``base-eco1`` unless ``REV`` names the other ECO revision). Each target runs the ``dropped`` run on the revision itself, which must pass, and on every wrong design, which must fail with the line below. The wrong runs go on after their first error, so that the check that names the fault is reached. A target fails if a wrong design passes, if its line is missing or if its edit matches nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Target
+     - Wrong design
+     - Failing line
+   * - ``make check-byte4-bad``
+     - a waiting read given up at its byte 3 (``ring_giveup_byte3.sed``)
+     - ``dropped: byte 4: refused with byte 4 up to 8 ring cycles after the cut read's byte 3, and never accepted``
+   * -
+     - a waiting read given up at its byte 5 (``ring_giveup_byte5.sed``)
+     - ``dropped: byte 4: accepted with byte 4 from 5 ring cycles after the cut read's byte 3, and never refused``
+   * - ``make check-wait-reset-bad``
+     - a waiting read kept through a core reset (``ring_wait_reset_kept.sed``, the mutant ``bicm_ring.sv:263`` of the second draw)
+     - ``dropped: read behind a cut read across a core reset returned 0, expected 4``
+
+The give-up at byte 3 also fails earlier, behind a cut read with one idle cycle. That read's byte 1 arrives in the ring cycle in which the cut read's acknowledge marks the read data valid, so the valid flag survives the clear at byte 1, and a read that never starts ends ``ACCEPTED`` with the cut read's value: ``scoreboard: DROPPED read returned 1112080401, expected 72 to 200`` (the ``ID`` value 0x42490011). In the real ring node such a read always starts by its byte 4, which comes at least three ring cycles after byte 1, and its own fetch replaces the data before byte 4 leaves. The give-up at byte 5 also fails the older case behind a cut read, with all 32 reads accepted (``dropped: the read behind a cut read did not reach both outcomes``), because a read without idle cycles has its byte 4 one ring cycle before the end of the cut read's fetch and its byte 5 at that end. So both wrong designs already fail cases that were in release 1.1. The byte 4 case is the one that pins the step to byte 4, with byte 4 and byte 5 moved apart from the other bytes.
 
 Mutants in the changed RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,23 +428,82 @@ Because the default draw holds no mutant in the changed RTL, ten were put into a
      - The ring reset and the request both leave ring registers on ring edges and cross through equal two-stage synchronizers, so the reset reaches the core in the cycle of the capture, where it stops the access, or at least ten cycles after the fetch. It never arrives in the cycle between.
    * - Give-up at byte 4 also for a waiting write
      - passes
-     - A write starts at its byte 8, at least nine ring cycles after byte 3 of any earlier read, and the handshake of a read ends within six ring cycles of its byte 3 (the sweep behind a cut read puts the end between five and six), so a write never waits. Coverage confirms that the waiting branch of a write is never taken.
+     - A write starts at its byte 8, at least nine ring cycles after byte 3 of any earlier read, and the handshake of a read ends six ring cycles after its byte 3 (the byte 4 case above), so a write never waits. Coverage confirms that the waiting branch of a write is never taken.
 
-A second draw of sign-off's mutant check (``--only mutants --seed 2``) on ``base-eco1`` also passes its bars, with 90% of all mutants and 80% of control mutants caught and seven survivors. It draws no mutant in the changed lines either. Two of the survivors lie in the ring node's waiting logic, next to the ECO change:
+The second draw
+~~~~~~~~~~~~~~~
 
-* ``bicm_ring.sv:239``, ``request_write`` stuck at 0. A write never waits, for the reason in the last row above, so the register is always 0.
-* ``bicm_ring.sv:263``, ``request_wait`` inverted in the clear of a waiting read at a core reset. The read then keeps waiting through the reset and starts after it. In the ECO revisions that start must still come before the read's byte 4 arrives, which is one ring cycle after its byte 3 when the packet has no idle cycles, and the reset takes at least two ring cycles to be seen and two more to clear. A packet with idle cycles between byte 3 and byte 4 alone would reach it, and the ring driver of the testbench spaces all bytes of a packet alike, so no run reaches it. This is a gap of the testbench.
+A second draw of sign-off's mutant check (``--only mutants --seed 2``) on ``base-eco1`` with the testbench of release 1.1 (run ``build/signoff-base0-mut2``, on a copy of the sources with ``eco/eco1.patch`` alone) passes its bars with 27 of 30 mutants (90%) and 16 of 20 control mutants (80%) caught, one more proved equivalent and seven survivors. It draws no mutant in the changed lines. The same draw with ``eco/eco1_bench.patch`` added (run ``build/signoff-base-eco1-mut2``, commit ``1aa197c``) catches 28 of 30 (93.3%) and 17 of 20 control mutants (85%), with one more proved equivalent and five survivors. Each survivor of the first run has a test now or a reason why no port stimulus reaches it:
 
-The other five survivors of that draw lie outside the changed RTL (clock pins of a register file macro and of a clock gate, a rounding clamp of the mapper, the frame store writer and the LDPC read row) and were not analysed further.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Survivor of the second draw
+     - Now
+     - Test or reason
+   * - ``bicm_ring.sv:263``, ``request_wait`` inverted in the clear of a waiting read at a core reset
+     - caught by ``dropped``
+     - The case "read waiting at a core reset" of the ``dropped`` run. With idle cycles before byte 4 the reset can end while the read would still wait, so the kept read starts after the reset and returns the count of the new interval, 0 instead of 4 (``make check-wait-reset-bad``).
+   * - ``bicm_mapper_round.sv:19``, the lower limit of ``u_round_i2`` stuck at 0
+     - caught by ``modes``
+     - The two 256QAM blocks at ``ROT_C`` and ``ROT_S`` of 16384 at the end of ``modes``. Without the limit a value below -8,192 wraps to a positive one, which the precoder passes on to ``cl_data``.
+   * - ``bicm_ring.sv:239``, ``request_write`` stuck at 0
+     - survives
+     - A write never waits, for the reason given for the waiting write above, so the register is always 0.
+   * - ``bicm_rf128x64.sv:15``, the clock inverted at pin ``wclk`` of frame store bank 2
+     - survives
+     - The bank then writes at the falling edge, half a cycle early, with the address, data and mask that its registers hold for the whole cycle. Only a read of the same word at the next rising edge could tell, and the reader reads a buffer only after the writer has filled it, never the buffer being written.
+   * - ``bicm_clock_gate.sv:13``, the clock inverted at pin ``CLK`` of the gate of ``CH_EN`` word 2
+     - survives
+     - The gate then opens on the falling edge, so a write of ``CH_EN[2]`` lands one core cycle earlier for the intake. The write lands at least seven ring cycles after its byte 1, and the interface lets a ``CH_EN`` write apply to any frame whose first beat comes after byte 1, so both landing cycles give an allowed outcome, and a read of ``CH_EN`` comes in a later access.
+   * - ``bicm_bil_writer.sv:186``, ``accept`` stuck at 1 for ``natural_bits``
+     - survives
+     - ``natural_bits`` then loads whenever ``cw_first`` is high. The LDPC holds ``cw_first`` high, with its frame's description, only from loading a frame's first group (or the abort of a frame) until the frame's next item replaces it, and the writer reads ``natural_bits`` only when it accepts a QPSK parity chunk. Every chunk of the previous frame has been accepted before the next first group can enter the LDPC's one output register, so every chunk reads the value that its own frame's first group loaded.
+   * - ``bicm_ldpc.sv:364``, bit 5 of the next ``read_row`` stuck at 0
+     - survives
+     - ``read_row`` addresses parity rows, 0 to q - 1 with q at most 30 in the tables (rate 1/3), and the close passes step it at most to q. Its bit 5 is therefore always 0. The transposition reads the upper half of the macros through its own address.
+
+Mutant figures of the ECO revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 in control logic, from the text of each expression, and replaces a mutant that a proof shows to change no output. Its ``mutants.csv`` numbers the draw (0 to 29 and 90 to 109), the replacements after it, and gives each one's verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - ``base-eco1``, all and control
+     - ``ph-eco1``, all and control
+   * - sign-off of the ECO patch
+     - ``bc31b07``
+     - 28 of 30, 16 of 20 (93.3%, 80%)
+     - 28 of 30, 17 of 20 (93.3%, 85%)
+   * - release sign-off (rerun-base-eco1, rerun-ph-eco1)
+     - ``731655c``
+     - 28 of 30, 16 of 20 (93.3%, 80%)
+     - 28 of 30, 17 of 20 (93.3%, 85%)
+   * - source checks of this testbench (``build/signoff-REV-src``)
+     - ``1aa197c``
+     - 28 of 30, 16 of 20 (93.3%, 80%)
+     - 28 of 30, 17 of 20 (93.3%, 85%)
+
+The draw did not change between ``bc31b07`` and ``731655c``: no RTL or testbench file changed between them, and the ``mutants.csv`` of the release runs lists the same survivors as the figures of ``bc31b07``. In both revisions one mutant of each draw was proved equivalent and replaced, number 12 (``bicm_intake.sv:80``, ``~bb_tready`` stuck at 1 for ``capture_enable``) by 30, and number 106 (``bicm_bil_writer.sv:137``, ``rst`` stuck at 0 for ``frame_mod``) by 110, and no mutant was set aside. The two revisions differ in one control mutant. ``eco/ph.patch`` rewrites ``bicm_precoder.sv``, so the draw of ``ph-eco1`` does not hold the survivor ``bicm_precoder.sv:50`` (``coef_valid`` inverted for ``next_pre``) of ``base-eco1``, and draws in its place number 108, ``bicm_ldpc.sv:174``, which ``review`` catches. That makes 17 of 20 in ``ph-eco1`` against 16 of 20 in ``base-eco1``. The survivors of both are those of 1.0 under Mutants that no port stimulus reaches, with the same reasons. The cases of ``eco/eco1_bench.patch`` leave the default draw's figures as they were, because none of its survivors lies in the ring node's waiting logic or in the mapper's rounding.
 
 Not covered in the ECO runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Whether a read behind a cut read has started by its byte 4 is not seen at the ports. The run checks the counts after each outcome and asks for both outcomes, so a design that never gives up, or always does, fails, but one that gives up a cycle early or late may pass.
+* The give-up at byte 4 is placed exactly only for the end of a cut read's fetch six ring cycles after its byte 3, the one timing that the node gives at this clock ratio. A design whose handshake took another length would shift the step, which the run would see as a changed position but still accept.
 * In the ECO revisions the count is never read at exactly 65,534 or 65,535, because a read would restart it. Only a read past the limit is made, in a quiet period, and no read meets the limit while frames are still rejected.
-* The reference model's ``DROPPED`` functions have a self-test case, which passes, but it is not in the ECO patch. The revision copy holds no model self-test, so the continuous-integration self-test checks the 1.0 model alone.
 * A read in flight at a core reset is now seen to end ``ACCEPTED`` with its value checked, but only for ``DROPPED`` in the ECO testbench. The frozen testbench still reaches ``REFUSED`` alone for its ``ROT_C`` read.
-* The frozen revisions ``base`` and ``ph`` run the frozen testbench, which has no ``dropped`` run. The 1.0 rule of the new testbench was checked once on the frozen ``base`` RTL in a scratch copy, as stated under Results.
+* A read that waits behind a cut read when the core is reset ends ``REFUSED`` in every trial. Whether the node saw the reset while the read waited is not seen at the ports. Coverage shows that the clear of a waiting read is taken, and the kept wait of ``make check-wait-reset-bad`` fails the run.
+* The frozen revisions ``base`` and ``ph`` run the frozen testbench, which has no ``dropped`` run. The 1.0 rule of the new testbench was checked once on the frozen ``base`` RTL in a scratch copy, as stated under Results, before the cases of ``eco/eco1_bench.patch`` existed.
+
+Model self-test
+~~~~~~~~~~~~~~~
+
+The revision copies also carry the model's self-test, and ``eco/eco1_bench.patch`` adds the rule of reading ``DROPPED`` to it: exact reads in quiet periods, a read with rejections near its fetch, a lost fetch and a read that may have been fetched, the limit, and the 1.0 rule. ``make ci-model-eco1``, part of ``make ci``, builds and runs it on the ``base-eco1`` copy, where it passes 230 checks. ``make check-model-eco1-bad`` builds it on a copy of the model whose reads keep the count (``tests/cases/model_dropped_kept.sed``), and the self-test fails 9 of the 230 checks, among them ``model_selftest: FAIL second read returns the 8 frames since the first``.
 
 Known gaps and misses
 ---------------------

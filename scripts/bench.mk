@@ -5,6 +5,7 @@ BENCH_TOP      ?= bicm_tb
 BENCH_TESTS    ?= workload modes resets credits ring review rejects passthrough qpsk switchover hopping
 BENCH_PERIOD   ?= 0.943
 BENCH_THREADS  ?= 4
+BENCH_ARGS     ?=
 
 # design sources, packages first
 BENCH_PACKAGES := rtl/bicm_pkg.sv $(filter-out rtl/bicm_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
@@ -41,7 +42,7 @@ $(BENCH_EXE): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 # Every run must end with BENCH PASS as its last line.
 $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_EXE)
 	@echo "bench: $* running"
-	@$(BENCH_EXE) +test=$* +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
+	@$(BENCH_EXE) +test=$* +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS) > $(BENCH_DIR)/$*.log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
