@@ -192,6 +192,7 @@ signoff:
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) \
 		CHECK_STAGE=6_final CLOCK_STAGE=6_final || status=1; \
 	$(if $(filter $(REV),$(LOGIC_ECO_REVS)),$(MAKE) --no-print-directory eco-paths BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
+	$(if $(filter $(REV),$(ECO_REVS)),$(MAKE) --no-print-directory check-byte4-bad check-wait-reset-bad BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	$(if $(filter $(REV),$(SPARE_REVS)),$(MAKE) --no-print-directory spares check-spares-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	exit $$status
 
@@ -317,7 +318,8 @@ picture-eco: $(RESULTS)/6_final.gds
 # both own checks fail on damaged inputs.
 include scripts/ci.mk
 include scripts/checks.mk
-ci: ci-tables ci-generated ci-model ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-layout
+include scripts/eco_bad.mk
+ci: ci-tables ci-generated ci-model ci-model-eco1 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-layout
 ci-layout: globalplace check-place-bad equivalence check-reference-bad check-floorplan check-floorplan-bad early
 
 clean:
