@@ -467,7 +467,7 @@ A second draw of sign-off's mutant check (``--only mutants --seed 2``) on ``base
 Mutant figures of the ECO revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off draws 30 mutants over all modules and 20 in control logic, from the text of each expression, and replaces a mutant that a proof shows to change no output. Its ``mutants.csv`` numbers the draw (0 to 29 and 90 to 109), the replacements after it, and gives each one's verdict.
+Sign-off draws 30 mutants over all modules and 20 in control logic, from the text of each expression. It replaces a mutant that a proof shows to change no output, and sets aside and replaces a survivor whose only change its rule finds harmless (a RAM's idle pins, reads that no output uses, one address bit at every access, or scan mode). Its ``mutants.csv`` numbers the draw (0 to 29 and 90 to 109), the replacements after it, and gives each one's verdict.
 
 .. list-table::
    :header-rows: 1
@@ -476,20 +476,24 @@ Sign-off draws 30 mutants over all modules and 20 in control logic, from the tex
      - Commit
      - ``base-eco1``, all and control
      - ``ph-eco1``, all and control
-   * - sign-off of the ECO patch
+   * - sign-off of the ECO patch (signoff-base-eco1, signoff-ph-eco1)
      - ``bc31b07``
      - 28 of 30, 16 of 20 (93.3%, 80%)
      - 28 of 30, 17 of 20 (93.3%, 85%)
    * - release sign-off (rerun-base-eco1, rerun-ph-eco1)
      - ``731655c``
-     - 28 of 30, 16 of 20 (93.3%, 80%)
+     - 28 of 30, 17 of 20 (93.3%, 85%), number 98 set aside and redrawn
      - 28 of 30, 17 of 20 (93.3%, 85%)
-   * - source checks of this testbench (``build/signoff-REV-src``)
-     - ``1aa197c``
-     - 28 of 30, 16 of 20 (93.3%, 80%)
+   * - mutant check alone on a clean clone of the release commit (mutants-731-base, mutants-731-ph)
+     - ``731655c``
+     - 28 of 30, 17 of 20 (93.3%, 85%), number 98 set aside and redrawn
      - 28 of 30, 17 of 20 (93.3%, 85%)
 
-The draw did not change between ``bc31b07`` and ``731655c``: no RTL or testbench file changed between them, and the ``mutants.csv`` of the release runs lists the same survivors as the figures of ``bc31b07``. In both revisions one mutant of each draw was proved equivalent and replaced, number 12 (``bicm_intake.sv:80``, ``~bb_tready`` stuck at 1 for ``capture_enable``) by 30, and number 106 (``bicm_bil_writer.sv:137``, ``rst`` stuck at 0 for ``frame_mod``) by 110, and no mutant was set aside. The two revisions differ in one control mutant. ``eco/ph.patch`` rewrites ``bicm_precoder.sv``, so the draw of ``ph-eco1`` does not hold the survivor ``bicm_precoder.sv:50`` (``coef_valid`` inverted for ``next_pre``) of ``base-eco1``, and draws in its place number 108, ``bicm_ldpc.sv:174``, which ``review`` catches. That makes 17 of 20 in ``ph-eco1`` against 16 of 20 in ``base-eco1``. The survivors of both are those of 1.0 under Mutants that no port stimulus reaches, with the same reasons. The cases of ``eco/eco1_bench.patch`` leave the default draw's figures as they were, because none of its survivors lies in the ring node's waiting logic or in the mapper's rounding.
+The two commits hold the same RTL and testbench, and the draws hold the same 50 mutants. The figure of ``base-eco1`` changed by one mutant, number 98 (``bicm_mapper.sv:68``, ``coef_valid`` stuck at 1 for ``next_s``). At ``bc31b07`` it was a survivor, which the figures of that run count. In the release runs sign-off set it aside by its rule, without proof, and drew number 111 (``bicm_ldpc.sv:218``, ``start_q`` stuck at 1) in its place, which ``passthrough`` catches; that gives 17 of 20. The run of the mutant check alone at ``731655c`` in this history did the same. Why the rule took the mutant in the later runs and not at ``bc31b07`` was not found: the runs of ``bc31b07`` are not kept beyond their figures, and sign-off's description of its check says that this analysis may not finish on a large design and then leaves the mutant a survivor. The project's own reason why no port stimulus reaches number 98 is given for 1.0 under Mutants that no port stimulus reaches.
+
+In ``ph-eco1`` number 98 stays a survivor in every run, so the mapper's mutant counts there. ``eco/ph.patch`` rewrites ``bicm_precoder.sv``, so the draw of ``ph-eco1`` holds number 108 as ``bicm_ldpc.sv:174`` (``state == IDLE`` stuck at 1 for ``bch_ready``), which ``credits`` catches, in place of the survivor ``bicm_precoder.sv:50`` of ``base-eco1``. Both revisions thus catch 17 of 20 control mutants, with the survivors 91 (``bicm_cfg.sv:101``), 97 (``bicm_bil_issue.sv:197``) and 108 in ``base-eco1`` and 91, 97 and 98 in ``ph-eco1``. In both, number 12 (``bicm_intake.sv:80``) and number 106 (``bicm_bil_writer.sv:137``) were proved equivalent and replaced by 30 and 110. The two survivors over all modules are number 4 (``bicm_bil_reader.sv:85``) and the match of rate 7 in ``bicm_code_pkg.sv:22`` (number 22 in ``base-eco1``, 23 in ``ph-eco1``). Every survivor is one of 1.0's, with the reason given there.
+
+The cases of ``eco/eco1_bench.patch`` leave the default draw's figures as they were, because none of its survivors lies in the ring node's waiting logic or in the mapper's rounding. The sign-off runs of ``base-eco2`` and ``ph-eco2``, which carry that patch, give the same figures and survivors as the release runs above (the run records of ECO 2).
 
 Not covered in the ECO runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,7 +37,7 @@ $(CHECK_DIR)/netlist.v: $(CHECK_NETLIST)
 # Scan shift through every chain
 # $(1) netlist, $(2) folder of the run
 scan_trace = python3 scripts/scan_chains.py --netlist $(1) --models $(CELL_MODELS) $(MACRO_MODELS) \
-	--chains $(SCAN_CHAIN_COUNT) --report $(SCAN_REPORT) --include $(2)/scan_chains.svh
+	--chains $(SCAN_CHAIN_COUNT) --report $(SCAN_REPORT) --include $(2)/scan_chains.svh --spare-prefix spare_
 scan_files = printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/scan_shift_tb.sv +incdir+$(2) > $(2)/files.f
 scan_run = $(call simulate,$(1)/files.f,scan_shift_tb,$(1)/scan.log,$(SIMULATOR_NETLIST_FLAGS),SCAN SHIFT PASS)
 

@@ -144,7 +144,7 @@ $(REPORTS)/spares.ok: $(RESULTS)/6_final.def scripts/spare_report.py
 	$(SPARE_CHECK) --def $< --report $(REPORTS)/spares.rpt
 	@touch $@
 
-# The check must fail on the layout with the cluster nearest the middle of the core taken out
+# The check must fail on the layout with the cluster taken out whose loss leaves a cell furthest from the others
 check-spares-bad: $(REPORTS)/spares.ok
 	python3 tests/cases/spares_remove_cluster.py $(RESULTS)/6_final.def $(BUILD)/spares_bad.def
 	@if $(SPARE_CHECK) --def $(BUILD)/spares_bad.def --report $(BUILD)/spares_bad.rpt > $(BUILD)/spares_bad.log 2>&1; then \

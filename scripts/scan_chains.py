@@ -134,14 +134,19 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--report", help="the flow's scan report, to compare with")
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--spare-prefix", help="name prefix of spare cells, whose flops belong on no chain")
     options = parser.parse_args()
 
     # Read the netlist
     print(f"scan_chains: reading {options.netlist}")
     outputs = read_outputs(options.models)
     instances, drivers, aliases = read_netlist(options.netlist, outputs)
-    flop_count = sum(1 for cell, _ in instances.values() if cell.startswith("SDFH"))
+    flops_all = [name for name, (cell, _) in instances.items() if cell.startswith("SDFH")]
+    spares = {name for name in flops_all if options.spare_prefix and name.startswith(options.spare_prefix)}
+    flop_count = len(flops_all) - len(spares)
     print(f"scan_chains: {len(instances)} instances, {flop_count} scan flops")
+    if spares:
+        print(f"scan_chains: {len(spares)} spare flops ({options.spare_prefix}*) belong on no chain")
     report = read_report(options.report) if options.report else None
 
     # Trace every chain
@@ -158,6 +163,9 @@ def main():
             if report[index] != flops:
                 raise NetlistError(f"chain {index} has {len(flops)} flops in the netlist, "
                                    f"the scan report {len(report[index])} or another order")
+        stray = [name for name in flops if name in spares]
+        if stray:
+            raise NetlistError(f"chain {index} holds the spare flop {stray[0]}")
         print(f"scan_chains: chain {index:2d} {len(flops):5d} flops, {'inverting' if inverted else 'not inverting'}")
         lengths.append(len(flops))
         inversions.append(inverted)
