@@ -45,3 +45,10 @@ release-base-eco1,5792ef4,signoff,32.2,0,9.9,,0,11485,50961,signoff --release on
 release-ph-eco1,5792ef4,signoff,19.3,0,6.6,,0,11674,52393,signoff --release on the build of signoff-ph-eco1 with the lock reachable: SIGNOFF PASS bicm-ph-eco1 with 31 checks; lock and record compared
 rerun-base-eco1,731655c,signoff,32.2,0,9.9,,0,11485,50961,make signoff REV=base-eco1 from a clean clone with the lock reachable: SIGNOFF PASS with 31 checks (lock and record compared); base equals release 1.0; all own checks pass; views equal the committed checksums
 rerun-ph-eco1,731655c,signoff,19.3,0,6.6,,0,11674,52393,make signoff REV=ph-eco1 from a clean clone with the lock reachable: SIGNOFF PASS with 31 checks (lock and record compared); ph equals release 1.0; all own checks pass; views equal the committed checksums
+signoff-base-eco2,33438c2,signoff,32.2,0,9.9,,0,11677,52753,make signoff REV=base-eco2 from a clean clone with the lock reachable: SIGNOFF PASS with 30 checks and --record; frozen: 1792 cells added and none moved removed or resized and 392 nets rerouted; base and base-eco1 equal their releases; spares 19.73 um and trial 21 of 37; own checks stopped at the scan check (spare flops counted as chain flops)
+signoff-ph-eco2,33438c2,signoff,19.2,0,6.5,,0,11893,54441,make signoff REV=ph-eco2 from a clean clone with the lock reachable: SIGNOFF PASS with 30 checks and --record; frozen: 2048 cells added and none moved removed or resized and 448 nets rerouted; ph and ph-eco1 equal their releases; spares 19.80 um and trial 34 of 37; own checks stopped at the scan check and check-spares-bad passed a layout with a cluster missing
+release-base-eco2,33438c2,signoff,32.2,0,9.9,,0,11677,52753,signoff --release on the build of signoff-base-eco2: SIGNOFF PASS bicm-base-eco2 with 31 checks; lock and record compared
+release-ph-eco2,33438c2,signoff,19.2,0,6.5,,0,11893,54441,signoff --release on the build of signoff-ph-eco2: SIGNOFF PASS bicm-ph-eco2 with 31 checks; lock and record compared
+checks-eco2,a4f267e,checks,,,,,,,,own checks of base-eco2 and ph-eco2 after the scan and reach-check fixes on the development builds (views equal to the clean builds): scan check passes with the spare flops apart; check-spares-bad fails the check on both layouts
+mutants-731-base,731655c,mutants,,,,,,,,signoff --only mutants for base-eco1 on a clean clone of the release 1.1 commit: 28 of 30 and 17 of 20 caught; number 98 set aside by rule and redrawn as 111
+mutants-731-ph,731655c,mutants,,,,,,,,signoff --only mutants for ph-eco1 on a clean clone of the release 1.1 commit: 28 of 30 and 17 of 20 caught; number 98 a survivor

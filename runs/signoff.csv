@@ -14,21 +14,6 @@ bicm-base,setup_slack_ns,0.032204
 bicm-base,synth_cells,42151
 bicm-base,timed_endpoints,39256
 bicm-base,wire_length_um,434313
-bicm-ph,bench_frame_cycles,2025
-bicm-ph,bench_latency_cycles,10
-bicm-ph,cell_area_um2,7878.45
-bicm-ph,core_area_um2,21949.3
-bicm-ph,die_area_um2,23325.7
-bicm-ph,excepted_endpoints,344
-bicm-ph,exceptions,14
-bicm-ph,hold_slack_ns,0.005944
-bicm-ph,max_delays_ns,0.943
-bicm-ph,period_ns,0.943
-bicm-ph,power_mw,126.848
-bicm-ph,setup_slack_ns,0.019266
-bicm-ph,synth_cells,43569
-bicm-ph,timed_endpoints,39600
-bicm-ph,wire_length_um,444712
 bicm-base-eco1,bench_frame_cycles,2025
 bicm-base-eco1,bench_latency_cycles,10
 bicm-base-eco1,cell_area_um2,7693.08
@@ -44,6 +29,36 @@ bicm-base-eco1,setup_slack_ns,0.032204
 bicm-base-eco1,synth_cells,42400
 bicm-base-eco1,timed_endpoints,39256
 bicm-base-eco1,wire_length_um,434905
+bicm-base-eco2,bench_frame_cycles,2025
+bicm-base-eco2,bench_latency_cycles,10
+bicm-base-eco2,cell_area_um2,7884.95
+bicm-base-eco2,core_area_um2,21949.3
+bicm-base-eco2,die_area_um2,23325.7
+bicm-base-eco2,excepted_endpoints,344
+bicm-base-eco2,exceptions,14
+bicm-base-eco2,hold_slack_ns,0.009911
+bicm-base-eco2,max_delays_ns,0.943
+bicm-base-eco2,period_ns,0.943
+bicm-base-eco2,power_mw,125.69
+bicm-base-eco2,setup_slack_ns,0.032226
+bicm-base-eco2,synth_cells,42400
+bicm-base-eco2,timed_endpoints,39256
+bicm-base-eco2,wire_length_um,435598
+bicm-ph,bench_frame_cycles,2025
+bicm-ph,bench_latency_cycles,10
+bicm-ph,cell_area_um2,7878.45
+bicm-ph,core_area_um2,21949.3
+bicm-ph,die_area_um2,23325.7
+bicm-ph,excepted_endpoints,344
+bicm-ph,exceptions,14
+bicm-ph,hold_slack_ns,0.005944
+bicm-ph,max_delays_ns,0.943
+bicm-ph,period_ns,0.943
+bicm-ph,power_mw,126.848
+bicm-ph,setup_slack_ns,0.019266
+bicm-ph,synth_cells,43569
+bicm-ph,timed_endpoints,39600
+bicm-ph,wire_length_um,444712
 bicm-ph-eco1,bench_frame_cycles,2025
 bicm-ph-eco1,bench_latency_cycles,10
 bicm-ph-eco1,cell_area_um2,7882.08
@@ -59,3 +74,18 @@ bicm-ph-eco1,setup_slack_ns,0.019266
 bicm-ph-eco1,synth_cells,43235
 bicm-ph-eco1,timed_endpoints,39600
 bicm-ph-eco1,wire_length_um,445142
+bicm-ph-eco2,bench_frame_cycles,2025
+bicm-ph-eco2,bench_latency_cycles,10
+bicm-ph-eco2,cell_area_um2,8101.36
+bicm-ph-eco2,core_area_um2,21949.3
+bicm-ph-eco2,die_area_um2,23325.7
+bicm-ph-eco2,excepted_endpoints,344
+bicm-ph-eco2,exceptions,14
+bicm-ph-eco2,hold_slack_ns,0.006519
+bicm-ph-eco2,max_delays_ns,0.943
+bicm-ph-eco2,period_ns,0.943
+bicm-ph-eco2,power_mw,126.849
+bicm-ph-eco2,setup_slack_ns,0.019234
+bicm-ph-eco2,synth_cells,43235
+bicm-ph-eco2,timed_endpoints,39600
+bicm-ph-eco2,wire_length_um,445925
