@@ -99,7 +99,7 @@ There are 16 chains. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the
 Hand-off views
 --------------
 
-``make views REV=base`` (or ``ph``, ``base-eco1``, ``ph-eco1``) builds every view from the routed database of that revision into ``build/bicm/views/REV/``. It writes ``MANIFEST.sha256`` there, the checksum list of all of them, which a release note can name. The LEF abstract, the three Liberty files and the mode constraints are kept in the repository under ``views/base/`` and ``views/ph/``, and sign-off compares them with a fresh build. Netlists, DEF, GDS and SPEF are not committed.
+``make views REV=base`` (or ``ph``, ``base-eco1``, ``ph-eco1``) builds every view from the routed database of that revision into ``build/bicm/views/REV/``. It writes ``MANIFEST.sha256`` there, the checksum list of all of them, which a release note can name. The LEF abstract, the three Liberty files and the mode constraints are kept in the repository under ``views/REV/`` for each of the six revisions, and sign-off compares them with a fresh build. Netlists, DEF, GDS and SPEF are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,8 @@ ECO 1 at the top level
 
 The ECO leaves alone everything else at the boundary: the outline, pins and pin order, power pins and grid, macros, placement, clock tree and scan chains (the new gates hold no flop), the port budgets and the latency. The LEF abstract is the same as that of the 1.0 revision apart from its first line, so the top level can keep its abstract. The timing models and mode constraints are written anew from the ECO layout, and they differ from 1.0 in small amounts and in the register named as each port delay's reference pin, so time the ECO revision with its own views from ``views/base-eco1/`` or ``views/ph-eco1/``. The changed paths, all inside the block, have at least +69.8 ps of setup slack at SS and +50.8 ps of hold slack at FF after routing (the run records of the two ECO runs).
 
+
+Spare cells (ECO 2)
+-------------------
+
+``base-eco2`` and ``ph-eco2`` hold 56 and 64 clusters of spare cells on a lattice of 17.46 um over the standard-cell area, clear of the macros, so that every placed cell lies within 20 um of a cluster (specification, ECO 2). Each cluster holds the same 25 spares and 7 tie cells, named ``spare_cNN_KIND_I``. ``scripts/spare_report.py`` lists each cluster's place and contents. A metal-only change takes the nearest free spare of the kind it needs, lifts its input from the tie net and wires its pins in metal; the spares are do-not-touch, and their outputs are open. The block's boundary, timing models and LEF abstract are those of ECO 1 within small amounts.

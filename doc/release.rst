@@ -1,6 +1,53 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells (ECO 2) to both ECO 1 layouts: ``base-eco2`` and ``ph-eco2``, with the RTL, testbench and ``ID`` of ECO 1, so the layouts are told apart by this note and their checksums. Each is the routed ECO 1 layout with spare clusters in sites of fill, placed by ``flow/eco2.tcl`` (specification, ECO 2). Releases 1.0 and 1.1 stay as they are.
+
+Release 1.2 is built from commit ``33438c2``. ``make signoff REV=base-eco2`` and ``REV=ph-eco2`` in clean clones gave SIGNOFF PASS with 30 checks and ``--record``, and ``--release`` on the same builds gave SIGNOFF PASS with 31 checks, the lock and the record compared (runs signoff-base-eco2, signoff-ph-eco2, release-base-eco2, release-ph-eco2). The ECO 1 and 1.0 builds they start from equal their released checksums. The frozen checks found 1,792 and 2,048 cells added, none moved, removed or resized, and 392 and 448 nets rerouted, the tie nets alone.
+
+Open items:
+
+* Two own checks failed in those builds: the scan check counted spare flops as chain flops, and the bad layout of the reach check did not break ``ph-eco2``. Both were fixed in ``a4f267e`` (checks only, no build input) and passed there on development builds whose views equal the clean builds'; the clean builds were not rerun after the fix.
+* The spares are 3.5% and 3.9% of placed cells, against about 1% expected, because the radius needs at least 45 clusters in this core and each holds 25 spares and 7 ties.
+* The trial of ECO 1 on the spares finds 21 of 37 gates a spare within 20 um in ``base-eco2`` and 34 of 37 in ``ph-eco2``.
+* Clusters in the pass-through band spread up to about 36 um, as fill there is scarce; the reach is measured to each cluster's centre.
+* The LEF abstracts equal those of ECO 1 apart from the first line; the Liberty models differ by small amounts, and the ``ph-eco2`` constraints name another reference register, so time each revision with its own views.
+
+``base-eco2``::
+
+  8ec814cafcd501bc4792758be8f67154f715048b9b04570ecbce6843b5486bb6  bicm.lef
+  c7a9f087f9cc4b22f66c1d594803613833e3b44f0016fa2c6858a792dc6770c2  bicm_ss.lib
+  01af9f9db57ececb1d4e4a000e4978676a6bf44ceb2dd0f88b188eb43f69b72d  bicm_tt.lib
+  edb609abecaeb682bc62d7a5e5f27fcfb8cb6539da340f807afff0c48f23bf62  bicm_ff.lib
+  53b26f91ae6af2154a0fbd2295f40ca7bde8e0977791d2da890756699dbce57e  bicm_func.sdc
+  f03b0c7c3efcf231f4a169099275d2a5c9fb6a71072bc6e1f2dac3e9749cd892  bicm_shift.sdc
+  fda15f5ca3ca8720c2674260d51a47707d72fb3efbaceb937dba3ce372980708  bicm.v
+  8135a279ea1f225e43ea3b3ac36e5ef75f9e89f64ac058a33f932471ab0bbe8b  bicm_pg.v
+  59ed10c4e46567a951ee8ee76b39e11f5118fdfbf2a4d58c4a23216e0d026336  bicm.def
+  e47f5b03b3222d42055a1f0a0e6efef9f5daafffa0be0808de6499f7f5434c18  bicm.gds
+  ec73fc9a4dc861be4ac5e759cf42d2c867474525e603b36305c9ea29d9d5a632  bicm_ss.spef
+  a7037decb3257d333d977d976bff642a9f12aa78791f8123c9e1203805700d8f  bicm_tt.spef
+  4480828546455ae6e2322c9dac28e33a85513586dc8a50cff7a62ca448612d95  bicm_ff.spef
+
+``ph-eco2``::
+
+  6d32681a78acfe98b9a7b8eb662296a609b5fb215aad831593f13d58c32a5c7d  bicm.lef
+  aab8dc0cbfac55afe0a18dfa59c48739aa5c0711a8232f2585e76b909b3ab26a  bicm_ss.lib
+  a032157a2017f5e6bb4352b38b64d1e31cb0a0d205eeb93126b4bc4220cd069a  bicm_tt.lib
+  a39d6a52add1ee5ea5cc6a8ba967d295b8647024968b925440cfde23ce1626da  bicm_ff.lib
+  33f5e597c65eabebea094abba7f0881f8875968c6d1fa8d64c8a12ce8efe7a9b  bicm_func.sdc
+  10651173f099e15c3586f63f9999e094252f131423a82c96bd0d1e85ada16d70  bicm_shift.sdc
+  eb263628b68d6ce259e8aa9d3704acdf32898c2cf20fc2946aedcf79fa899e2f  bicm.v
+  b99cff587998968e59873acd33e8d9b98b765564840a3f2046a59629c606c324  bicm_pg.v
+  a27a3562d1dd5c790e2e9f1174900a41624b23e3a13be21a0cf759ab8a48c805  bicm.def
+  934b615e1cc6903d2017b8ecd2d892d40c3b8613c5933e717dd1fd3c1bfe96cd  bicm.gds
+  515585e5020c7898e42b67ea7d53b9afcdcc56daf955ed62207efd2d5cc15818  bicm_ss.spef
+  0c73b9b9ac1fa958a8e505e15ee2b81f61095c1ef9754a3cade7e619eb1ccd17  bicm_tt.spef
+  0c6acd5e99750e1335a6b8cb703417f6ef387314cabd67b539611c4cb0071f8b  bicm_ff.spef
+
 Release 1.1
 -----------
 

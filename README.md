@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Four revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), and the ECO revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal). Figures that rest on the SRAM views are estimates, because those views are typical only.
+Six revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), and the ECO revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal). `base-eco2` and `ph-eco2` (release 1.2, commit `33438c2`, runs signoff-base-eco2 and signoff-ph-eco2) add spare-cell clusters to the ECO 1 layouts: SIGNOFF PASS with frozen checks (1,792 and 2,048 cells added, none moved, 392 and 448 tie nets rerouted), setup +32.2 and +19.2 ps, hold +9.9 and +6.5 ps at FF, power 125.69 and 126.85 mW, mutants 93.3% and 85% in both; the run records and `doc/release.rst` give the rest and the open items. Figures that rest on the SRAM views are estimates, because those views are typical only.
 
 | Target | Limit | `base` | `ph` | `base-eco1` | `ph-eco1` |
 |---|---|---|---|---|---|
@@ -36,7 +36,7 @@ On the same builds, `signoff run ... --release` gave SIGNOFF PASS for every revi
 
 ## Status
 
-Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. `signoff/pending` is empty.
+Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. Spare cells (ECO 2) in `base-eco2` and `ph-eco2`, signed off from clean clones. `signoff/pending` is empty.
 
 Open:
 
@@ -47,7 +47,8 @@ Open:
 * The cell link's free-running registers (`cl_valid`, `cl_up` and the credit input) sit behind no clock gate. Sign-off's port window passes (17.6 ps and 12.5 ps of 30).
 * Mutants survive that no port stimulus reaches (six in `base`, five in `ph`); `doc/verification.rst` gives each one's reason and the testbench's known gaps.
 * Hold at the fast corner is small in `ph` (+5.9 ps on a baseband capture register). Paths into and out of the SRAMs rest on their typical views at every corner.
-* ECO 1: a read of `DROPPED` cut after its byte 3 restarts the count and loses its value, as the interface description states. The byte-4 rule of the ring node is checked through its outcomes only. Three mutants of the changed RTL planted by hand survive as unreachable from the ports, and a second mutant draw leaves one in the ring node (a waiting read at a core reset) that the testbench cannot reach (`doc/verification.rst`). CI runs the ECO revisions' testbench but not their coverage and mutants, which run in `make signoff`, and the model's self-test in CI covers the 1.0 model only.
+* ECO 1: a read of `DROPPED` cut after its byte 3 restarts the count and loses its value, as the interface description states. The byte-4 give-up is placed to one ring cycle and fails on designs one cycle early or late. Three mutants of the changed RTL planted by hand survive as unreachable from the ports; the second draw's survivors each have a test or a reason (`doc/verification.rst`). The release 1.1 commit's runs catch 17 of 20 control mutants (85%) in both ECO 1 revisions; in `base-eco1` sign-off set one mutant aside and redrew it, which the run at `bc31b07` (80%) had counted as a survivor.
+* ECO 2: spares are 3.5% and 3.9% of cells, above the expected 1%; the trial of ECO 1 finds spares for 21 and 34 of 37 gates; two own checks were fixed after the clean builds and passed on equal development builds (`doc/release.rst`).
 * The netlists, DEF, GDS and SPEF of the hand-off are built by `make views` and named with their checksums in `doc/release.rst`, but are not committed, because committed netlists, GDS and SPEF are outside the project's scope. Sign-off therefore compares only the LEF, Liberty and constraint views with a fresh build.
 * The DRC deck ran on sign-off's default sample of 49 of the die's 242 windows.
 * The scan-inserted base netlist fills 50.0% of the core, not the 48% that fixed the outline at RTL freeze, because the QPSK change added about 1,900 cells in the frozen outline. The project's utilization check reads that netlist's first placement, where the specification states the figure, and passes under its limit of 52%. The drop adds only 2.6% of cells, against the planned 8%, so `ph` reaches 50.8% rather than 52%.
@@ -60,7 +61,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of `base-eco1` and `ph-eco1`, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `731655c` it passed in a clean clone with an empty HOME in 28 minutes, beside two sign-off runs. It has not been timed on an idle machine since the ECO revisions' testbench joined it, and it took 15 minutes there before.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of `base-eco1` and `ph-eco1`, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `a4f267e` it passed in a clean clone with an empty HOME in 12 minutes. It has not been timed on an idle machine since the ECO revisions' testbench joined it, and it took 15 minutes there before.
 
 Other targets:
 
