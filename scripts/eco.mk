@@ -8,14 +8,18 @@ PATCHES.base-eco1 = eco/eco1.patch eco/eco1_bench.patch
 PATCHES.ph-eco1 = eco/ph.patch eco/eco1.patch eco/eco1_bench.patch
 PATCHES.base-eco2 = $(PATCHES.base-eco1)
 PATCHES.ph-eco2 = $(PATCHES.ph-eco1)
-PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2
+PATCHES.base-eco3 = $(PATCHES.base-eco1) eco/eco3.patch
+PATCHES.ph-eco3 = $(PATCHES.ph-eco1) eco/eco3.patch
+PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3
 
 # A revision whose layout is an ECO on the routed database of an earlier one
 ECO_START.base-eco1 = base
 ECO_START.ph-eco1 = ph
 ECO_START.base-eco2 = base-eco1
 ECO_START.ph-eco2 = ph-eco1
-ECO_REVS = base-eco1 ph-eco1 base-eco2 ph-eco2
+ECO_START.base-eco3 = base-eco2
+ECO_START.ph-eco3 = ph-eco2
+ECO_REVS = base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3
 
 # The revision whose flow placed every start cell, and the ECO revisions that change the logic
 eco_root = $(if $(ECO_START.$(1)),$(call eco_root,$(ECO_START.$(1))),$(1))
