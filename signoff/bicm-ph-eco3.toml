@@ -1,0 +1,43 @@
+# bicm sign-off, ECO 3 in metal on the routed ph-eco2 layout
+# The RTL and testbench are those of ECO 1 with the ECO 3 patches applied in the build. The layout is the routed
+# ph-eco2 database with the change made from its spares, so the resynthesised netlist is the reference of equivalence.
+design = "$build/rtl-ph-eco3/design.json"
+
+[files]
+synth = "$build/synth-ph-eco3/bicm.v"
+
+# the routed ph-eco2 layout is the start of the ECO
+[frozen]
+start = "$build/layout/results/asap7/bicm/ph-eco2/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "the change is made in metal from spare cells: the ports, pins, outline, every cell and its place, fill included, and the clock tree stay those of the routed ph-eco2 layout"
+
+# size of the change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# hand-off views, written by make views from the routed database
+[[rebuilt]]
+committed = "views/ph-eco3/bicm.lef"
+built = "$build/views/ph-eco3/bicm.lef"
+
+[[rebuilt]]
+committed = "views/ph-eco3/bicm_*.lib"
+built = "$build/views/ph-eco3/bicm_*.lib"
+
+[[rebuilt]]
+committed = "views/ph-eco3/bicm_*.sdc"
+built = "$build/views/ph-eco3/bicm_*.sdc"
