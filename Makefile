@@ -194,6 +194,8 @@ signoff:
 	$(if $(filter $(REV),$(LOGIC_ECO_REVS)),$(MAKE) --no-print-directory eco-paths BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	$(if $(filter $(REV),$(ECO_REVS)),$(MAKE) --no-print-directory check-byte4-bad check-wait-reset-bad BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	$(if $(filter $(REV),$(SPARE_REVS)),$(MAKE) --no-print-directory spares check-spares-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
+	$(if $(filter $(REV),$(METAL_ECO_REVS)),$(MAKE) --no-print-directory check-scan-joined-bad masks check-masks-bad check-overflow-bad \
+		BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) CHECK_STAGE=6_final || status=1;) \
 	exit $$status
 
 # Released views of a revision

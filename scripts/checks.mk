@@ -37,7 +37,8 @@ $(CHECK_DIR)/netlist.v: $(CHECK_NETLIST)
 # Scan shift through every chain
 # $(1) netlist, $(2) folder of the run
 scan_trace = python3 scripts/scan_chains.py --netlist $(1) --models $(CELL_MODELS) $(MACRO_MODELS) \
-	--chains $(SCAN_CHAIN_COUNT) --report $(SCAN_REPORT) --include $(2)/scan_chains.svh --spare-prefix spare_
+	--chains $(SCAN_CHAIN_COUNT) --report $(SCAN_REPORT) --include $(2)/scan_chains.svh --spare-prefix spare_ \
+	--joined $(SCAN_JOINED)
 scan_files = printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/scan_shift_tb.sv +incdir+$(2) > $(2)/files.f
 scan_run = $(call simulate,$(1)/files.f,scan_shift_tb,$(1)/scan.log,$(SIMULATOR_NETLIST_FLAGS),SCAN SHIFT PASS)
 
@@ -57,6 +58,19 @@ check-scan-bad: $(CHECK_DIR)/netlist.v
 	@if $(call scan_run,$(CHECK_DIR)/scan-bad); then echo "check-scan-bad: the check passed a damaged netlist"; exit 1; fi
 	grep -E "^scan_shift: chain +[0-9]+ .* [1-9][0-9]* wrong$$" $(CHECK_DIR)/scan-bad/scan.log
 	@echo "check-scan-bad: the scan shift fails on a flop with its scan enable tied low, as it must"
+
+# The trace must fail when the spare flop on a chain is not the one that the change joined
+.PHONY: check-scan-joined-bad
+check-scan-joined-bad: $(CHECK_DIR)/netlist.v
+	@test -n "$(SCAN_JOINED)" || { echo "$@: no joined spare flop in $(REV)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/scan-joined-bad
+	@other=$$(grep -o 'spare_c[0-9]*_sdfhx1_0' $< | grep -v -x '$(SCAN_JOINED)' | head -1); \
+	if python3 scripts/scan_chains.py --netlist $< --models $(CELL_MODELS) $(MACRO_MODELS) --chains $(SCAN_CHAIN_COUNT) \
+		--report $(SCAN_REPORT) --include $(CHECK_DIR)/scan-joined-bad/scan_chains.svh --spare-prefix spare_ \
+		--joined $$other > $(CHECK_DIR)/scan-joined-bad/trace.log 2>&1; then \
+		echo "$@: the trace passed $(SCAN_JOINED) on a chain with $$other named as joined"; exit 1; fi
+	grep -E "^scan_chains: FAIL chain +[0-9]+ holds the spare flop $(SCAN_JOINED)$$" $(CHECK_DIR)/scan-joined-bad/trace.log
+	@echo "$@: the trace fails on a spare flop on a chain that the change did not name, as it must"
 
 # Control outputs known after reset, from an unknown start, on the RTL and on the netlist
 XSTATE_RTL = $(MACRO_MODELS) $(RTL_FILES)

@@ -23,7 +23,8 @@ ECO_REVS = base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3
 
 # The revision whose flow placed every start cell, and the ECO revisions that change the logic
 eco_root = $(if $(ECO_START.$(1)),$(call eco_root,$(ECO_START.$(1))),$(1))
-LOGIC_ECO_REVS = base-eco1 ph-eco1
+LOGIC_ECO_REVS = base-eco1 ph-eco1 base-eco3 ph-eco3
+METAL_ECO_REVS = base-eco3 ph-eco3
 
 FROZEN_RTL_FILES := $(RTL_FILES)
 FROZEN_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -89,6 +90,9 @@ ECO_ROOT_REV = $(call eco_root,$(REV))
 UTILIZATION_DEF = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_ROOT_REV)/3_3_place_gp.def
 SCAN_REPORT = $(LAYOUT_DIR)/reports/asap7/bicm/$(ECO_ROOT_REV)/scan_chains.txt
 ECO_NAME = $(lastword $(subst -, ,$(REV)))
+
+# Spare flops that a change in metal stitched into a chain, from the list of spares that its stage took
+SCAN_JOINED = $(if $(filter $(REV),$(METAL_ECO_REVS)),$(shell grep -h _sdfhx1_ $(RESULTS)/6_0_eco_cells.txt))
 ECO_SCRIPT = flow/$(ECO_NAME).tcl
 
 $(ECO_START_RESULTS)/6_final.odb: FORCE
@@ -124,12 +128,16 @@ eco-paths: $(foreach stage,placed routed,$(foreach corner,ss ff,$(REPORTS)/eco_p
 		> $(REPORTS)/eco_paths.rpt
 	@echo "eco-paths: setup and hold in ps, SS placed, SS routed, FF placed, FF routed"
 	@cat $(REPORTS)/eco_paths.rpt
+	$(if $(filter $(REV),$(METAL_ECO_REVS)),@cat $(foreach corner,ss ff,$(REPORTS)/eco_paths_routed_$(corner).clock))
 
+# The change in metal uses spares, which its stage lists
+PATHS_CELLS = $(if $(filter $(REV),$(METAL_ECO_REVS)),$$(cat $(RESULTS)/6_0_eco_cells.txt),$(ECO_NAME)_*)
 eco_paths_db.placed = $(RESULTS)/6_0_eco_placed.odb
 eco_paths_db.routed = $(RESULTS)/6_1_fill.odb
 $(REPORTS)/eco_paths_%.rpt: $(RESULTS)/6_final.gds flow/eco_paths.tcl
 	@PATHS_DB=$(eco_paths_db.$(word 1,$(subst _, ,$*))) PATHS_STAGE=$(word 1,$(subst _, ,$*)) \
-		PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_REPORT=$@ PATHS_CELLS='$(ECO_NAME)_*' \
+		PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_REPORT=$@ PATHS_CELLS="$(PATHS_CELLS)" \
+		PATHS_CLOCK_COMPARE='u_cfg.dropped_count*' \
 		PATHS_LIBS="$(call corner_libs,$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z))" \
 		PATHS_SDC=constraints/bicm_func.sdc PATHS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 		FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) flow/eco_paths.tcl > $(REPORTS)/eco_paths_$*.log 2>&1 \
@@ -139,7 +147,7 @@ endif
 # Spare cells of a revision that adds them
 # The report lists every cluster and fails when a placed cell lies further than the radius from the nearest cluster.
 # The gates of ECO 1 are mapped onto the free spares as a trial of the mix and the lattice.
-SPARE_REVS = base-eco2 ph-eco2
+SPARE_REVS = base-eco2 ph-eco2 base-eco3 ph-eco3
 SPARE_RADIUS = 20
 SPARE_CHECK = python3 scripts/spare_report.py $(addprefix --lef ,$(CHECK_LEFS)) --radius $(SPARE_RADIUS) --trial eco1_
 .PHONY: spares check-spares-bad

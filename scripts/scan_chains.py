@@ -135,6 +135,8 @@ def main():
     parser.add_argument("--report", help="the flow's scan report, to compare with")
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
     parser.add_argument("--spare-prefix", help="name prefix of spare cells, whose flops belong on no chain")
+    parser.add_argument("--joined", nargs="*", default=[],
+                        help="spare flops that a change in metal joined to a chain, which the scan report lacks")
     options = parser.parse_args()
 
     # Read the netlist
@@ -143,6 +145,10 @@ def main():
     instances, drivers, aliases = read_netlist(options.netlist, outputs)
     flops_all = [name for name, (cell, _) in instances.items() if cell.startswith("SDFH")]
     spares = {name for name in flops_all if options.spare_prefix and name.startswith(options.spare_prefix)}
+    joined = set(options.joined)
+    if joined - spares:
+        raise NetlistError(f"{sorted(joined - spares)[0]} is not a spare flop of the netlist")
+    spares -= joined
     flop_count = len(flops_all) - len(spares)
     print(f"scan_chains: {len(instances)} instances, {flop_count} scan flops")
     if spares:
@@ -157,19 +163,27 @@ def main():
         flops, inverted = trace(index, instances, drivers, aliases)
         if not flops:
             raise NetlistError(f"chain {index} holds no flop")
-        if report is not None:
-            if index not in report:
-                raise NetlistError(f"scan report has no chain {index}")
-            if report[index] != flops:
-                raise NetlistError(f"chain {index} has {len(flops)} flops in the netlist, "
-                                   f"the scan report {len(report[index])} or another order")
         stray = [name for name in flops if name in spares]
         if stray:
             raise NetlistError(f"chain {index} holds the spare flop {stray[0]}")
+        if report is not None:
+            if index not in report:
+                raise NetlistError(f"scan report has no chain {index}")
+            start_flops = [name for name in flops if name not in joined]
+            if report[index] != start_flops:
+                raise NetlistError(f"chain {index} has {len(start_flops)} flops of the start in the netlist, "
+                                   f"the scan report {len(report[index])} or another order")
         print(f"scan_chains: chain {index:2d} {len(flops):5d} flops, {'inverting' if inverted else 'not inverting'}")
+        for name in flops:
+            if name in joined:
+                print(f"scan_chains: chain {index:2d} holds {name} at place {flops.index(name) + 1}, "
+                      f"joined by the change in metal")
+                joined.discard(name)
         lengths.append(len(flops))
         inversions.append(inverted)
         on_chains += len(flops)
+    if joined:
+        raise NetlistError(f"the joined flop {sorted(joined)[0]} is on no chain")
     if on_chains != flop_count:
         raise NetlistError(f"{on_chains} of {flop_count} scan flops are on chains")
     if report is not None:
