@@ -308,10 +308,11 @@ picture-routed: $(RESULTS)/6_final.gds
 		PICTURE_ROUTING=1 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl
 
 # Picture of an ECO revision around its new cells, which are highlighted
-ECO_CELLS = $(if $(filter $(REV),$(SPARE_REVS)),spare_*,$(lastword $(subst -, ,$(REV)))_*)
+ECO_CELLS = $(if $(filter $(REV),$(METAL_ECO_REVS)),$$(cat $(RESULTS)/6_0_eco_cells.txt),$(if $(filter $(REV),$(SPARE_REVS)),spare_*,$(lastword $(subst -, ,$(REV)))_*))
+ECO_NETS = $(if $(filter $(REV),$(METAL_ECO_REVS)),eco3_*)
 picture-eco: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=doc/$(lastword $(subst -, ,$(REV))).png \
-		PICTURE_WIDTH=640 PICTURE_CELLS='$(ECO_CELLS)' FLOW_HOME=$(FLOW_HOME) \
+		PICTURE_WIDTH=640 PICTURE_CELLS="$(ECO_CELLS)" PICTURE_NETS='$(ECO_NETS)' FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -exit flow/eco_picture.tcl
 
 # Checks of every landing

@@ -16,8 +16,22 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells {}
 foreach inst [$block getInsts] {
-    if {[string match $::env(PICTURE_CELLS) [$inst getName]]} {
-        lappend cells $inst
+    foreach pattern $::env(PICTURE_CELLS) {
+        if {[string match $pattern [$inst getName]]} {
+            lappend cells $inst
+            break
+        }
+    }
+}
+set nets {}
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    foreach net [$block getNets] {
+        if {[string match $::env(PICTURE_NETS) [$net getName]]} {
+            lappend nets [$net getName]
+        }
+    }
+    if {[llength $nets] == 0} {
+        error "picture: no net matches $::env(PICTURE_NETS)"
     }
 }
 if {[llength $cells] == 0} {
@@ -29,6 +43,13 @@ foreach inst $cells {
     set box [$inst getBBox]
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
+}
+foreach name $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
 }
 set margin [expr {8 * $dbu}]
 set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
@@ -49,6 +70,9 @@ set view {
     gui::set_display_controls "Misc/Scale bar" visible true
     foreach inst $cells {
         gui::highlight_inst [$inst getName] 0
+    }
+    foreach net $nets {
+        gui::highlight_net $net 1
     }
     save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
