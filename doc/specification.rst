@@ -331,6 +331,85 @@ The first mix held one cell of each kind, two inverters and two ``AND2x2``. Its 
 
 With the final mix the trial finds a spare within the radius for 21 of 37 gates in ``base-eco2`` and for 34 of 37 in ``ph-eco2`` (runs listed in the run records). The misses in ``base-eco2`` are 9 ``AND2x2``, 3 ``AND4x1``, 2 ``AND3x1``, 1 ``AO22x1`` and 1 ``OR2x2``. Within 20 um of ECO 1's count there are only one or two clusters, so no fixed mix of this size can hold 16 gates of one kind there. A change of that kind would take its farther gates from the next clusters, up to the distances that the report gives, or build them from other spares. This is listed as a limit of the spares.
 
+ECO 3 (``base-eco3`` and ``ph-eco3``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 3 adds the ``OVERFLOW`` flag to ``DROPPED`` (bit 16) and sets bit 5 of ``ID``, so ``base-eco3`` reads 0x42490031 and ``ph-eco3`` 0x42490032. The interface description gives the flag's rule under Reading ``DROPPED``. The change is made in metal alone on the routed ``base-eco2`` and ``ph-eco2`` layouts: every gate is a spare of ECO 2, and no cell is added, removed, moved or resized. Fill stays where it is.
+
+The flag register in ``bicm_cfg`` takes, in falling priority:
+
+* 0 while the core is in reset, or on a fetch of ``DROPPED``;
+* 1 when a frame is rejected while the count holds 65,535;
+* its own value otherwise.
+
+``cfg_rdata`` takes the flag as bit 16 in the fetch edge, together with the count, so the read returns the flag as it stood before the restart.
+
+Gates and spares
+^^^^^^^^^^^^^^^^
+
+The stage (``flow/eco3.tcl``) wires the gates by register name and by the names of ECO 1's cells. The count's clock gate opens on reset, on a frame rejected below the limit and on a fetch, so its enable as synthesis wrote it (the first input of ECO 1's OR) is 0 for a frame rejected at the limit. The flag's set term therefore needs no decode of the 16 count bits. The flops have only an inverted output, so the flag is held in true form and inverted once for the read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Function
+   * - ``saturated_n``
+     - ``OR2x2``
+     - ``drop_n`` OR the count's clock enable, low for a frame rejected at the limit
+   * - ``flag_keep``
+     - ``NAND2x1``
+     - the flag, or a frame rejected at the limit
+   * - ``flag_next``
+     - ``AND3x1``
+     - ``flag_keep`` outside a core reset and a fetch of ``DROPPED``
+   * - ``flag``
+     - ``SDFHx1``
+     - the flag register
+   * - ``flag_out``
+     - ``INVx1``
+     - the flag in true form
+   * - ``flag_read``
+     - ``AND4x1``
+     - a read of address 2 that loads ``cfg_rdata`` (ECO 1's address decode, busy, not a write, no setup access finishing)
+   * - ``flag_data``, ``rdata_16_n``, ``rdata_16``
+     - ``AND2x2``, ``NOR2x1``, ``INVx1``
+     - bit 16 of ``cfg_rdata``'s data, the old data OR the flag on such a read
+   * - ``rdata_5``
+     - ``OR2x2``
+     - bit 5 of ``cfg_rdata``'s data, the old data OR ECO 1's load of ``ID``
+
+All ten gates come from one cluster, the one with a free spare of every kind needed whose centre lies nearest to the start nets that the gates join (``c31`` in ``base-eco3``, ``c57`` in ``ph-eco3``). Within it each gate takes the spare of its kind nearest to those nets, to the register that it drives and to the gates next to it. Bit 16's OR was first an ``AO22x1``, but the cluster's only ``AO22x1`` lies 28 um from the driver of the old data in ``base-eco3``, beyond the 20 um radius. It is built from ``AND2x2``, ``NOR2x1`` and ``INVx1`` of the same cluster instead, all within 13 um. Every gate then lies within 19 um of the nearest cell of each start net that it joins. The stage's report lists each gate with its spare, that distance, the wire of its output and the distance from each pin to the nearest cell on its net.
+
+Each used spare input is lifted off its group's tie net. The used spares stay marked do-not-touch. The change touches 31 nets in each revision: the 10 new output nets, the 7 tie nets whose pins are lifted, and 14 start nets that gain a spare's input (9 nets that the logic reads, the old data of ``cfg_rdata`` bits 16 and 5, the scan net that now feeds the flag, the flag's clock leaf and its branch of ``scan_en``). The touched nets' wiring is removed and routed again, and the router moves no other wire.
+
+The flag's flop
+^^^^^^^^^^^^^^^
+
+The count sits behind its own clock gate, which stays closed in the cycle that sets the flag, so the flag cannot share the count's leaf. Its clock comes from the nearest leaf of ``clk_core`` that no clock gate follows, which therefore sees every cycle, those in which the count changes or restarts included. Its reset is the count's, the synchronous ``u_cfg.reset``, through ``flag_next``.
+
+.. list-table:: Clock arrival and slack of the flag, routed, in ps
+   :header-rows: 1
+
+   * - Revision
+     - Clock leaf
+     - Arrival at SS, flag and count
+     - Arrival at FF, flag and count
+     - Setup at SS, hold at FF into the flag
+   * - ``base-eco3``
+     - ``clknet_leaf_189_clk_core``
+     - 293.3, 282.5 to 283.0
+     - 156.8, 148.7 to 149.3
+     - +316.6, +34.6
+   * - ``ph-eco3``
+     - ``clknet_leaf_219_clk_core``
+     - 283.8, 286.2 to 286.8
+     - 151.5, 157.8 to 158.4
+     - +257.0, +41.8
+
+The flag is stitched into the nearest core scan chain in metal, in front of the nearest scan flop on ``clk_core`` (``u_cfg.active_coef[1][0][14]`` in ``base-eco3``, ``u_cfg.active_coef[3][1][9]`` in ``ph-eco3``). It takes that flop's scan input, its inverted output feeds that flop's scan input, and its scan enable joins that flop's branch of ``scan_en``. The chain gains one flop and one inversion, so its polarity changes. ``make eco-paths`` gives setup and hold through every gate at SS and FF, placed and routed.
+
 Block structure
 ---------------
 
