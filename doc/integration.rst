@@ -94,12 +94,12 @@ The block's configuration registers sit behind the 8-bit register ring on ``clk_
 Scan
 ----
 
-There are 16 chains. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_ring`` flops, so no chain changes clock. ``scan_in[i]`` feeds chain ``i``, and ``scan_out[i]`` ends it. The scan flops have only an inverted output, so a chain inverts the data an odd or even number of times by its make-up. The shift simulation reports each chain's length and polarity. In ``base`` the core chains hold 570 or 571 flops and in ``ph`` 576, and the ring chain holds 228 in both. ``scan_en`` is held low in functional mode and opens every clock gate in shift mode.
+There are 16 chains. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_ring`` flops, so no chain changes clock. ``scan_in[i]`` feeds chain ``i``, and ``scan_out[i]`` ends it. The scan flops have only an inverted output, so a chain inverts the data an odd or even number of times by its make-up. The shift simulation reports each chain's length and polarity. In ``base`` the core chains hold 570 or 571 flops and in ``ph`` 576, and the ring chain holds 228 in both. ECO 3 adds its flag's flop to chain 11 (section ECO 3 at the top level). ``scan_en`` is held low in functional mode and opens every clock gate in shift mode.
 
 Hand-off views
 --------------
 
-``make views REV=base`` (or ``ph``, ``base-eco1``, ``ph-eco1``) builds every view from the routed database of that revision into ``build/bicm/views/REV/``. It writes ``MANIFEST.sha256`` there, the checksum list of all of them, which a release note can name. The LEF abstract, the three Liberty files and the mode constraints are kept in the repository under ``views/REV/`` for each of the six revisions, and sign-off compares them with a fresh build. Netlists, DEF, GDS and SPEF are not committed.
+``make views REV=base`` (or any other revision) builds every view from the routed database of that revision into ``build/bicm/views/REV/``. It writes ``MANIFEST.sha256`` there, the checksum list of all of them, which a release note can name. The LEF abstract, the three Liberty files and the mode constraints are kept in the repository under ``views/REV/`` for each of the eight revisions, and sign-off compares them with a fresh build. Netlists, DEF, GDS and SPEF are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ Each committed view starts with a line that names its generator. The GDS is copi
 Revisions
 ---------
 
-Everything at the block's boundary is the same in all four revisions. The differences are inside. ``base`` and ``ph`` are release 1.0. ``base-eco1`` and ``ph-eco1`` are ECO 1 on their routed layouts.
+Everything at the block's boundary is the same in all eight revisions. The differences are inside. ``base`` and ``ph`` are release 1.0. ``base-eco1`` and ``ph-eco1`` are ECO 1 on their routed layouts, ``base-eco2`` and ``ph-eco2`` add spare cells to those, and ``base-eco3`` and ``ph-eco3`` are ECO 3, made in metal from the spares.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,32 @@ Spare cells (ECO 2)
 -------------------
 
 ``base-eco2`` and ``ph-eco2`` hold 56 and 64 clusters of spare cells on a lattice of 17.46 um over the standard-cell area, clear of the macros, so that every placed cell lies within 20 um of a cluster (specification, ECO 2). Each cluster holds the same 25 spares and 7 tie cells, named ``spare_cNN_KIND_I``. ``scripts/spare_report.py`` lists each cluster's place and contents. A metal-only change takes the nearest free spare of the kind it needs, lifts its input from the tie net and wires its pins in metal; the spares are do-not-touch, and their outputs are open. The block's boundary, timing models and LEF abstract are those of ECO 1 within small amounts.
+
+ECO 3 at the top level
+----------------------
+
+``base-eco3`` and ``ph-eco3`` are ECO 3, made in metal alone on the routed ``base-eco2`` and ``ph-eco2`` layouts. They change the block's behaviour at the register ring only:
+
+* ``DROPPED`` bit 16 (``OVERFLOW``) reads 1 when a frame was rejected while the count held 65,535, so software can tell a saturated count from exactly 65,535 rejected frames. The flag restarts with the count, at a core reset and on every fetched read of ``DROPPED``, and a cut read loses it with the count (Interface of bicm, section Reading ``DROPPED``).
+* ``ID`` reads 0x42490031 in ``base-eco3`` and 0x42490032 in ``ph-eco3``, so software can tell a block with the flag by bit 5.
+
+Every cell, fill included, keeps its master and place, and the change takes ten spares of one cluster and rewires them on the metal and via layers only. The masks that differ from release 1.2 are listed in the release note. The boundary stays that of ECO 2: outline, pins and pin order, power pins and grid, macros, port budgets and latency. The LEF abstract is the same as that of the ECO 2 revision apart from its first line, so the top level can keep its abstract. Time the ECO 3 revision with its own timing models and mode constraints from ``views/base-eco3/`` or ``views/ph-eco3/``.
+
+The flag's flop joins ``clk_core``'s tree on a free-running leaf and the scan chain of its neighbour (specification, ECO 3). The chain that holds it grows by one flop and changes polarity, so a tester's patterns for that chain must be generated from the ``base-eco3`` or ``ph-eco3`` netlist, not reused from release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Chain
+     - Flops
+     - Polarity
+   * - ``base-eco3``
+     - 11
+     - 571 (570 before)
+     - inverting (not inverting before)
+
+   * - ``ph-eco3``
+     - 11
+     - 577 (576 before)
+     - inverting (not inverting before)
