@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off covers function, timing and layout of ``bicm``. Five short checks of the project cover what it does not measure: the scan chains in shift simulation, unknown control outputs after reset, the SLVT share, the utilization of the core against the plan, and a report of the clock arrival at the port registers. A sixth holds the macro placement of the ``ph`` revision to that of ``base``, and a seventh holds a clean build of ``base`` and ``ph`` to the checksums of release 1.0. Each one prints its progress, ends with a line that names its figure, and fails with a non-zero exit when it misses its limit or cannot run. A missing file, a line that cannot be read and a simulation that does not finish are failures.
+Sign-off covers function, timing and layout of ``bicm``. Five short checks of the project cover what it does not measure: the scan chains in shift simulation, unknown control outputs after reset, the SLVT share, the utilization of the core against the plan, and a report of the clock arrival at the port registers. A sixth holds the macro placement of the ``ph`` revision to that of ``base``, and a seventh holds a clean build of ``base`` and ``ph`` to the checksums of release 1.0. An eighth, the spare report, checks the spare cells and their use. Each one prints its progress, ends with a line that names its figure, and fails with a non-zero exit when it misses its limit or cannot run. A missing file, a line that cannot be read and a simulation that does not finish are failures.
 
 The checks take their inputs from make variables, so the same targets run on the placed and on the routed design. By default they read ``3_place`` of the revision that ``REV`` names. For the routed design, set ``CHECK_STAGE=6_final`` and ``CLOCK_STAGE=6_final``. The scripts are in ``scripts/``, and the simulator's command line is in ``tools/checks.mk``.
 
@@ -87,6 +87,106 @@ ECO revisions
 
 For ``base-eco1`` and ``ph-eco1``, ``make checks CHECK_STAGE=6_final CLOCK_STAGE=6_final`` reads the ECO layout for the scan shift, the four-state reset (on the patched RTL and the ECO netlist), the SLVT share and the port clock report. The scan shift traces the ECO netlist against the start revision's stitch report, since the ECO adds no flop. The utilization check and the floorplan check read the start revision's placement, because the ECO keeps every cell of it in place and adds only the cells that sign-off's frozen check counts. ``make eco-paths REV=base-eco1`` reports the worst setup and hold path through each new cell at SS and FF, before and after routing, one corner to a session. It is a report and has no limit. Sign-off's timing judges the same paths.
 
+Spare cells
+-----------
+
+``scripts/spare_report.py`` reads the routed DEF of a revision that holds spares (``base-eco2`` and ``ph-eco2``, and ``base-eco3`` and ``ph-eco3``, which use them) and writes ``spares.rpt`` into the revision's reports folder::
+
+  make spares REV=base-eco2
+
+The report lists every cluster with its centre, spread and cells. The check fails when a placed standard cell lies more than 20 um (Manhattan, ``SPARE_RADIUS``) from the nearest cluster centre, which is the rule of the specification's ECO 2 section.
+
+The spares are then sorted into free and used ones. A spare is free while all its inputs are on one tie net of its own cluster and its output is open. Any other spare is used, and the report lists it with the net on each of its pins (``open`` for a pin on no net). Tie cells are not counted as spares. A table gives the number of free spares of each kind in each cluster, so you can see what a metal-only change has left. The check fails when a spare input is on no net, because it would float, and when a tie net has a driver other than its own tie cell.
+
+For each kind of spare, the report gives the largest distance from a placed standard cell to the nearest spare of that kind, over all its spares and over the free ones, and names the cell. Spares, fill, decap, taps and macros are not counted as placed cells. Distances are Manhattan, between cell centres. These figures are a record and have no limit. Each kind above 20 um is marked, and most are, because a kind has one or two spares in a cluster and these lie off its centre. The spread of a cluster (its cell furthest from the centre) is about 5 um in the median cluster and up to 36 um where fill was scarce.
+
+Last, the gates of ECO 1 are mapped onto the free spares as a trial of the mix (specification, section ECO 2).
+
+.. list-table:: Largest distance from a placed cell to the nearest spare of each kind, every spare free
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Kind
+     - In a cluster
+     - ``base-eco2`` (um)
+     - ``ph-eco2`` (um)
+   * - ``AND2x2``
+     - 4
+     - 22.11
+     - 23.52
+   * - ``AND3x1``
+     - 2
+     - 25.60
+     - 26.41
+   * - ``AND3x2``
+     - 1
+     - 25.84
+     - 26.65
+   * - ``AND4x1``
+     - 2
+     - 27.46
+     - 26.49
+   * - ``AO22x1``
+     - 1
+     - 29.73
+     - 28.62
+   * - ``BUFx2``
+     - 1
+     - 29.24
+     - 22.95
+   * - ``ICGx1``
+     - 1
+     - 29.73
+     - 28.59
+   * - ``INVx1``
+     - 2
+     - 20.33
+     - 19.98
+   * - ``NAND2x1``
+     - 1
+     - 29.32
+     - 22.92
+   * - ``NAND3x1``
+     - 1
+     - 31.35
+     - 27.13
+   * - ``NAND3x2``
+     - 1
+     - 25.79
+     - 26.68
+   * - ``NOR2x1``
+     - 1
+     - 29.00
+     - 22.98
+   * - ``NOR3x1``
+     - 1
+     - 31.35
+     - 27.11
+   * - ``OA22x2``
+     - 1
+     - 29.73
+     - 28.62
+   * - ``OR2x2``
+     - 2
+     - 23.30
+     - 23.41
+   * - ``SDFHx1``
+     - 1
+     - 29.70
+     - 28.62
+   * - ``XNOR2xp5``
+     - 1
+     - 27.67
+     - 26.70
+   * - ``XOR2xp5``
+     - 1
+     - 27.67
+     - 26.70
+
+Both layouts pass the reach check (19.73 um in ``base-eco2`` over 52,753 placed cells, 19.80 um in ``ph-eco2`` over 54,441), and all their spares are free (1,400 and 1,600). Only ``INVx1`` in ``ph-eco2`` stays within 20 um. A change that needs a kind beyond its distance here takes the spare from a farther cluster, or builds the gate from other spares.
+
+``make signoff`` runs ``spares``, ``check-spares-bad`` and ``check-spares-used-bad`` on every revision that holds spares.
+
 Running the checks
 ------------------
 
@@ -127,6 +227,12 @@ Each check writes its logs to ``build/bicm/checks/REV/``. Every run takes less t
    * - ``check-macros-bad``
      - ``tests/cases/macro_moved.sed`` moves the state macro one M4 track up and mirrors the second parity macro in a copy of the revision's routed DEF
      - the state macro at 2.208 um, and the parity macro turned ``FN`` in place of ``N``
+   * - ``check-spares-bad``
+     - ``tests/cases/spares_remove_cluster.py`` takes out of a copy of the revision's routed DEF the cluster whose loss leaves a cell furthest from the others
+     - a placed cell more than 20 um from the nearest cluster
+   * - ``check-spares-used-bad``
+     - ``tests/cases/spares_use_bad.py`` puts input A of a free ``NAND2x1`` spare on a logic net and its output on a new net, leaves its input B open, and lets a free ``NOR2x1`` spare drive its own tie net
+     - the ``NAND2x1`` listed as used with its nets, input B on no net, and a tie net with two drivers
 
 Results on the placed base design
 ---------------------------------

@@ -13,6 +13,8 @@ class Macro:
         self.kind = ""
         self.width = None
         self.height = None
+        self.inputs = []
+        self.outputs = []
 
     def area(self):
         return self.width * self.height
@@ -62,6 +64,17 @@ def read_lefs(paths):
             macro.kind = kind.group(1) if kind else ""
             macro.width = float(size.group(1))
             macro.height = float(size.group(2))
+
+            # Signal pins by direction
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin_body, re.M)
+                use = re.search(r"^\s*USE\s+(\w+)", pin_body, re.M)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                if direction and direction.group(1) == "INPUT":
+                    macro.inputs.append(pin)
+                elif direction and direction.group(1) == "OUTPUT":
+                    macro.outputs.append(pin)
             macros[name] = macro
         if not found:
             raise ViewError(f"{path} holds no MACRO or SITE")

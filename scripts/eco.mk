@@ -21,9 +21,10 @@ ECO_START.base-eco3 = base-eco2
 ECO_START.ph-eco3 = ph-eco2
 ECO_REVS = base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3
 
-# The revision whose flow placed every start cell, and the ECO revisions that change the logic
+# The revision whose flow placed every start cell, the ECO revisions that change the logic, and those made in metal
 eco_root = $(if $(ECO_START.$(1)),$(call eco_root,$(ECO_START.$(1))),$(1))
 LOGIC_ECO_REVS = base-eco1 ph-eco1
+METAL_ECO_REVS = base-eco3 ph-eco3
 
 FROZEN_RTL_FILES := $(RTL_FILES)
 FROZEN_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -136,13 +137,15 @@ $(REPORTS)/eco_paths_%.rpt: $(RESULTS)/6_final.gds flow/eco_paths.tcl
 		|| { tail -20 $(REPORTS)/eco_paths_$*.log; exit 1; }
 endif
 
-# Spare cells of a revision that adds them
+# Spare cells of a revision that adds or uses them
 # The report lists every cluster and fails when a placed cell lies further than the radius from the nearest cluster.
-# The gates of ECO 1 are mapped onto the free spares as a trial of the mix and the lattice.
+# It gives the reach of each kind of spare, lists the free spares of each cluster and the nets of the used ones, and
+# fails on a spare input that is on no net or a tie net with another driver. The gates of ECO 1 are mapped onto the
+# free spares as a trial of the mix and the lattice.
 SPARE_REVS = base-eco2 ph-eco2
 SPARE_RADIUS = 20
 SPARE_CHECK = python3 scripts/spare_report.py $(addprefix --lef ,$(CHECK_LEFS)) --radius $(SPARE_RADIUS) --trial eco1_
-.PHONY: spares check-spares-bad
+.PHONY: spares check-spares-bad check-spares-used-bad
 spares: $(REPORTS)/spares.ok
 $(REPORTS)/spares.ok: $(RESULTS)/6_final.def scripts/spare_report.py
 	$(SPARE_CHECK) --def $< --report $(REPORTS)/spares.rpt
@@ -155,3 +158,14 @@ check-spares-bad: $(REPORTS)/spares.ok
 		cat $(BUILD)/spares_bad.log; echo "check-spares-bad: the check passed a layout with a cluster missing"; exit 1; fi
 	grep -E "^spares: FAIL .* um from the nearest cluster, over $(SPARE_RADIUS) um" $(BUILD)/spares_bad.log
 	@echo "check-spares-bad: the reach check fails on a layout with a cluster taken out, as it must"
+
+# The check must list the spares of a wrong metal change as used and fail on its open input and shorted tie net
+check-spares-used-bad: $(REPORTS)/spares.ok
+	python3 tests/cases/spares_use_bad.py $(RESULTS)/6_final.def $(BUILD)/spares_used_bad.def
+	@if $(SPARE_CHECK) --def $(BUILD)/spares_used_bad.def --report $(BUILD)/spares_used_bad.rpt \
+		> $(BUILD)/spares_used_bad.log 2>&1; then \
+		cat $(BUILD)/spares_used_bad.log; echo "check-spares-used-bad: the check passed a wrong use of the spares"; exit 1; fi
+	grep -E "^spares: used spare_c[0-9]+_nand2x1_[0-9]+ A=[^ ]+ B=open Y=bad_spare_y$$" $(BUILD)/spares_used_bad.log
+	grep -E "^spares: FAIL spare_c[0-9]+_nand2x1_[0-9]+ input B is on no net$$" $(BUILD)/spares_used_bad.log
+	grep -E "^spares: FAIL tie net spare_c[0-9]+_tie_[0-9]+ is driven by spare_c[0-9]+_nor2x1_[0-9]+/Y, " $(BUILD)/spares_used_bad.log
+	@echo "check-spares-used-bad: the check finds the used spares and fails on the open input and the shorted tie net, as it must"

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy
+
 from def_cells import ViewError, read_lefs
 
 SPARE = re.compile(r"^spare_(c\d+)_([a-z0-9]+)_(\d+)$")
@@ -61,6 +63,55 @@ def manhattan(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+def kind_name(master):
+    return master.replace("_ASAP7_75t_R", "")
+
+
+# Sort the spares into free and used, and check the pins of the used ones
+# A spare is free while every input is on one tie net of its own cluster and every output is open. An input on no net
+# floats, and a tie net that another output drives is shorted, so both fail.
+def spare_states(clusters, components, nets):
+    pin_nets = {(component, pin): net for net, pins in nets.items() for component, pin in pins}
+    states = {}
+    faults = []
+    for cluster, cells in clusters.items():
+        tie = re.compile(rf"^spare_{cluster}_tie_\d+$")
+        for name, master, _, _ in cells:
+            if "TIE" in master:
+                continue
+            cell = components[name][3]
+            inputs = {pin: pin_nets.get((name, pin)) for pin in cell.inputs}
+            outputs = {pin: pin_nets.get((name, pin)) for pin in cell.outputs}
+            for pin, net in inputs.items():
+                if net is None:
+                    faults.append(f"{name} input {pin} is on no net")
+            input_nets = set(inputs.values())
+            free = len(input_nets) == 1 and None not in input_nets and bool(tie.match(input_nets.pop())) \
+                and not any(outputs.values())
+            states[name] = (free, {**inputs, **outputs})
+    for net, pins in nets.items():
+        match = re.match(r"^spare_(c\d+)_tie_(\d+)$", net)
+        if not match:
+            continue
+        drivers = sorted(f"{component}/{pin}" for component, pin in pins
+                         if component in components and pin in components[component][3].outputs)
+        expected = f"spare_{match.group(1)}_tielo_{match.group(2)}/L"
+        if drivers != [expected]:
+            faults.append(f"tie net {net} is driven by {', '.join(drivers) or 'nothing'}, not {expected} alone")
+    return states, faults
+
+
+# Largest distance from a placed cell to the nearest spare of each kind
+def kind_distances(cells, spares):
+    x = numpy.array([cell[0] for cell in cells])
+    y = numpy.array([cell[1] for cell in cells])
+    nearest = numpy.full(len(cells), numpy.inf)
+    for spare_x, spare_y in spares:
+        numpy.minimum(nearest, numpy.abs(x - spare_x) + numpy.abs(y - spare_y), out=nearest)
+    worst = int(numpy.argmax(nearest))
+    return float(nearest[worst]), worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -96,7 +147,7 @@ def main():
         spread = max(manhattan(centre, cell[2:]) for cell in cells)
         kinds = defaultdict(int)
         for cell in cells:
-            kinds[cell[1].replace("_ASAP7_75t_R", "")] += 1
+            kinds[kind_name(cell[1])] += 1
         contents = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
         out.write(f"{cluster:8} {centre[0]:8.2f} {centre[1]:8.2f}  {spread:6.2f}  {len(cells)}: {contents}\n")
     spare_count = sum(len(cells) for cells in clusters.values())
@@ -124,6 +175,64 @@ def main():
     out.write(line + "\n")
     print(f"spares: {line}")
 
+    # Find the free and the used spares
+    states, faults = spare_states(clusters, components, nets)
+    free_count = sum(1 for free, _ in states.values() if free)
+    print(f"spares: {free_count} of {len(states)} spares free, {len(states) - free_count} used, tie cells left out")
+
+    # Measure the reach of each kind, over all its spares and over the free ones
+    cells = [(x, y, name) for name, (master, x, y, cell) in components.items()
+             if cell.is_standard_cell() and not name.startswith("spare_")]
+    spares_by_kind = defaultdict(list)
+    for cluster_cells in clusters.values():
+        for name, master, x, y in cluster_cells:
+            if name in states:
+                spares_by_kind[kind_name(master)].append((x, y, states[name][0]))
+    out.write(f"\nLargest distance from a placed cell to the nearest spare of each kind, over {len(cells)} cells "
+              f"(spares, fill, decap, taps and macros left out)\n")
+    out.write(f"{'kind':12} {'spares':>6} {'any (um)':>9} {'free':>5} {'free (um)':>9}  farthest cell from a free spare\n")
+    far = []
+    for kind in sorted(spares_by_kind):
+        found = spares_by_kind[kind]
+        reach, _ = kind_distances(cells, [(x, y) for x, y, _ in found])
+        free_spares = [(x, y) for x, y, free in found if free]
+        if free_spares:
+            free_reach, worst = kind_distances(cells, free_spares)
+            free_text, worst_text = f"{free_reach:9.2f}", cells[worst][2]
+        else:
+            free_reach, free_text, worst_text = float("inf"), f"{'none':>9}", ""
+        flag = f"  over {options.radius:g} um" if free_reach > options.radius else ""
+        if flag:
+            far.append(kind)
+        out.write(f"{kind:12} {len(found):6d} {reach:9.2f} {len(free_spares):5d} {free_text}  {worst_text}{flag}\n")
+    line = f"kinds that leave a placed cell more than {options.radius:g} um from a free spare: {', '.join(far) or 'none'}"
+    out.write(line + "\n")
+    print(f"spares: {line}")
+
+    # List the free spares of each cluster and the pins of the used ones
+    kinds = sorted(spares_by_kind)
+    out.write(f"\nFree spares in each cluster ({free_count} of {len(states)} free)\n")
+    out.write(f"{'cluster':8}" + "".join(f" {kind:>8}" for kind in kinds) + "\n")
+    for cluster in sorted(clusters):
+        counts = defaultdict(int)
+        for name, master, _, _ in clusters[cluster]:
+            if name in states and states[name][0]:
+                counts[kind_name(master)] += 1
+        out.write(f"{cluster:8}" + "".join(f" {counts[kind]:8d}" for kind in kinds) + "\n")
+    used = sorted(name for name, (free, _) in states.items() if not free)
+    out.write(f"\nUsed spares: {len(used)}\n")
+    for name in used:
+        joined = " ".join(f"{pin}={net or 'open'}" for pin, net in states[name][1].items())
+        out.write(f"{name:28} {kind_name(components[name][0]):12} {joined}\n")
+        print(f"spares: used {name} {joined}")
+    for fault in faults:
+        line = f"FAIL {fault}"
+        out.write(line + "\n")
+        print(f"spares: {line}")
+        verdict = 1
+    if not faults:
+        out.write("PASS every spare input is on a net, and every tie net is driven by its tie cell alone\n")
+
     # Map the gates of the earlier change onto the free spares
     if options.trial:
         gates = [name for name in components if name.startswith(options.trial)]
@@ -131,9 +240,9 @@ def main():
             print(f"spares: FAIL, no gate starts with {options.trial}")
             return 1
         free = defaultdict(list)
-        for cluster, cells in clusters.items():
-            for name, master, x, y in cells:
-                if "TIE" not in master:
+        for cluster, cluster_cells in clusters.items():
+            for name, master, x, y in cluster_cells:
+                if name in states and states[name][0]:
                     free[master].append((name, x, y))
         mapped = {}
         rows = []
@@ -161,7 +270,7 @@ def main():
         out.write(f"{'gate':24} {'kind':12} {'spare':24} {'distance':>8} {'wire':>7}\n")
         missed = defaultdict(int)
         for gate, master, choice, distance in rows:
-            kind = master.replace("_ASAP7_75t_R", "")
+            kind = kind_name(master)
             if choice is None:
                 out.write(f"{gate:24} {kind:12} {'none':24}\n")
                 missed[kind] += 1
