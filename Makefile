@@ -194,6 +194,7 @@ signoff:
 	$(if $(filter $(REV),$(LOGIC_ECO_REVS)),$(MAKE) --no-print-directory eco-paths BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	$(if $(filter $(REV),$(ECO_REVS)),$(MAKE) --no-print-directory check-byte4-bad check-wait-reset-bad BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	$(if $(filter $(REV),$(SPARE_REVS) $(METAL_ECO_REVS)),$(MAKE) --no-print-directory spares check-spares-bad check-spares-used-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
+	$(if $(filter $(REV),$(METAL_ECO_REVS)),$(MAKE) --no-print-directory masks check-masks-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	exit $$status
 
 # Released views of a revision
@@ -319,6 +320,7 @@ picture-eco: $(RESULTS)/6_final.gds
 include scripts/ci.mk
 include scripts/checks.mk
 include scripts/eco_bad.mk
+include scripts/masks.mk
 ci: ci-tables ci-generated ci-model ci-model-eco1 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-layout
 ci-layout: globalplace check-place-bad equivalence check-reference-bad check-floorplan check-floorplan-bad early
 

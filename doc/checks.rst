@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off covers function, timing and layout of ``bicm``. Five short checks of the project cover what it does not measure: the scan chains in shift simulation, unknown control outputs after reset, the SLVT share, the utilization of the core against the plan, and a report of the clock arrival at the port registers. A sixth holds the macro placement of the ``ph`` revision to that of ``base``, and a seventh holds a clean build of ``base`` and ``ph`` to the checksums of release 1.0. An eighth, the spare report, checks the spare cells and their use. Each one prints its progress, ends with a line that names its figure, and fails with a non-zero exit when it misses its limit or cannot run. A missing file, a line that cannot be read and a simulation that does not finish are failures.
+Sign-off covers function, timing and layout of ``bicm``. Five short checks of the project cover what it does not measure: the scan chains in shift simulation, unknown control outputs after reset, the SLVT share, the utilization of the core against the plan, and a report of the clock arrival at the port registers. A sixth holds the macro placement of the ``ph`` revision to that of ``base``, and a seventh holds a clean build of ``base`` and ``ph`` to the checksums of release 1.0. Two more serve the spare cells and the metal-only ECO: the spare report, and the comparison of the masks with those of the start layout. Each one prints its progress, ends with a line that names its figure, and fails with a non-zero exit when it misses its limit or cannot run. A missing file, a line that cannot be read and a simulation that does not finish are failures.
 
 The checks take their inputs from make variables, so the same targets run on the placed and on the routed design. By default they read ``3_place`` of the revision that ``REV`` names. For the routed design, set ``CHECK_STAGE=6_final`` and ``CLOCK_STAGE=6_final``. The scripts are in ``scripts/``, and the simulator's command line is in ``tools/checks.mk``.
 
@@ -187,6 +187,50 @@ Both layouts pass the reach check (19.73 um in ``base-eco2`` over 52,753 placed 
 
 ``make signoff`` runs ``spares``, ``check-spares-bad`` and ``check-spares-used-bad`` on every revision that holds spares.
 
+Changed masks
+-------------
+
+A metal-only ECO must leave every base layer of its start layout as it is. ``scripts/mask_diff.py`` compares the GDS of a revision with the GDS of its start revision (``ECO_START`` in ``scripts/eco.mk``), layer by layer and datatype by datatype, and writes ``masks.rpt`` into the revision's reports folder. Build both layouts first, then run::
+
+  make masks REV=base-eco3
+
+Sign-off's frozen check compares the databases. This check reads the GDS, from which the masks are made.
+
+The layers are named at run time from the kit's layer properties (``asap7.lyp``) and the layer map in its technology file (``asap7.lyt``), both in the platform's ``KLayout`` folder. The metal and via layers M1 to M9 and V0 to V8, with their drawing, pin and label datatypes, may differ. Any other layer that differs fails the check. A file that cannot be read, database units or top cells that do not match, and a layer that cannot be named fail it too. Note that the GDS merge draws the placement blockages and the regions of the DEF on two layers that the kit does not name (31/0 and 32/0 in these layouts). Such a layer is named only when it holds exactly the blockages or the regions of the DEF beside its GDS, and it must not differ either.
+
+The two layouts are first compared cell by cell with KLayout's ``LayoutDiff``. A layer that is equal in every cell and in the placement of every instance is equal when flattened, so it is not flattened. Each other layer is flattened from the top cell in both files and the two are XORed with KLayout's region booleans, in tiles of 50 um on ``THREADS`` threads. Where all differences lie in the top cell, as for new wires or a moved cell, only the boxes of the shapes and instances that differ are read, because nothing outside them can differ. A difference inside another cell reaches every instance of it, so its layers are XORed whole. ``--full`` XORs every layer over the whole layout.
+
+The report lists every layer with its name, its class (metal, base, or other for the DEF's layers) and whether it differs. For a layer that differs it gives the polygons and the area that the ECO adds and removes, counted after merging, and the texts that it adds and removes. The last lines give the verdict and the run time.
+
+.. list-table:: Mask comparison on the ECO 2 layouts, 4 threads
+   :header-rows: 1
+   :widths: 25 15 45 15
+
+   * - Comparison
+     - Result
+     - Layers that differ
+     - Time
+   * - ``base-eco2`` against ``base-eco1``
+     - FAIL
+     - 10 base layers: well pin, P_SUB pin, Gate, GCut, Active, LIG, LISD, SDT, SLVT, LVT. 10 metal and via layers: V0 to V3, M1 to M4, M1 pin, M2 pin
+     - 26 s
+   * - ``ph-eco2`` against ``ph-eco1``
+     - FAIL
+     - the same 20 layers
+     - 35 s
+   * - ``base-eco2`` against itself
+     - PASS
+     - none
+     - 10 s
+   * - a cell of ``base-eco2`` shifted by one site
+     - FAIL
+     - 14 base layers: well, well pin, fin, P_SUB pin, Gate, GCut, Active, Nselect, Pselect, LIG, LISD, SDT, SLVT, BOUNDARY. V0, M1, M1 pin
+     - 8 s
+
+The spare stage of ECO 2 placed cells where fill and decap stood, so its base layers differ, as the first two rows show. The shifted cell is the ``AO32x1`` at (106.812, 54.540) um, and ``make check-masks-bad REV=base-eco2`` took 18 s with the copy written. With ``--full``, the two ECO 2 comparisons and the shifted cell gave the same layers and figures in 167 s, 169 s and 136 s. The comparisons of ``base-eco3`` and ``ph-eco3`` will be the first on a metal-only change.
+
+``make signoff`` of ``base-eco3`` and ``ph-eco3`` runs ``masks`` and ``check-masks-bad``.
+
 Running the checks
 ------------------
 
@@ -233,6 +277,9 @@ Each check writes its logs to ``build/bicm/checks/REV/``. Every run takes less t
    * - ``check-spares-used-bad``
      - ``tests/cases/spares_use_bad.py`` puts input A of a free ``NAND2x1`` spare on a logic net and its output on a new net, leaves its input B open, and lets a free ``NOR2x1`` spare drive its own tie net
      - the ``NAND2x1`` listed as used with its nets, input B on no net, and a tie net with two drivers
+   * - ``check-masks-bad``
+     - ``tests/cases/masks_shift_cell.py`` shifts the logic cell nearest the middle of a copy of the revision's GDS by one site (0.054 um) in x
+     - base layers that differ, Gate and Active among them
 
 Results on the placed base design
 ---------------------------------
