@@ -410,6 +410,57 @@ The count sits behind its own clock gate, which stays closed in the cycle that s
 
 The flag is stitched into the nearest core scan chain in metal, in front of the nearest scan flop on ``clk_core`` (``u_cfg.active_coef[1][0][14]`` in ``base-eco3``, ``u_cfg.active_coef[3][1][9]`` in ``ph-eco3``). It takes that flop's scan input, its inverted output feeds that flop's scan input, and its scan enable joins that flop's branch of ``scan_en``. The chain gains one flop and one inversion, so its polarity changes. ``make eco-paths`` gives setup and hold through every gate at SS and FF, placed and routed.
 
+Reach of each kind
+^^^^^^^^^^^^^^^^^^
+
+The 20 um radius of ECO 2 is measured to a cluster's centre, and a cluster spreads by about 5 um in the median and up to 36 um in the pass-through band. A metal-only change needs a spare of the right kind, so the spare report also gives, for each kind, the largest distance from a placed cell to the nearest spare of that kind, over all spares and over the free ones. This is a record, not a limit on ECO 2.
+
+.. list-table:: Largest distance from a placed cell to the nearest spare of a kind, in um
+   :header-rows: 1
+
+   * - Kind
+     - ``base-eco2``
+     - ``ph-eco2``
+     - ``base-eco3``, free
+     - ``ph-eco3``, free
+   * - ``INVx1``
+     - 20.33
+     - 19.98
+     - 32.81
+     - 19.98
+   * - ``AND2x2``, ``OR2x2``
+     - 22.11, 23.30
+     - 23.52, 23.41
+     - 22.11, 32.70
+     - 23.52, 23.73
+   * - ``AND3x1``, ``AND3x2``, ``AND4x1``
+     - 25.60, 25.84, 27.46
+     - 26.41, 26.65, 26.49
+     - as ``base-eco2``
+     - as ``ph-eco2``
+   * - ``NAND2x1``, ``NOR2x1``, ``BUFx2``
+     - 29.32, 29.00, 29.24
+     - 22.92, 22.98, 22.95
+     - 33.45, 33.29, 29.24
+     - as ``ph-eco2``
+   * - ``NAND3x1``, ``NAND3x2``, ``NOR3x1``
+     - 31.35, 25.79, 31.35
+     - 27.13, 26.68, 27.11
+     - as ``base-eco2``
+     - as ``ph-eco2``
+   * - ``AO22x1``, ``OA22x2``, ``XOR2xp5``, ``XNOR2xp5``
+     - 29.73, 29.73, 27.67, 27.67
+     - 28.62, 28.62, 26.70, 26.70
+     - as ``base-eco2``
+     - as ``ph-eco2``
+   * - ``SDFHx1``, ``ICGx1``
+     - 29.70, 29.73
+     - 28.62, 28.59
+     - 34.43, 29.73
+     - 28.62, 28.59
+
+Every kind but ``INVx1`` in ``ph-eco2`` leaves some cell more than 20 um from its nearest spare, and the kinds with one spare a cluster reach about 30 um. ECO 3 used the last free ``SDFHx1``, ``NAND2x1`` and ``NOR2x1`` of ``c31`` in ``base-eco3``, so cells around the configuration block now lie up to 34 um from those kinds. A later change there would build a missing gate from the cluster's other free spares, as ECO 3 did for its OR, and take a flop from ``c25`` or ``c32``, about 20 um further, with a setup margin of at least 137 ps on the changed paths at SS. A change that needs more than the cluster holds, or a layout for later releases, would add spares of the single kinds to the clusters in the pass-through band when the base layers are next opened. The spare report lists the free spares left in each cluster.
+
 Block structure
 ---------------
 
