@@ -459,7 +459,7 @@ The 20 um radius of ECO 2 is measured to a cluster's centre, and a cluster sprea
      - 34.43, 29.73
      - 28.62, 28.59
 
-Every kind but ``INVx1`` in ``ph-eco2`` leaves some cell more than 20 um from its nearest spare, and the kinds with one spare a cluster reach about 30 um. ECO 3 used the last free ``SDFHx1``, ``NAND2x1`` and ``NOR2x1`` of ``c31`` in ``base-eco3``, so cells around the configuration block now lie up to 34 um from those kinds. A later change there would build a missing gate from the cluster's other free spares, as ECO 3 did for its OR, and take a flop from ``c25`` or ``c32``, about 20 um further, with a setup margin of at least 137 ps on the changed paths at SS. A change that needs more than the cluster holds, or a layout for later releases, would add spares of the single kinds to the clusters in the pass-through band when the base layers are next opened. The spare report lists the free spares left in each cluster.
+Every kind but ``INVx1`` in ``ph-eco2`` leaves some cell more than 20 um from its nearest spare, and the kinds with one spare a cluster reach about 30 um. ECO 3 used the last free ``SDFHx1``, ``NAND2x1`` and ``NOR2x1`` of ``c31`` in ``base-eco3``, so cells around the configuration block now lie up to 34 um from those kinds. A later change there would build a missing gate from the cluster's other free spares, as ECO 3 did for its OR, and take a flop from ``c25`` or ``c32``, about 20 um further. The changed paths of ECO 3 keep at least 84 ps of setup slack at SS in both revisions, which leaves room for such a wire. A change that needs more than the cluster holds, or a layout for later releases, would add spares of the single kinds to the clusters in the pass-through band when the base layers are next opened. The spare report lists the free spares left in each cluster.
 
 Block structure
 ---------------
