@@ -60,15 +60,17 @@ foreach cell $cells {
     puts $out $line
     if {$through eq "QN"} {
         lappend flops $name
-        set line [format "%-24s" $name/D]
-        foreach delay {max min} {
-            set path [lindex [find_timing_paths -to [get_pins $name/D] -path_delay $delay] 0]
-            if {$path eq ""} {
-                error "paths: no $delay path into $name/D"
+        foreach pin {D SI} {
+            set line [format "%-24s" $name/$pin]
+            foreach delay {max min} {
+                set path [lindex [find_timing_paths -to [get_pins $name/$pin] -path_delay $delay] 0]
+                if {$path eq ""} {
+                    error "paths: no $delay path into $name/$pin"
+                }
+                append line [format " %9.1f" [get_property $path slack]]
             }
-            append line [format " %9.1f" [get_property $path slack]]
+            puts $out $line
         }
-        puts $out $line
     }
 }
 close $out
