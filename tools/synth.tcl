@@ -45,7 +45,14 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build it
-synthesize -stages $out/stages
+# The reference of a change in metal builds its operators as the synthesis of the layout that it changes did, so
+# that the proof against that layout is not left open on differently built products.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+    puts "synth: operators built like $::env(SYNTH_LIKE)"
+}
+synthesize -stages $out/stages {*}$like
 report_results
 report_results > $out/results.rpt
 report_checks -path_count 20 > $out/paths.rpt
@@ -53,6 +60,7 @@ report_checks -path_count 20 > $out/paths.rpt
 # Write the netlist
 write_netlist $out/$top.v
 report_cell_usage > $out/cells.rpt
+report_choices > $out/choices.txt
 
 # Count registers, macros and area by unit
 # Registers and macros keep the instance path of their unit, while logic cells of the flat netlist count as one.
