@@ -38,7 +38,7 @@ FORCE:
 # Synthesis
 synth: $(SYNTH_DIR)/bicm.v
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/bicm_func.sdc,true)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/bicm_func.sdc $(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/bicm.v),true)
 $(SYNTH_DIR)/bicm.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) source files"

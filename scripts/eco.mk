@@ -91,6 +91,16 @@ UTILIZATION_DEF = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_ROOT_REV)/3_3_place_gp.
 SCAN_REPORT = $(LAYOUT_DIR)/reports/asap7/bicm/$(ECO_ROOT_REV)/scan_chains.txt
 ECO_NAME = $(lastword $(subst -, ,$(REV)))
 
+# Reference of a change in metal
+# Its synthesis is guided by that of the root revision, whose netlist the layout still holds, so that the operators
+# are built alike and the proof against the layout stays within reach.
+ifneq ($(filter $(REV),$(METAL_ECO_REVS)),)
+SYNTH_GUIDE = $(BUILD)/synth$(if $(filter-out base,$(ECO_ROOT_REV)),-$(ECO_ROOT_REV))
+$(SYNTH_GUIDE)/bicm.v: FORCE
+	@$(MAKE) --no-print-directory synth REV=$(ECO_ROOT_REV) BUILD=$(BUILD) THREADS=$(THREADS)
+$(STAMPS)/synth: $(SYNTH_GUIDE)/bicm.v
+endif
+
 # Spare flops that a change in metal stitched into a chain, from the list of spares that its stage took
 SCAN_JOINED = $(if $(filter $(REV),$(METAL_ECO_REVS)),$(shell grep -h _sdfhx1_ $(RESULTS)/6_0_eco_cells.txt))
 ECO_SCRIPT = flow/$(ECO_NAME).tcl

@@ -3,6 +3,10 @@
 # ph-eco2 database with the change made from its spares, so the resynthesised netlist is the reference of equivalence.
 design = "$build/rtl-ph-eco3/design.json"
 
+# The proof of the phase-hopping products against the layout took 5 min 20 s of the equivalence check's time-out
+# on an idle machine, so every time-out is doubled to leave room for a loaded one.
+patience = 2
+
 [files]
 synth = "$build/synth-ph-eco3/bicm.v"
 
