@@ -8,8 +8,8 @@ PATCHES.base-eco1 = eco/eco1.patch eco/eco1_bench.patch
 PATCHES.ph-eco1 = eco/ph.patch eco/eco1.patch eco/eco1_bench.patch
 PATCHES.base-eco2 = $(PATCHES.base-eco1)
 PATCHES.ph-eco2 = $(PATCHES.ph-eco1)
-PATCHES.base-eco3 = $(PATCHES.base-eco1) eco/eco3.patch
-PATCHES.ph-eco3 = $(PATCHES.ph-eco1) eco/eco3.patch
+PATCHES.base-eco3 = $(PATCHES.base-eco1) eco/eco3.patch eco/eco3_bench.patch
+PATCHES.ph-eco3 = $(PATCHES.ph-eco1) eco/eco3.patch eco/eco3_bench.patch
 PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3
 
 # A revision whose layout is an ECO on the routed database of an earlier one
