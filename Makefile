@@ -319,7 +319,7 @@ picture-eco: $(RESULTS)/6_final.gds
 include scripts/ci.mk
 include scripts/checks.mk
 include scripts/eco_bad.mk
-ci: ci-tables ci-generated ci-model ci-model-eco1 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-layout
+ci: ci-tables ci-generated ci-model ci-model-eco1 ci-model-eco3 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-sources-base-eco3 ci-sources-ph-eco3 ci-layout
 ci-layout: globalplace check-place-bad equivalence check-reference-bad check-floorplan check-floorplan-bad early
 
 clean:

@@ -3,8 +3,9 @@
 CI_SIGNOFF_DIR ?= $(BUILD)/signoff-ci
 MODEL_DIR ?= $(BUILD)/model
 
-.PHONY: ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-tables \
-	ci-generated ci-model ci-model-eco1 check-model-eco1-bad
+.PHONY: ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 \
+	ci-sources-base-eco3 ci-sources-ph-eco3 ci-tables ci-generated ci-model ci-model-eco1 check-model-eco1-bad ci-model-eco3 \
+	check-model-eco3-bad
 
 # Sign-off's source checks: lock, design, bench, coverage and mutants
 ci-sources:
@@ -69,3 +70,25 @@ check-model-eco1-bad: $(BUILD)/rtl-base-eco1/design.json
 		> $(MODEL_BAD)/make.log 2>&1; then echo "$@: the self-test passed a model whose reads keep the count"; exit 1; fi
 	grep -E "^model_selftest: FAIL second read returns the 8 frames since the first" $(MODEL_BAD)-base-eco1/selftest.log
 	@echo "$@: the self-test fails on a model whose reads keep the count, as it must"
+
+# The same on the copy of ECO 3, whose model and self-test add the overflow flag
+MODEL_ECO3_SOURCES ?= $(BUILD)/rtl-base-eco3/
+ci-model-eco3: $(BUILD)/rtl-base-eco3/design.json
+	$(call model_selftest,$(MODEL_ECO3_SOURCES),$(MODEL_DIR)-base-eco3)
+	grep -q "model_selftest: DROPPED with the overflow flag" $(MODEL_DIR)-base-eco3/selftest.log
+
+# Show the ECO 3 self-test failing on a model whose reads keep the flag
+MODEL_BAD_ECO3 = $(BUILD)/model-eco3-bad
+check-model-eco3-bad: $(BUILD)/rtl-base-eco3/design.json
+	rm -rf $(MODEL_BAD_ECO3) && mkdir -p $(MODEL_BAD_ECO3)/src/rtl $(MODEL_BAD_ECO3)/src/tb/model
+	cp $(BUILD)/rtl-base-eco3/rtl/bicm_pkg.sv $(MODEL_BAD_ECO3)/src/rtl/
+	cp $(BUILD)/rtl-base-eco3/tb/model/model_selftest.sv $(MODEL_BAD_ECO3)/src/tb/model/
+	sed -f tests/cases/model_overflow_kept.sed $(BUILD)/rtl-base-eco3/tb/model/bicm_model_pkg.sv \
+		> $(MODEL_BAD_ECO3)/src/tb/model/bicm_model_pkg.sv
+	@! cmp -s $(BUILD)/rtl-base-eco3/tb/model/bicm_model_pkg.sv $(MODEL_BAD_ECO3)/src/tb/model/bicm_model_pkg.sv \
+		|| { echo "$@: model_overflow_kept.sed matched nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory ci-model-eco3 MODEL_ECO3_SOURCES=$(MODEL_BAD_ECO3)/src/ MODEL_DIR=$(MODEL_BAD_ECO3) \
+		> $(MODEL_BAD_ECO3)/make.log 2>&1; then echo "$@: the self-test passed a model whose reads keep the flag"; exit 1; fi
+	grep -E "^model_selftest: FAIL the read after a flagged one starts again without the flag" \
+		$(MODEL_BAD_ECO3)-base-eco3/selftest.log
+	@echo "$@: the self-test fails on a model whose reads keep the flag, as it must"
