@@ -1,40 +1,52 @@
-# Wrong ring nodes that the dropped run of ECO 1 must fail
+# Wrong designs that the runs of the ECO revisions must fail
 
-# Each wrong design is a copy of an ECO revision's patched sources with one edit of tests/cases/ in bicm_ring.sv. The
-# dropped run must fail on it with the line that names the fault, and pass on the revision itself.
+# Each wrong design is a copy of an ECO revision's patched sources with one edit of tests/cases/ in one RTL file. The
+# run must fail on it with the line that names the fault, and pass on the revision itself. The ring nodes run on an
+# ECO revision (base-eco1 unless REV names one), the overflow flags on an ECO 3 revision (base-eco3 unless REV names
+# one).
 BAD_REV = $(if $(filter $(REV),$(ECO_REVS)),$(REV),base-eco1)
-bad_dir = $(BUILD)/bad-$(BAD_REV)-$(1)
+OVERFLOW_REVS = base-eco3 ph-eco3
+OVERFLOW_REV = $(if $(filter $(REV),$(OVERFLOW_REVS)),$(REV),base-eco3)
+bad_dir = $(BUILD)/bad-$(2)-$(1)
 
-.PHONY: check-byte4-bad check-wait-reset-bad bench-dropped-real
+.PHONY: check-byte4-bad check-wait-reset-bad check-overflow-bad bench-dropped-real bench-overflow-real
 
-# Run the dropped run on the revision itself
+# Run one run on the revision itself
+# $(1) run, $(2) revision
+define bench_real
+	@echo "$@: $(1) run on $(2)"
+	@$(MAKE) --no-print-directory -f scripts/bench.mk bench-$(1) BENCH_TESTS=$(1) \
+		BENCH_DIR=$(BUILD)/bench-$(2) RTL_FILES="$(call rev_rtl_files,$(2))" \
+		BENCH_SOURCES="$(call rev_bench_files,$(2))"
+endef
+
 bench-dropped-real: $(call rev_dir,$(BAD_REV))/design.json
-	@echo "$@: dropped run on $(BAD_REV)"
-	@$(MAKE) --no-print-directory -f scripts/bench.mk bench-dropped BENCH_TESTS=dropped \
-		BENCH_DIR=$(BUILD)/bench-$(BAD_REV) RTL_FILES="$(call rev_rtl_files,$(BAD_REV))" \
-		BENCH_SOURCES="$(call rev_bench_files,$(BAD_REV))"
+	$(call bench_real,dropped,$(BAD_REV))
 
-# Build one wrong design and show the dropped run failing on it
-# $(1) name of the sed script, $(2) pattern of the failing line
+bench-overflow-real: $(call rev_dir,$(OVERFLOW_REV))/design.json
+	$(call bench_real,overflow,$(OVERFLOW_REV))
+
+# Build one wrong design and show a run failing on it
+# $(1) name of the sed script, $(2) pattern of the failing line, $(3) edited file, $(4) run, $(5) revision
 # The run goes on after its first error, so that the check that names the fault is reached even where an earlier
 # check fails first.
 BAD_ARGS = +verilator+error+limit+1000
-define dropped_bad
-	rm -rf $(call bad_dir,$(1))
-	cp -r $(call rev_dir,$(BAD_REV)) $(call bad_dir,$(1))
-	sed -f tests/cases/$(1).sed $(call rev_dir,$(BAD_REV))/rtl/bicm_ring.sv > $(call bad_dir,$(1))/rtl/bicm_ring.sv
-	@! cmp -s $(call rev_dir,$(BAD_REV))/rtl/bicm_ring.sv $(call bad_dir,$(1))/rtl/bicm_ring.sv \
+define run_bad
+	rm -rf $(call bad_dir,$(1),$(5))
+	cp -r $(call rev_dir,$(5)) $(call bad_dir,$(1),$(5))
+	sed -f tests/cases/$(1).sed $(call rev_dir,$(5))/$(3) > $(call bad_dir,$(1),$(5))/$(3)
+	@! cmp -s $(call rev_dir,$(5))/$(3) $(call bad_dir,$(1),$(5))/$(3) \
 		|| { echo "$@: $(1).sed matched nothing"; exit 1; }
-	@echo "$@: dropped run on $(1)"
-	@if $(MAKE) --no-print-directory -f scripts/bench.mk bench-dropped BENCH_TESTS=dropped \
-		BENCH_DIR=$(call bad_dir,$(1))/bench RTL_FILES="$(addprefix $(call bad_dir,$(1))/,$(FROZEN_RTL_FILES))" \
-		BENCH_SOURCES="$(addprefix $(call bad_dir,$(1))/,$(FROZEN_BENCH_FILES))" BENCH_ARGS=$(BAD_ARGS) \
-		> $(call bad_dir,$(1))/bench.log 2>&1; \
-		then echo "$@: the dropped run passed $(1)"; exit 1; fi
-	grep -E "$(2)" $(call bad_dir,$(1))/bench/dropped.log
+	@echo "$@: $(4) run on $(1)"
+	@if $(MAKE) --no-print-directory -f scripts/bench.mk bench-$(4) BENCH_TESTS=$(4) \
+		BENCH_DIR=$(call bad_dir,$(1),$(5))/bench RTL_FILES="$(addprefix $(call bad_dir,$(1),$(5))/,$(FROZEN_RTL_FILES))" \
+		BENCH_SOURCES="$(addprefix $(call bad_dir,$(1),$(5))/,$(FROZEN_BENCH_FILES))" BENCH_ARGS=$(BAD_ARGS) \
+		> $(call bad_dir,$(1),$(5))/bench.log 2>&1; \
+		then echo "$@: the $(4) run passed $(1)"; exit 1; fi
+	grep -E "$(2)" $(call bad_dir,$(1),$(5))/bench/$(4).log
 endef
 
-# The wrong designs and the line that each must fail with
+# The wrong ring nodes and the line that each must fail with
 BAD_DESIGNS = ring_giveup_byte3 ring_giveup_byte5 ring_wait_reset_kept
 bad_line.ring_giveup_byte3 = dropped: byte 4: .*never accepted
 bad_line.ring_giveup_byte5 = dropped: byte 4: .*never refused
@@ -42,7 +54,16 @@ bad_line.ring_wait_reset_kept = dropped: read behind a cut read across a core re
 
 .PHONY: $(addprefix bad-,$(BAD_DESIGNS))
 $(addprefix bad-,$(BAD_DESIGNS)): bad-%: bench-dropped-real
-	$(call dropped_bad,$*,$(bad_line.$*))
+	$(call run_bad,$*,$(bad_line.$*),rtl/bicm_ring.sv,dropped,$(BAD_REV))
+
+# The wrong overflow flags and the line that each must fail with
+OVERFLOW_BAD_DESIGNS = overflow_set_early overflow_read_kept
+bad_line.overflow_set_early = overflow: 65535 frames and one in the fetch cycle read 65535 with OVERFLOW, expected 65535$$
+bad_line.overflow_read_kept = dropped: after a read at the limit: DROPPED reads 3 with OVERFLOW, expected 3$$
+
+.PHONY: $(addprefix bad-,$(OVERFLOW_BAD_DESIGNS))
+$(addprefix bad-,$(OVERFLOW_BAD_DESIGNS)): bad-%: bench-overflow-real
+	$(call run_bad,$*,$(bad_line.$*),rtl/bicm_cfg.sv,overflow,$(OVERFLOW_REV))
 
 # A waiting read given up one ring cycle before and one after its byte 4
 check-byte4-bad: bad-ring_giveup_byte3 bad-ring_giveup_byte5
@@ -51,3 +72,7 @@ check-byte4-bad: bad-ring_giveup_byte3 bad-ring_giveup_byte5
 # A waiting read kept through a core reset
 check-wait-reset-bad: bad-ring_wait_reset_kept
 	@echo "$@: the dropped run fails on a waiting read kept through a core reset, as it must"
+
+# An overflow flag set at the 65,535th rejection, and one that a read leaves set
+check-overflow-bad: bad-overflow_set_early bad-overflow_read_kept
+	@echo "$@: the overflow run fails on a flag set one frame early and on a flag that a read leaves set, as it must"
