@@ -193,6 +193,7 @@ signoff:
 		CHECK_STAGE=6_final CLOCK_STAGE=6_final || status=1; \
 	$(if $(filter $(REV),$(LOGIC_ECO_REVS)),$(MAKE) --no-print-directory eco-paths BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	$(if $(filter $(REV),$(ECO_REVS)),$(MAKE) --no-print-directory check-byte4-bad check-wait-reset-bad BUILD=$(BUILD) REV=$(REV) || status=1;) \
+	$(if $(filter $(REV),$(OVERFLOW_REVS)),$(MAKE) --no-print-directory check-overflow-bad BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	$(if $(filter $(REV),$(SPARE_REVS)),$(MAKE) --no-print-directory spares check-spares-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	exit $$status
 
