@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Six revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), and the ECO revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal). `base-eco2` and `ph-eco2` (release 1.2, commit `33438c2`, runs signoff-base-eco2 and signoff-ph-eco2) add spare-cell clusters to the ECO 1 layouts: SIGNOFF PASS with frozen checks (1,792 and 2,048 cells added, none moved, 392 and 448 tie nets rerouted), setup +32.2 and +19.2 ps, hold +9.9 and +6.5 ps at FF, power 125.69 and 126.85 mW, mutants 93.3% and 85% in both; the run records and `doc/release.rst` give the rest and the open items. Figures that rest on the SRAM views are estimates, because those views are typical only.
+Eight revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` (release 1.1) are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. `base-eco2` and `ph-eco2` (release 1.2) add spare-cell clusters to the ECO 1 layouts. `base-eco3` and `ph-eco3` (release 1.3) are ECO 3, made in metal alone from those spares: `DROPPED` gains its overflow flag in bit 16 and `ID` bit 5. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds, except where `doc/release.rst` says otherwise. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), the ECO 1 revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal), the ECO 2 revisions from commit `33438c2` (runs signoff-base-eco2 and signoff-ph-eco2) and the ECO 3 revisions from commit `3404153` (runs signoff-base-eco3 and signoff-ph-eco3). Figures that rest on the SRAM views are estimates, because those views are typical only.
 
 | Target | Limit | `base` | `ph` | `base-eco1` | `ph-eco1` |
 |---|---|---|---|---|---|
@@ -23,12 +23,33 @@ Six revisions share one outline, with the same pins and macro placement. `base` 
 | Placed cells | about 46,000 and about 50,000 (limit 92,000) | 50,924 | 52,356 | 50,961 | 52,393 |
 | ECO against its start (frozen check) | no start cell moved; cells and nets as the change needs | | | 37 cells added, 0 moved, removed or resized, 89 nets rerouted | the same |
 | Router violations, DRC | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 11 of 11; lines 98.2%, branches 98.9%; 93.3% and 80% | 11 of 11; 97.8%, 98.6%; 93.3% and 85% | 12 of 12; 98.9%, 99.2%; 93.3% and 80% | 12 of 12; 98.5%, 98.9%; 93.3% and 85% |
+| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 11 of 11; lines 98.2%, branches 98.9%; 93.3% and 80% (mutant 98 survives) | 11 of 11; 97.8%, 98.6%; 93.3% and 85% | 12 of 12; 98.9%, 99.2%; 93.3% and 80% to 85% (mutant 98 survives at `bc31b07`, set aside at `731655c`) | 12 of 12; 98.5%, 98.9%; 93.3% and 85% |
 | Scan chains in shift simulation | all 16 shift | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 |
 | Control outputs after reset, four-state simulation | none unknown | none | none | none | none |
 | Equivalence, crossings, LVS, gate-level simulation, views rebuilt | pass | pass | pass | pass | pass |
 | Macro placement against `base` | unchanged | | 13 of 13 unchanged | all placement unchanged | all placement unchanged |
 | Power at the workload | (recorded) | 126 mW, 112 mW of it in the 13 SRAMs | 127 mW | 126 mW | 127 mW |
+
+The spare and metal-only revisions keep the outline, pins, macros and placement of their ECO 1 layouts; the frozen checks hold them to it.
+
+| Target | Limit | `base-eco2` | `ph-eco2` | `base-eco3` | `ph-eco3` |
+|---|---|---|---|---|---|
+| Setup, `clk_core` 943 ps with 5% OCV, SS (TT, FF) | slack at least 0 | +32.2 ps (+194.9, +251.2) | +19.2 ps (+215.8, +265.7) | +32.2 ps (+194.7, +250.9) | +19.2 ps (+216.4, +266.2) |
+| Hold, SS (TT, FF) | slack at least 0 | +16.3 ps (+12.3, +9.9) | +19.6 ps (+12.0, +6.5) | +16.3 ps (+12.3, +7.4) | +18.8 ps (+12.5, +5.0) |
+| Shift mode, 100 MHz, setup at SS and hold at FF | slack at least 0 | not recorded | not recorded | +515 ps, +7.4 ps | +549 ps, +5.0 ps |
+| Port registers around their mean clock arrival | 30 ps | not recorded | not recorded | 17.6 ps | 12.6 ps |
+| Throughput and latency (`frame_cycles`, `latency_cycles`) | 2,025 and 11 cycles | 2,025, 10 | 2,025, 10 | 2,025, 10 | 2,025, 10 |
+| Static IR drop | 3% per rail | not recorded | not recorded | 1.05% | 1.05% |
+| SLVT share, utilization (project's checks) | 32%, 52% | 9.2%, 50.0% | 10.6%, 50.8% | 9.2%, 50.0% | 10.6%, 50.8% |
+| Placed cells, routed utilization | | 52,753, 53.7% | 54,441, 54.7% | 52,753, 53.7% | 54,441, 54.7% |
+| ECO against its start (frozen check) | as the change needs | 1,792 cells added, 0 moved, removed or resized, 392 nets rerouted | 2,048 added, 0 moved, removed or resized, 448 nets | 0 added, moved, removed or resized, base layers kept, 31 nets rerouted | the same |
+| Changed masks against release 1.2 | metal and via only | | | M2 to M5, V1 to V4 | M2 to M6, V1 to V5 |
+| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 99.3%, 99.5%; 93.3% and 85% (mutant 98 set aside) | 12 of 12; 99.3%, 99.5%; 93.3% and 85% | COV_B | COV_P |
+| Scan chains in shift simulation | all 16 shift | 16 of 16, 56 spare flops apart | 16 of 16, 64 spare flops apart | 16 of 16, chain 11 571 flops with the flag | 16 of 16, chain 11 577 flops with the flag |
+| Equivalence, crossings, LVS, gate-level simulation, views rebuilt | pass | pass | pass | pass | pass |
+| Power at the workload | (recorded) | 125.69 mW | 126.85 mW | POW_B | POW_P |
+
+![the ten spares of ECO 3 in base-eco3 (highlighted) and their new wires](doc/eco3.png)
 
 On the same builds, `signoff run ... --release` gave SIGNOFF PASS for every revision, with the figures compared to the record (`doc/release.rst`).
 
@@ -36,7 +57,7 @@ On the same builds, `signoff run ... --release` gave SIGNOFF PASS for every revi
 
 ## Status
 
-Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. Spare cells (ECO 2) in `base-eco2` and `ph-eco2`, signed off from clean clones. `signoff/pending` is empty.
+Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. Spare cells (ECO 2) in `base-eco2` and `ph-eco2`, and ECO 3 made in metal alone from those spares in `base-eco3` and `ph-eco3` (`flow/eco3.tcl`), each signed off from clean clones. `signoff/pending` is empty.
 
 Open:
 
@@ -49,6 +70,8 @@ Open:
 * Hold at the fast corner is small in `ph` (+5.9 ps on a baseband capture register). Paths into and out of the SRAMs rest on their typical views at every corner.
 * ECO 1: a read of `DROPPED` cut after its byte 3 restarts the count and loses its value, as the interface description states. The byte-4 give-up is placed to one ring cycle and fails on designs one cycle early or late. Three mutants of the changed RTL planted by hand survive as unreachable from the ports; the second draw's survivors each have a test or a reason (`doc/verification.rst`). The release 1.1 commit's runs catch 17 of 20 control mutants (85%) in both ECO 1 revisions; in `base-eco1` sign-off set one mutant aside and redrew it, which the run at `bc31b07` (80%) had counted as a survivor.
 * ECO 2: spares are 3.5% and 3.9% of cells, above the expected 1%; the trial of ECO 1 finds spares for 21 and 34 of 37 gates; two own checks were fixed after the clean builds and passed on equal development builds (`doc/release.rst`).
+* ECO 3: the flag's flop is the block's tightest hold path at FF, on its scan path: +7.4 ps into it in `base-eco3` and +5.0 ps out of it in `ph-eco3` (ECO 2: +9.9 and +6.5 ps elsewhere). Bit 16's OR is built from three spares, because the nearest `AO22x1` lay 28 um from the old data's driver. Most spare kinds leave some cell more than 20 um from their nearest spare, up to 34 um in `base-eco3` after the change (specification, section ECO 3). The reference netlists of ECO 3 are synthesized with the operator choices of their root revision, and `ph-eco3`'s proof takes about half of sign-off's default time-out, which its configuration doubles (`tools/README.rst`). Rows of the ECO 2 columns above that its run record does not give are marked as not recorded.
+* Control mutants in the `base` revisions: sign-off sets mutant 98 (`bicm_mapper.sv:68`, `coef_valid` stuck at 1) aside in some runs and counts it as a survivor in others, so the recorded runs give 80% to 85% for the same RTL and testbench (`doc/verification.rst`).
 * The netlists, DEF, GDS and SPEF of the hand-off are built by `make views` and named with their checksums in `doc/release.rst`, but are not committed, because committed netlists, GDS and SPEF are outside the project's scope. Sign-off therefore compares only the LEF, Liberty and constraint views with a fresh build.
 * The DRC deck ran on sign-off's default sample of 49 of the die's 242 windows.
 * The scan-inserted base netlist fills 50.0% of the core, not the 48% that fixed the outline at RTL freeze, because the QPSK change added about 1,900 cells in the frozen outline. The project's utilization check reads that netlist's first placement, where the specification states the figure, and passes under its limit of 52%. The drop adds only 2.6% of cells, against the planned 8%, so `ph` reaches 50.8% rather than 52%.
@@ -61,7 +84,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of `base-eco1` and `ph-eco1`, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `a4f267e` it passed in a clean clone with an empty HOME in 12 minutes. It has not been timed on an idle machine since the ECO revisions' testbench joined it, and it took 15 minutes there before.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1 and ECO 3 revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. CI_TIME
 
 Other targets:
 
@@ -72,12 +95,15 @@ Other targets:
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, utilization, port clock report) |
 | `make -f scripts/bench.mk bench` | every testbench run in Verilator |
 | `make rtl-ph`, `make bench-ph` | the patched sources of the phase-hopping revision, and every testbench run on them |
-| `make rtl-base-eco1`, `make bench-base-eco1` (and `ph-eco1`) | the same for the ECO revisions |
+| `make rtl-base-eco1`, `make bench-base-eco1` (and any other ECO revision) | the same for the ECO revisions |
 | `make views REV=base` | hand-off views of a revision: LEF, Liberty at SS, TT and FF, netlists, DEF, GDS, SPEF and mode constraints, with a checksum list |
 | `make signoff` | everything from a clean tree to GDS, then the whole sign-off and the own checks |
 | `make signoff REV=ph` | the same for the phase-hopping revision, after the routed base layout that its frozen check starts from |
-| `make signoff REV=base-eco1` (or `ph-eco1`) | the start revision from a clean tree, its comparison with release 1.0, the ECO stage, views, the whole sign-off and the own checks |
-| `make eco-paths REV=base-eco1` | setup and hold through every gate of the ECO at SS and FF, before and after routing |
+| `make signoff REV=base-eco1` (or any other ECO revision) | the start revisions from a clean tree, their comparison with their releases, the ECO stages, views, the whole sign-off and the own checks |
+| `make eco-paths REV=base-eco1` (or `base-eco3`, `ph-eco1`, `ph-eco3`) | setup and hold through every gate of the ECO at SS and FF, before and after routing, and a new flop's clock arrival |
+| `make spares REV=base-eco3` | the spare report: clusters, reach of each kind, free spares left, the spares that a change used |
+| `make masks REV=base-eco3` | the GDS against its start revision's, layer by layer; fails where a layer other than metal or via differs |
+| `make check-overflow-bad REV=base-eco3` | the overflow run on two wrong flags, which it must fail |
 | `make check-release REV=base` | a build's views against the checksums of its release |
 
 ## Documents
