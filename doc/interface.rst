@@ -241,11 +241,11 @@ Addresses are in 32-bit words. Unlisted addresses read as 0, and writes to them 
    * - 0x0000
      - ``ID``
      - R
-     - 0x42490001 in ``base``, 0x42490002 in ``ph``, 0x42490011 in ``base-eco1`` and 0x42490012 in ``ph-eco1``. Bit 4 is set by ECO 1.
+     - 0x42490001 in ``base``, 0x42490002 in ``ph``, 0x42490011 in ``base-eco1`` and ``base-eco2``, 0x42490012 in ``ph-eco1`` and ``ph-eco2``, 0x42490031 in ``base-eco3`` and 0x42490032 in ``ph-eco3``. Bit 4 is set by ECO 1 and bit 5 by ECO 3.
    * - 0x0002
      - ``DROPPED``
      - R
-     - Rejected frames, 16 bits, saturating. Counted since the last core reset in ``base`` and ``ph``, and since the last read or core reset in the ECO revisions (see Reading ``DROPPED``).
+     - Rejected frames in bits 15:0, saturating. Counted since the last core reset in ``base`` and ``ph``, and since the last read or core reset in the ECO revisions. Bit 16 (``OVERFLOW``), in ``base-eco3`` and ``ph-eco3`` only, reads 1 when a frame was rejected while the count held 65,535. The other bits read 0 (see Reading ``DROPPED``).
    * - 0x0010 + 2m
      - ``ROT_C[m]``
      - RW
@@ -314,7 +314,7 @@ Reading ``DROPPED``
 
 ``DROPPED`` rises by one for each rejected frame and holds at 65,535. In ``base`` and ``ph`` only a core reset clears it.
 
-In the ECO revisions (``base-eco1`` and ``ph-eco1``) a read also restarts the count. The core fetches a read's value in one core cycle, the cycle in which it acknowledges the read to the ring node. In that cycle ``DROPPED`` returns the count as it stands and restarts from 0, or from 1 if a frame is rejected in that same cycle. The values of successive accepted reads therefore add up exactly to the frames rejected between them, and no frame is counted twice. A saturated count holds 65,535 until the next read.
+In the ECO revisions (``base-eco1``, ``ph-eco1`` and the revisions built on them, ``base-eco2``, ``ph-eco2``, ``base-eco3`` and ``ph-eco3``) a read also restarts the count. The core fetches a read's value in one core cycle, the cycle in which it acknowledges the read to the ring node. In that cycle ``DROPPED`` returns the count as it stands and restarts from 0, or from 1 if a frame is rejected in that same cycle. The values of successive accepted reads therefore add up exactly to the frames rejected between them, and no frame is counted twice. A saturated count holds 65,535 until the next read.
 
 .. list-table:: A read of ``DROPPED`` in the ECO revisions
    :header-rows: 1
@@ -339,6 +339,31 @@ In the ECO revisions (``base-eco1`` and ``ph-eco1``) a read also restarts the co
    * - Core reset while the read is in flight
      - The read ends ``ACCEPTED`` with the value fetched before the reset, or ``REFUSED``. The reset clears the count in either case, so frames rejected before the reset that no accepted read returned are not reported.
 
+In ``base-eco3`` and ``ph-eco3`` bit 16 (``OVERFLOW``) tells a saturated count from exactly 65,535 rejected frames. It is set by a frame rejected while the count holds 65,535, so 65,535 frames since the last restart read 65,535 with the flag clear and 65,536 or more read 65,535 with the flag set. The flag restarts with the count and in the same cycles. A read returns the flag as it stands in the fetch cycle, and a frame rejected in that cycle leaves the flag clear and restarts the count at 1, even with the count at 65,535. In every row of the table above the flag does what the count does.
+
+.. list-table:: ``OVERFLOW`` in ``base-eco3`` and ``ph-eco3``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Flag
+   * - 65,535 frames rejected since the last restart
+     - Clear. The read returns 0x0000FFFF.
+   * - 65,536 frames or more
+     - Set. The read returns 0x0001FFFF.
+   * - Frame rejected in the fetch cycle of an accepted read
+     - The read returns the flag as it stands, not counting that frame. The flag restarts clear, and the next read returns 1 with the flag clear.
+   * - Read of another register, write to ``DROPPED``, read refused or not executed
+     - Kept.
+   * - Packet cut after its byte 3 has arrived
+     - Cleared with the count by the fetch, and lost with the cut packet.
+   * - Core reset
+     - Cleared.
+   * - Ring reset before the core fetches a read
+     - Kept, as is the count.
+   * - Ring reset after the core has fetched a read
+     - Cleared with the count, and lost with the packet.
+
 Resets
 ------
 
@@ -348,10 +373,10 @@ Core reset (``rst_core_n`` low):
 
 * ``bb_tready``, ``cl_valid`` and ``cl_up`` are low. The credit count is cleared. Frames being received and blocks in the encoder and frame store are dropped. A source that goes on sending the rest of a cut frame sees those beats taken as a new frame, which is then rejected.
 * The configuration registers and ``CH_SETUP`` keep their values. A ring write accepted before or during the reset completes after the reset ends. A ring access that arrives during the reset is refused.
-* Every channel restarts at block phase 0. ``DROPPED`` is cleared.
+* Every channel restarts at block phase 0. ``DROPPED`` is cleared, its ``OVERFLOW`` flag included.
 * The pass-through keeps flowing.
 
-Ring reset (``rst_ring_n`` low): the ring node stops forwarding and drops any access in progress, whose packet is lost. The core keeps encoding with its configuration.
+Ring reset (``rst_ring_n`` low): the ring node stops forwarding and drops any access in progress, whose packet is lost. The core keeps encoding with its configuration. ``DROPPED`` and its flag are kept, unless the core had already fetched a read of it (see Reading ``DROPPED``).
 
 Both in reset together: in addition, the configuration registers take the values in the table above.
 
