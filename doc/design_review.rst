@@ -201,3 +201,53 @@ ECO 1 makes a read of ``DROPPED`` restart the count, as a change of the routed l
      - ``ID`` gains bit 4 (0x42490011 and 0x42490012).
      - every run (the testbench selects the rule by ``ID``)
 
+
+Review of ECO 3
+---------------
+
+ECO 3 adds bit 16 (``OVERFLOW``) to ``DROPPED`` and bit 5 to ``ID``. The flag is one register in ``bicm_cfg`` beside the count, set by a frame rejected while the count holds 65,535 and cleared by a core reset and by the count's own fetch strobe. Each case below was worked through the interface description and the RTL of ``bicm_cfg``. The runs named are cases of the ``dropped`` run in ``base-eco3`` and ``ph-eco3``, which ``+test=overflow`` also runs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A frame rejected in the fetch cycle with the count at 65,535. If the set came before the restart, the flag would stay set for an interval that holds one frame.
+     - high
+     - The restart comes first in the flag's register, as in the count's, and the read data takes the flag before that edge. The read returns the flag as it stands and the flag restarts clear.
+     - a frame placed in the fetch cycle after 65,535 frames (flag clear, then 1) and after 65,536 frames (flag set, then 1)
+   * - F2
+     - The limit itself. 65,535 frames leave the count exactly at its limit, and only a further frame may set the flag.
+     - medium
+     - The set compares the count with 65,535 in the cycle of the rejection, so the 65,536th frame is the first to set it.
+     - reads after 65,534, 65,535, 65,536 and 65,537 frames
+   * - F3
+     - A read cut after its byte 3 is fetched, and the flag is lost with the value.
+     - low
+     - None in the design. The flag takes the count's fetch strobe, so both restart together, and the interface description states the loss.
+     - 65,536 frames, a read cut after byte 3, then a read of 3 frames with the flag clear
+   * - F4
+     - A core reset with the flag set.
+     - low
+     - None needed. The reset clears the flag with the count.
+     - 65,536 frames, a core reset, then a read of 2 frames with the flag clear
+   * - F5
+     - A ring reset with the flag set. Before the fetch it must clear nothing, after the fetch the flag goes with the count.
+     - medium
+     - None needed. The fetch strobe is gated by the synchronized ring reset, and the flag has no other clear from the ring side.
+     - 65,536 frames and a ring reset that loses a read before its byte 3, then a read with the flag set. The ring reset after the fetch is covered for the count alone.
+   * - F6
+     - A read of another register or a write to ``DROPPED`` while the flag is set.
+     - low
+     - None needed. The fetch strobe requires a read that hits ``DROPPED``.
+     - an ``ID`` read and a write to ``DROPPED`` between the 65,536th frame and the read
+   * - F7
+     - The host cannot tell a block with the flag from one without.
+     - medium
+     - ``ID`` gains bit 5 (0x42490031 and 0x42490032).
+     - every run (the testbench selects the rule of bit 16 by ``ID``)
