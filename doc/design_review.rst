@@ -266,7 +266,7 @@ The flag is made in metal from a spare flop of ECO 2 (specification, ECO 3). The
    * - L1
      - The flag's clock. The count's leaf sits behind its clock gate, which stays closed in the cycle that sets the flag, so a flop on that leaf would miss the set.
      - high
-     - The flop takes the nearest leaf of ``clk_core`` that no clock gate follows. Its next state holds the flag by logic, so it needs no gate. Its clock arrives within 11 ps of the count's at SS and 8 ps at FF.
+     - The flop takes the nearest leaf of ``clk_core`` that no clock gate follows. Its next state holds the flag by logic, so it needs no gate. Its clock arrives within 11 ps of the count's at SS and 9 ps at FF.
      - the ``dropped`` run on the routed ``base-eco3`` and ``ph-eco3`` netlists (sign-off's gate-level simulation), sign-off's equivalence of each register's clock and next state, its clock and slack checks, and ``make eco-paths``
    * - L2
      - The flag's reset. The design's flops have no reset pin, so a spare flop left as it is would come out of reset with any value.
@@ -279,7 +279,7 @@ The flag is made in metal from a spare flop of ECO 2 (specification, ECO 3). The
      - The flop joins chain 11 in front of its nearest core scan flop, on that flop's branch of ``scan_en``. The chain grows by one and inverts once more, which the integration notes list for the tester.
      - the project's scan shift simulation of all 16 chains, which names the joined flop and fails on any other spare on a chain (``make check-scan-joined-bad``), and sign-off's shift-mode timing
    * - L4
-     - Hold on the flag's scan path. The flop's leaf and those of its chain neighbours arrive apart by up to 30 ps, and the scan nets are short.
+     - Hold on the flag's scan path. In ``base-eco3`` the flop's leaf arrives 30 ps after that of the flop before it in the chain at FF, and the scan nets are short.
      - medium
      - None in metal: a hold buffer would be a cell added. The paths keep +7.4 ps (``base-eco3``) and +5.0 ps (``ph-eco3``) at FF, the block's tightest, and are listed as open items.
      - sign-off's hold check in both modes at every corner, and ``make eco-paths``, which reports the flop's scan input
