@@ -13,10 +13,10 @@ ci-sources:
 
 # The same checks of each patched revision, on its copy of the sources
 # The ECO revisions run their testbench here, and their coverage and mutants in the whole sign-off, so that CI stays
-# near 20 minutes. The revisions with spare cells have the sources and testbench of ECO 1, which CI has run already.
+# near 20 minutes. The ECO 2 revisions have the sources and testbench of ECO 1, which CI has run already.
 CI_SOURCE_CHECKS = lock,design,bench,coverage,mutants
 $(foreach rev,$(ECO_REVS),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design,bench
-$(foreach rev,$(SPARE_REVS),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design
+$(foreach rev,$(filter-out $(METAL_ECO_REVS),$(SPARE_REVS)),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design
 $(foreach rev,$(PATCHED_REVS),ci-sources-$(rev)): ci-sources-%: $(BUILD)/rtl-%/design.json
 	signoff run signoff/bicm.toml -D rev=$* -D build=$(BUILD) --only $(CI_SOURCE_CHECKS) --out $(CI_SIGNOFF_DIR)-$*
 
