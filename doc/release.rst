@@ -1,6 +1,82 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds ECO 3 to both ECO 2 layouts: ``base-eco3`` and ``ph-eco3``. ``DROPPED`` gains bit 16 (``OVERFLOW``), which reads 1 once a frame has been rejected while the count held 65,535, and ``ID`` gains bit 5 (0x42490031 and 0x42490032), as the interface description gives. The change is made in metal alone by ``flow/eco3.tcl``: ten spares of one cluster are wired in, and no cell is added, removed, moved or resized (specification, ECO 3). Releases 1.0, 1.1 and 1.2 stay as they are.
+
+Release 1.3 is built from commit ``3404153``. ``make signoff REV=base-eco3`` and ``REV=ph-eco3`` in clean clones gave SIGNOFF PASS with 30 checks and ``--record``, and ``--release`` on the same builds gave SIGNOFF PASS with VERDICT_REL, the lock and the record compared (runs signoff-base-eco3, signoff-ph-eco3, release-base-eco3, release-ph-eco3). The project's own checks passed in the same builds. The 1.0 and ECO 2 builds they start from equal their released checksums, and so do the ECO 1 builds on the way (``make check-release`` on the same clones). The frozen checks found no cell added, removed, moved or resized, the base layers kept, and 31 nets rerouted in each revision, the nets that the change touches. The only exception of the frozen check is the flag's flop joining the clock tree, by its name.
+
+Commits after ``3404153`` change documents, run records and CI only: ``4081432`` lets CI run the testbench of both ECO 3 revisions.
+
+Changed masks
+~~~~~~~~~~~~~
+
+``make masks`` compares each ECO 3 GDS with its release 1.2 GDS layer by layer (``scripts/mask_diff.py``; its output for both revisions is kept in ``runs/``). Only metal and via layers differ, so only these masks are made anew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layers that differ
+   * - ``base-eco3``
+     - M2, M3, M4, M5 and the vias V1, V2, V3, V4
+   * - ``ph-eco3``
+     - M2, M3, M4, M5, M6 and the vias V1 to V5
+
+Every other layer, the front-end layers, M1 and V0 included, equals release 1.2. The comparison fails on a copy of the GDS with one cell shifted by a site (``make check-masks-bad``).
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The LEF abstract of each ECO 3 revision is the same as that of its ECO 2 revision apart from the first line, which names the generator, so the top level can keep its abstract. The Liberty models and mode constraints are written anew from the ECO 3 layouts; time each revision with its own views. The scan chain 11 of each revision holds the flag's flop, one flop more, and inverts once more than in release 1.2 (integration notes, ECO 3 at the top level).
+
+Open items
+~~~~~~~~~~
+
+Every open item of the earlier releases stands for 1.3 as well. ECO 3 adds these:
+
+* The flag's flop holds the block's tightest hold path at FF, on its scan path: +7.4 ps into its scan input in ``base-eco3`` and +5.0 ps from its output into the next flop's scan input in ``ph-eco3``, against +9.9 and +6.5 ps in release 1.2. A hold buffer would be a cell added, which a change in metal does not allow.
+* The AO22 that bit 16's OR first took lay 28 um from the old data's driver, so the OR is built from ``AND2x2``, ``NOR2x1`` and ``INVx1`` of the same cluster.
+* Most spare kinds leave some placed cell more than 20 um from their nearest spare (up to 34 um in ``base-eco3`` after ECO 3), because the radius of ECO 2 is measured to a cluster's centre. This is recorded in the spare report and the specification, and is not a limit of ECO 2.
+* The references of equivalence are synthesized with the operator choices of their root revision, since the plain resynthesis of ``ph-eco3`` left the phase-hopping products undecided. ``ph-eco3``'s sign-off doubles every time-out for that proof.
+* Sign-off checks that the ECO 1 builds on the way equal their release through the ECO 2 builds that start from them; ``make check-release`` for ``base-eco1`` and ``ph-eco1`` ran on the same clones after sign-off (ECO1_CHECK).
+* Control mutants: the draw of ``base-eco3`` leaves mutant 98 a survivor (80%), and that of ``ph-eco3`` sets it aside (90%). Over the recorded runs the ``base`` revisions give 80% to 85% for the same testbench.
+* Scan chain 11 grows by one flop and changes polarity in both revisions, so patterns of release 1.2 do not apply to it.
+
+``base-eco3``::
+
+  572761c72d9e1c89b8410d6b69659e55b399b728e95113a5065d6a8a2cd76a68  bicm.lef
+  3764dd461763073b41341ba8383c7d07c7a24fc6bff1e13d86d2917aea44b63f  bicm_ss.lib
+  c10475758a13c32089a418eed2618341e10111542f03bc3dfdce71f44af4c200  bicm_tt.lib
+  9a3c8223ae73790ad42a70d23f56cadd81d813e3d4a2d8d7a40bf78b43c211bf  bicm_ff.lib
+  5acf08114a8fa86543d23137bb9ee0de2df1b582822edd91d1b70a30e2b2db38  bicm_func.sdc
+  dda9f32c285389bc5564f2f58a56df10c78a8c1e9be681a323a0e52787e6c333  bicm_shift.sdc
+  15430e8043cd93fc3a305558f885c99ccac83805bc30d27c49aaffaa0fd5ba23  bicm.v
+  0970cde21e998b8e067dcd0c76f9872bafa02e3ab322d37457b3791164e551eb  bicm_pg.v
+  7521b4490a532074fdc2caed4533e211a8b240ebda49eb12eefb21f9bd2eb602  bicm.def
+  f29813edb20294c91e7c5aef63bb971578675d944b3f9a8686cc680b76febbb5  bicm.gds
+  e1cb5cc5f5a98bcf2fc09c678eea2bafc96e1521aa19846b7825d7a496d72c73  bicm_ss.spef
+  5d57c7195d644f0c2e4931849b317b2c5dbffb27a61f62e957061449da1b3fe8  bicm_tt.spef
+  34e50751e906121b0bcf97dbba457febca991b9c43f51906f71e0f9ec00e2ee7  bicm_ff.spef
+
+``ph-eco3``::
+
+  3be70695b3cf19de2cceea9514547fa2ab200ae89da02549b0827970cb29be17  bicm.lef
+  d27519d114c335979cd2708995cb1e40d6498ddfdcdedef553e76770083ae94a  bicm_ss.lib
+  b94716a272dae05c55e227f1e36b81034630249cb17e6022bde8f24eb5bbfe61  bicm_tt.lib
+  dda1ad9094c471aed0b489bcb82809c824701ceb93180b73808fd74f802f19dd  bicm_ff.lib
+  f699646d0e4e36cf8b195d162a83b21f3c366fbdcf2b9cdcc9724884940dba73  bicm_func.sdc
+  bd6173e4e4048e804f61f79d0f7682db5d3a24ed42c3013d6f5a603390476cfb  bicm_shift.sdc
+  d136838cdc206598cbd002bcd5e90494d204ea178970c67bd566d403b8218357  bicm.v
+  894414400531a20acd224a8337d3a1e23299ca33445c56cd57f246ba56ee76de  bicm_pg.v
+  96757b6d0df070f7ea759e8636f53495423905e2406aad4b4682598eef443ea9  bicm.def
+  7ac13fcde852348ce3fddd45a193d10b67ea128aaa822cc9c72d67a7965ab3cf  bicm.gds
+  3aabe9b0ccb6b4fc323ca0db280a1064a223b60272559b106e5ea151a0c87106  bicm_ss.spef
+  c74d548bb570e62794a7e22fb5b3eaac28dafab8779ad51c3d24bdaa9b40e425  bicm_tt.spef
+  b328b996419f3f690b7cc1d262630f871d9a2cd01625ecf182d1e8762773b4c7  bicm_ff.spef
+
 Release 1.2
 -----------
 

@@ -89,3 +89,33 @@ bicm-ph-eco2,setup_slack_ns,0.019234
 bicm-ph-eco2,synth_cells,43235
 bicm-ph-eco2,timed_endpoints,39600
 bicm-ph-eco2,wire_length_um,445925
+bicm-base-eco3,bench_frame_cycles,2025
+bicm-base-eco3,bench_latency_cycles,10
+bicm-base-eco3,cell_area_um2,7884.95
+bicm-base-eco3,core_area_um2,21949.3
+bicm-base-eco3,die_area_um2,23325.7
+bicm-base-eco3,excepted_endpoints,344
+bicm-base-eco3,exceptions,14
+bicm-base-eco3,hold_slack_ns,0.007415
+bicm-base-eco3,max_delays_ns,0.943
+bicm-base-eco3,period_ns,0.943
+bicm-base-eco3,power_mw,125.692
+bicm-base-eco3,setup_slack_ns,0.032226
+bicm-base-eco3,synth_cells,41885
+bicm-base-eco3,timed_endpoints,39260
+bicm-base-eco3,wire_length_um,435779
+bicm-ph-eco3,bench_frame_cycles,2025
+bicm-ph-eco3,bench_latency_cycles,10
+bicm-ph-eco3,cell_area_um2,8101.36
+bicm-ph-eco3,core_area_um2,21949.3
+bicm-ph-eco3,die_area_um2,23325.7
+bicm-ph-eco3,excepted_endpoints,344
+bicm-ph-eco3,exceptions,14
+bicm-ph-eco3,hold_slack_ns,0.005027
+bicm-ph-eco3,max_delays_ns,0.943
+bicm-ph-eco3,period_ns,0.943
+bicm-ph-eco3,power_mw,126.85
+bicm-ph-eco3,setup_slack_ns,0.019234
+bicm-ph-eco3,synth_cells,43871
+bicm-ph-eco3,timed_endpoints,39604
+bicm-ph-eco3,wire_length_um,446090

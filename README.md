@@ -44,10 +44,10 @@ The spare and metal-only revisions keep the outline, pins, macros and placement 
 | Placed cells, routed utilization | | 52,753, 53.7% | 54,441, 54.7% | 52,753, 53.7% | 54,441, 54.7% |
 | ECO against its start (frozen check) | as the change needs | 1,792 cells added, 0 moved, removed or resized, 392 nets rerouted | 2,048 added, 0 moved, removed or resized, 448 nets | 0 added, moved, removed or resized, base layers kept, 31 nets rerouted | the same |
 | Changed masks against release 1.2 | metal and via only | | | M2 to M5, V1 to V4 | M2 to M6, V1 to V5 |
-| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 99.3%, 99.5%; 93.3% and 85% (mutant 98 set aside) | 12 of 12; 99.3%, 99.5%; 93.3% and 85% | COV_B | COV_P |
+| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 99.3%, 99.5%; 93.3% and 85% (mutant 98 set aside) | 12 of 12; 99.3%, 99.5%; 93.3% and 85% | 12 of 12; 99.3%, 99.5%; 93.3% and 80% (mutant 98 survives) | 12 of 12; 99.3%, 99.5%; 93.3% and 90% (mutant 98 set aside) |
 | Scan chains in shift simulation | all 16 shift | 16 of 16, 56 spare flops apart | 16 of 16, 64 spare flops apart | 16 of 16, chain 11 571 flops with the flag | 16 of 16, chain 11 577 flops with the flag |
 | Equivalence, crossings, LVS, gate-level simulation, views rebuilt | pass | pass | pass | pass | pass |
-| Power at the workload | (recorded) | 125.69 mW | 126.85 mW | POW_B | POW_P |
+| Power at the workload | (recorded) | 125.69 mW | 126.85 mW | 125.69 mW | 126.85 mW |
 
 ![the ten spares of ECO 3 in base-eco3 (highlighted) and their new wires](doc/eco3.png)
 
@@ -84,7 +84,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1 and ECO 3 revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. CI_TIME
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1 and ECO 3 revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `4081432` it passed in a clean clone with an empty HOME in 39 minutes, beside two whole sign-off runs; it took 12 minutes on a quiet machine at commit `a4f267e`, before the ECO 3 testbench joined it, and has not been timed on one since.
 
 Other targets:
 
