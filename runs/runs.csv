@@ -52,3 +52,10 @@ release-ph-eco2,33438c2,signoff,19.2,0,6.5,,0,11893,54441,signoff --release on t
 checks-eco2,a4f267e,checks,,,,,,,,own checks of base-eco2 and ph-eco2 after the scan and reach-check fixes on the development builds (views equal to the clean builds): scan check passes with the spare flops apart; check-spares-bad fails the check on both layouts
 mutants-731-base,731655c,mutants,,,,,,,,signoff --only mutants for base-eco1 on a clean clone of the release 1.1 commit: 28 of 30 and 17 of 20 caught; number 98 set aside by rule and redrawn as 111
 mutants-731-ph,731655c,mutants,,,,,,,,signoff --only mutants for ph-eco1 on a clean clone of the release 1.1 commit: 28 of 30 and 17 of 20 caught; number 98 a survivor
+lay-base-eco3,4cca7f7,signoff,32.2,0,7.4,,0,11677,52753,development build of the ECO 3 stage: signoff --only logic layout decks timing rebuilt goals passed frozen (after its exception) equiv rtl drc lvs slack; power and ir failed as the testbench did not yet know ID bit 5
+lay-ph-eco3,4cca7f7,signoff,19.2,0,5.0,,0,11893,54441,development build of the ECO 3 stage: as lay-base-eco3 but equiv left 225 registers of the phase-hopping products undecided at its time-out against the plain resynthesis
+eq5-ph-eco3,68c429f,signoff,,,,,,,,signoff --only equiv on the development build with the reference synthesized like the ph synthesis: PASS in 392 s with 5 min 20 s in ABC
+fn-base-eco3,d9ee3c1,signoff,,,,,,,,signoff --only lock design bench coverage mutants gatesim power ir on the development build with the ECO 3 testbench: all passed; coverage 99.3% and 99.5%; mutants 93.3% and 80%
+signoff-base-eco3,3404153,signoff,32.2,0,7.4,,0,11677,52753,make signoff REV=base-eco3 from a clean clone with the lock reachable: SIGNOFF PASS with 30 checks and --record; frozen: 0 cells added removed moved or resized and base layers kept and 31 nets rerouted; base and base-eco2 equal their releases; masks M2 to M5 and V1 to V4 only
+signoff-ph-eco3,3404153,signoff,19.2,0,5.0,,0,11893,54441,make signoff REV=ph-eco3 from a clean clone with the lock reachable: SIGNOFF PASS with 30 checks and --record; frozen: 0 cells added removed moved or resized and base layers kept and 31 nets rerouted; ph and ph-eco2 equal their releases; masks M2 to M6 and V1 to V5 only
+ci-4081432,4081432,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 39 minutes beside both sign-off runs
