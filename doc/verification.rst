@@ -499,7 +499,7 @@ Not covered in the ECO runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The give-up at byte 4 is placed exactly only for the end of a cut read's fetch six ring cycles after its byte 3, the one timing that the node gives at this clock ratio. A design whose handshake took another length would shift the step, which the run would see as a changed position but still accept.
-* In the ECO revisions the count is never read at exactly 65,534 or 65,535, because a read would restart it. Only a read past the limit is made, in a quiet period, and no read meets the limit while frames are still rejected.
+* In the ECO revisions the count is never read at exactly 65,534 or 65,535, because a read would restart it. Only a read past the limit is made, in a quiet period, and no read meets the limit while frames are still rejected. The flag's cases of ECO 3 read both counts and place a frame in the fetch cycle at the limit.
 * A read in flight at a core reset is now seen to end ``ACCEPTED`` with its value checked, but only for ``DROPPED`` in the ECO testbench. The frozen testbench still reaches ``REFUSED`` alone for its ``ROT_C`` read.
 * A read that waits behind a cut read when the core is reset ends ``REFUSED`` in every trial. Whether the node saw the reset while the read waited is not seen at the ports. Coverage shows that the clear of a waiting read is taken, and the kept wait of ``make check-wait-reset-bad`` fails the run.
 * The frozen revisions ``base`` and ``ph`` run the frozen testbench, which has no ``dropped`` run. The 1.0 rule of the new testbench was checked once on the frozen ``base`` RTL in a scratch copy, as stated under Results, before the cases of ``eco/eco1_bench.patch`` existed.
@@ -508,6 +508,194 @@ Model self-test
 ~~~~~~~~~~~~~~~
 
 The revision copies also carry the model's self-test, and ``eco/eco1_bench.patch`` adds the rule of reading ``DROPPED`` to it: exact reads in quiet periods, a read with rejections near its fetch, a lost fetch and a read that may have been fetched, the limit, and the 1.0 rule. ``make ci-model-eco1``, part of ``make ci``, builds and runs it on the ``base-eco1`` copy, where it passes 230 checks. ``make check-model-eco1-bad`` builds it on a copy of the model whose reads keep the count (``tests/cases/model_dropped_kept.sed``), and the self-test fails 9 of the 230 checks, among them ``model_selftest: FAIL second read returns the 8 frames since the first``.
+
+ECO 3 runs
+----------
+
+ECO 3 adds bit 16 (``OVERFLOW``) to ``DROPPED``, which reads 1 once a frame has been rejected while the count held 65,535, and bit 5 to ``ID``. ``eco/eco3_bench.patch``, applied after ``eco/eco3.patch``, carries the testbench, reference model and self-test of ``base-eco3`` and ``ph-eco3``. You run it with ``make bench-base-eco3`` or ``make bench-ph-eco3``.
+
+The testbench recognises ECO 3 by bit 5 of ``ID`` and then judges every read of ``DROPPED`` with bit 16 by the model's rule. The model sets the flag in a read's interval when more than 65,535 frames fall in it, and a read of exactly 65,535 with the flag clear fixes the fetch as exactly as a count below the limit. Where ``ID`` lacks bit 5, bits 31:16 must read 0. The reset value check of ``ring`` now reads ``DROPPED`` through the model as well.
+
+Sign-off accepts at most twelve runs, and the ECO revisions have twelve already (a copy of ``base-eco3`` with a thirteenth failed sign-off's design check with ``bench/runs: 13 runs (at most 12)``). So in ``base-eco3`` and ``ph-eco3`` the flag's cases run at the end of ``dropped``, in place of its read at the limit, which they contain. ``+test=overflow`` runs the same cases alone, and ``make check-overflow-bad`` uses it.
+
+Placing a frame in the fetch cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fetch cycle is not seen at the ports, but it lies at a fixed core cycle after the read's packet when the clocks stand in a fixed phase. The run sends each timed read from a ring edge that comes 270 to 389 ps before a core edge, a window that keeps the next 20 ring edges clear of the core edges at 10 ns against 0.943 ns. It queues one frame 20, 21 and so on core cycles later, each time with the count at 0, until the frame first counts after the fetch. One cycle earlier it counts before, so at this offset the frame is rejected in the fetch cycle itself. The run then repeats both offsets four times and fails unless each gives the same outcome. In both revisions the step lies between 63 and 64 cycles.
+
+The ``overflow`` cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+One-beat frames give the rejections, one per core cycle, so each case at the limit takes about 65,600 core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What is checked
+   * - ``ID``
+     - 0x42490031 in ``base-eco3`` and 0x42490032 in ``ph-eco3``.
+   * - Fetch cycle
+     - The offset at which a lone frame is rejected in the fetch cycle, as above.
+   * - 65,534 frames
+     - The read returns 65,534 with the flag clear.
+   * - 65,535 frames and one in the fetch cycle
+     - The read returns 65,535 with the flag clear, and the next read returns 1 with the flag clear.
+   * - 65,536 frames and one in the fetch cycle
+     - A read lost to a ring reset before its byte 3, an ``ID`` read and a write to ``DROPPED`` come between the 65,536th frame and a read with one frame in its fetch cycle. The read returns 65,535 with the flag set, and the next read returns 1 with the flag clear.
+   * - 65,537 frames
+     - The read returns 65,535 with the flag set, and the next read returns the 3 frames after it with the flag clear (the read at the limit of ``dropped``).
+   * - Read cut after byte 3
+     - After 65,536 frames the cut read is fetched and its value lost. The next read returns only the 3 frames after the cut, with the flag clear.
+   * - Core reset
+     - After 65,536 frames and a core reset, the next read returns the 2 frames after the reset with the flag clear.
+
+Results of ECO 3
+~~~~~~~~~~~~~~~~
+
+Both revisions pass all 12 runs of ``make bench-base-eco3`` and ``make bench-ph-eco3`` on the copies built with ``eco/eco3_bench.patch`` as committed in ``e7b20d3``. The times are Verilator's wall-clock seconds of those runs, on a machine shared with other jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``base-eco3``
+     - ``ph-eco3``
+   * - ``workload``
+     - pass, 1.2 s
+     - pass, 0.9 s
+   * - ``modes``
+     - pass, 0.9 s
+     - pass, 1.0 s
+   * - ``resets``
+     - pass, 1.0 s
+     - pass, 0.7 s
+   * - ``credits``
+     - pass, 0.8 s
+     - pass, 0.8 s
+   * - ``ring``
+     - pass, 1.1 s
+     - pass, 1.3 s
+   * - ``review``
+     - pass, 0.9 s
+     - pass, 1.0 s
+   * - ``rejects``
+     - pass, 5.1 s
+     - pass, 4.1 s
+   * - ``passthrough``
+     - pass, 0.4 s
+     - pass, 0.3 s
+   * - ``qpsk``
+     - pass, 1.3 s
+     - pass, 1.0 s
+   * - ``switchover``
+     - pass, 1.4 s
+     - pass, 1.4 s
+   * - ``hopping``
+     - pass, 0.9 s
+     - pass, 0.6 s
+   * - ``dropped``
+     - pass, 15.8 s
+     - pass, 16.5 s
+
+``dropped`` now takes about 484,000 core cycles, 424,000 of them for the flag's cases, and all 12 runs together took 31 s in ``base-eco3`` and 29 s in ``ph-eco3``, where sign-off allows 40 s for all runs together (about 18 s in ``base-eco1``). The ``overflow`` run alone took 13.6 s in ``base-eco3``.
+
+Sign-off's source checks ran on each revision with ``signoff run signoff/bicm.toml -D rev=REV -D build=build/bicm --only lock,design,bench --out build/signoff-src-REV``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``base-eco3``
+     - ``ph-eco3``
+   * - lock
+     - not applicable, no ``../shared/lock`` beside this checkout
+     - not applicable, as for ``base-eco3``
+   * - design
+     - pass, 14 of 14 items
+     - pass, 14 of 14 items
+   * - bench
+     - pass, 12 runs, 26.8 s of simulation, 202 s with the build
+     - pass, 12 runs, 24.9 s of simulation, 212 s with the build
+   * - verdict
+     - SIGNOFF PARTIAL, the verdict of a run limited by ``--only``
+     - SIGNOFF PARTIAL
+
+Both report ``bench_frame_cycles`` 2,025 and ``bench_latency_cycles`` 10.
+
+Wrong designs of ECO 3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two wrong flags are kept as edits of ``tests/cases/`` in the patched ``bicm_cfg.sv`` and built by make on a copy of the sources (``base-eco3`` unless ``REV`` names ``ph-eco3``). ``make check-overflow-bad`` runs ``overflow`` on the revision itself, which must pass, and on each wrong design, which must fail with the line below, in the same way as the wrong ring nodes above. ``check-byte4-bad`` and ``check-wait-reset-bad`` also take ``REV=base-eco3`` and ``REV=ph-eco3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Wrong design
+     - Failing line
+   * - the flag set at the 65,535th frame (``overflow_set_early.sed``)
+     - ``overflow: 65535 frames and one in the fetch cycle read 65535 with OVERFLOW, expected 65535``
+   * - the flag left set by a read (``overflow_read_kept.sed``)
+     - ``dropped: after a read at the limit: DROPPED reads 3 with OVERFLOW, expected 3``
+
+``make check-overflow-bad`` passed with ``REV=base-eco3`` and ``REV=ph-eco3``. In each, ``overflow`` passed on the revision and failed on both wrong designs with the same errors in the same cycles in both revisions. The early flag fails first with its line above, and the run ends with 3 errors. The kept flag fails first in the case of 65,535 frames, because without the restart the frame in the fetch cycle sets the flag (``dropped: after 65535 frames and one in the fetch cycle: DROPPED reads 1 with OVERFLOW, expected 1``), and it reaches its line above in the read at the limit, with 13 errors in all. Each target took about 50 minutes, nearly all of it to build the two wrong designs, on a machine shared with other jobs. ``check-byte4-bad`` and ``check-wait-reset-bad`` passed with ``REV=base-eco3`` and ``REV=ph-eco3``, printing the lines of the table above for the ECO 1 ring nodes, so ``dropped`` with the flag's cases still reaches them.
+
+Mutants of ECO 3
+~~~~~~~~~~~~~~~~
+
+As for ECO 1, 14 mutants of the changed RTL were put by hand into a scratch copy of ``base-eco3``, each switched on by a plusarg, and ``overflow`` was run with each, stopping at its first error. All 14 fail, and the copy with no mutant on passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - First failing check
+   * - Flag never set
+     - read after 65,536 frames without the flag
+   * - Set without ``drop`` (at a count of 65,535)
+     - read of 65,535 frames with the flag set
+   * - Set at a count of 65,534 (one frame early)
+     - read of 65,535 frames with the flag set
+   * - No restart at the fetch
+     - read after 65,535 frames and one in the fetch cycle returns 1 with the flag set, since that frame now sets it
+   * - No clear at a core reset
+     - read after a core reset flagged (2 with the flag set)
+   * - Set before the restart, so a frame in the fetch cycle at the limit sets the flag
+     - read after 65,535 frames and one in the fetch cycle returns 1 with the flag set
+   * - Cleared by the synchronized ring reset
+     - read after the ring reset without the flag
+   * - Read data takes the flag with the frame of the fetch cycle
+     - 65,535 frames and one in the fetch cycle read with the flag set
+   * - Bit 16 of the read data stuck at 0
+     - read after 65,536 frames without the flag
+   * - ``ID`` without bit 5
+     - ``overflow: ID reads 42490011, expected 42490031``
+   * - Flag read in bit 17
+     - read after 65,536 frames returns 196,607
+   * - Restart loads ``drop`` into the flag, as the count's does
+     - the step search, where a frame in the fetch cycle leaves the next read at 1 with the flag set
+   * - Restart at any register read
+     - the ``ID`` read clears the flag before the read at the limit
+   * - Restart at a write to ``DROPPED``
+     - the write clears the flag before the read at the limit
+
+Set before the restart is the mutant that only a frame in the fetch cycle at the limit can show. A frame after the fetch would meet a count of 0 and set nothing, so its failure in that case shows that the frame lands in the fetch cycle itself.
+
+Model self-test of ECO 3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch adds the flag to the model's self-test: exact reads at 65,534, 65,535, 65,536 and 70,000 frames, values that no count gives (the flag below the limit, bits above 16), a window that holds the 65,536th frame, a lost fetch, a core reset, and bits 31:16 at 0 without ECO 3. ``make ci-model-eco3``, part of ``make ci``, runs it on the ``base-eco3`` copy, where it passes 253 checks. ``make check-model-eco3-bad`` runs it on a model that takes the flag from every frame since the core reset, so that no read clears it (``tests/cases/model_overflow_kept.sed``). The self-test then fails 10 of the 253 checks, among them ``model_selftest: FAIL the read after a flagged one starts again without the flag``.
+
+Not covered in the ECO 3 runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* That the timed frame lands in the fetch cycle rests on the step search at one phase of the clocks. It is not seen at the ports. The mutant that sets the flag before the restart fails only there.
+* A ring reset after the fetch of a read with the flag set is not run. The flag takes the count's fetch strobe, whose ring reset case ``dropped`` covers.
+* A read that waits behind a cut read, and a read across a core reset, are not run with the flag set.
+* CI runs the testbench of ``base-eco3`` and ``ph-eco3`` (``ci-sources-base-eco3`` and ``ci-sources-ph-eco3``). Their coverage and sign-off's mutant draw have not been run for ECO 3.
 
 Known gaps and misses
 ---------------------
