@@ -689,13 +689,41 @@ Model self-test of ECO 3
 
 The patch adds the flag to the model's self-test: exact reads at 65,534, 65,535, 65,536 and 70,000 frames, values that no count gives (the flag below the limit, bits above 16), a window that holds the 65,536th frame, a lost fetch, a core reset, and bits 31:16 at 0 without ECO 3. ``make ci-model-eco3``, part of ``make ci``, runs it on the ``base-eco3`` copy, where it passes 253 checks. ``make check-model-eco3-bad`` runs it on a model that takes the flag from every frame since the core reset, so that no read clears it (``tests/cases/model_overflow_kept.sed``). The self-test then fails 10 of the 253 checks, among them ``model_selftest: FAIL the read after a flagged one starts again without the flag``.
 
+Sign-off of ECO 3
+~~~~~~~~~~~~~~~~~
+
+The clean sign-off runs of commit ``3404153`` (signoff-base-eco3 and signoff-ph-eco3) passed bench, coverage, gate-level simulation and mutants in both revisions. Gate-level simulation ran every run, ``dropped`` with the flag's cases included, on the synthesized and on the routed netlist from three random starts and from all ones, so the function made by hand in metal was simulated as well as proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base-eco3``
+     - ``ph-eco3``
+   * - Coverage, lines and branches
+     - 99.3%, 99.5%
+     - 99.3%, 99.5%
+   * - Mutants, all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - Mutants, control
+     - 16 of 20 (80%)
+     - 18 of 20 (90%), number 98 set aside and redrawn
+   * - Control survivors
+     - 91 (``bicm_cfg.sv:101``), 97 (``bicm_bil_issue.sv:197``), 98 (``bicm_mapper.sv:68``), 108 (``bicm_precoder.sv:50``)
+     - 91, 97
+
+``bicm_cfg.sv`` changed, so the control draw differs from that of ECO 1 and 2. Numbers 98 and 108 are the survivors of the earlier draws, with the reasons above. Number 91 inverts the load condition of ``access_addr``, so the register follows ``cfg_addr`` in every cycle but the start of an access; the ring node holds ``cfg_addr`` through the handshake, which is the likely reason that no run sees it. Number 97 holds ``rst`` at 0 for ``buffer_mod`` only, which is written on ``frame_done`` alone, and no frame completes during a reset; this too is a reading of the RTL, not a proof. No drawn mutant lies in the flag's logic; the 14 hand mutants above cover it.
+
+Over the recorded runs, the ``base`` revisions catch 16 or 17 of their 20 control mutants (80% to 85%) for the same RTL and testbench, as sign-off sets number 98 aside in some runs and counts it as a survivor in others. A clean rebuild of release 1.2 also counted it as a survivor (80% in ``base-eco2``), where the run record of that release gives 85%.
+
 Not covered in the ECO 3 runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * That the timed frame lands in the fetch cycle rests on the step search at one phase of the clocks. It is not seen at the ports. The mutant that sets the flag before the restart fails only there.
 * A ring reset after the fetch of a read with the flag set is not run. The flag takes the count's fetch strobe, whose ring reset case ``dropped`` covers.
 * A read that waits behind a cut read, and a read across a core reset, are not run with the flag set.
-* CI runs the testbench of ``base-eco3`` and ``ph-eco3`` (``ci-sources-base-eco3`` and ``ci-sources-ph-eco3``). Their coverage and sign-off's mutant draw have not been run for ECO 3.
+* CI runs the testbench of ``base-eco3`` and ``ph-eco3`` (``ci-sources-base-eco3`` and ``ci-sources-ph-eco3``), and leaves their coverage and mutants to the whole sign-off (below).
 
 Known gaps and misses
 ---------------------
