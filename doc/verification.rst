@@ -642,6 +642,8 @@ Two wrong flags are kept as edits of ``tests/cases/`` in the patched ``bicm_cfg.
 
 ``make check-overflow-bad`` passed with ``REV=base-eco3`` and ``REV=ph-eco3``. In each, ``overflow`` passed on the revision and failed on both wrong designs with the same errors in the same cycles in both revisions. The early flag fails first with its line above, and the run ends with 3 errors. The kept flag fails first in the case of 65,535 frames, because without the restart the frame in the fetch cycle sets the flag (``dropped: after 65535 frames and one in the fetch cycle: DROPPED reads 1 with OVERFLOW, expected 1``), and it reaches its line above in the read at the limit, with 13 errors in all. Each target took about 50 minutes, nearly all of it to build the two wrong designs, on a machine shared with other jobs. ``check-byte4-bad`` and ``check-wait-reset-bad`` passed with ``REV=base-eco3`` and ``REV=ph-eco3``, printing the lines of the table above for the ECO 1 ring nodes, so ``dropped`` with the flag's cases still reaches them.
 
+On the same development builds, ``make check-byte4-bad`` and ``make check-wait-reset-bad`` passed with ``REV=base-eco3`` and ``REV=ph-eco3``: the ``dropped`` run passes on each revision and fails on the three wrong ring nodes of ECO 1. Each wrong design takes a testbench build of about 25 minutes through make (sign-off's own build of the same testbench takes about 3, with Verilator's output split into groups), so these checks take about an hour for each revision.
+
 Mutants of ECO 3
 ~~~~~~~~~~~~~~~~
 

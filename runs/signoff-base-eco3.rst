@@ -24,6 +24,8 @@ Sign-off run base-eco3: ECO 3 in metal on the routed base-eco2 layout
   OVERFLOW_LINE
   RELEASE_LINE
 
+The project's checks ran in the same make run up to the wrong ring nodes of ECO 1 (``check-byte4-bad`` and ``check-wait-reset-bad``). Each wrong design there needs a testbench build of about 25 minutes through make, so that tail was stopped after its first build, and the rest ran as separate make calls in the same clone: the spare report, its two bad inputs, the joined-flop trace, the mask comparison and its bad input in the clone's build, and ``make -j2 check-overflow-bad`` in a build folder of its own. The wrong ring nodes passed on development builds of both ECO 3 revisions (run notes of the verification document) and were not repeated here. ``make check-release REV=base-eco1`` ran on the same clone and found all 13 files equal to release 1.1.
+
 The views equal those committed from a development build of the same stage, so two builds gave the same files, GDS included.
 
 The change
