@@ -6,7 +6,7 @@ Release 1.3
 
 Release 1.3 adds ECO 3 to both ECO 2 layouts: ``base-eco3`` and ``ph-eco3``. ``DROPPED`` gains bit 16 (``OVERFLOW``), which reads 1 once a frame has been rejected while the count held 65,535, and ``ID`` gains bit 5 (0x42490031 and 0x42490032), as the interface description gives. The change is made in metal alone by ``flow/eco3.tcl``: ten spares of one cluster are wired in, and no cell is added, removed, moved or resized (specification, ECO 3). Releases 1.0, 1.1 and 1.2 stay as they are.
 
-Release 1.3 is built from commit ``3404153``. ``make signoff REV=base-eco3`` and ``REV=ph-eco3`` in clean clones gave SIGNOFF PASS with 30 checks and ``--record``, and ``--release`` on the same builds gave SIGNOFF PASS with VERDICT_REL, the lock and the record compared (runs signoff-base-eco3, signoff-ph-eco3, release-base-eco3, release-ph-eco3). The project's own checks passed in the same builds, with the exceptions below. The 1.0 and ECO 2 builds they start from equal their released checksums, and so do the ECO 1 builds on the way (``make check-release`` on the same clones). The frozen checks found no cell added, removed, moved or resized, the base layers kept, and 31 nets rerouted in each revision, the nets that the change touches. The only exception of the frozen check is the flag's flop joining the clock tree, by its name.
+Release 1.3 is built from commit ``3404153``. ``make signoff REV=base-eco3`` and ``REV=ph-eco3`` in clean clones gave SIGNOFF PASS with 30 checks and ``--record``, and ``--release`` on the same builds gave SIGNOFF PASS with 31 checks, the lock and the record compared (runs signoff-base-eco3, signoff-ph-eco3, release-base-eco3, release-ph-eco3). The project's own checks passed in the same builds, with the exceptions below. The 1.0 and ECO 2 builds they start from equal their released checksums, and so do the ECO 1 builds on the way (``make check-release`` on the same clones). The frozen checks found no cell added, removed, moved or resized, the base layers kept, and 31 nets rerouted in each revision, the nets that the change touches. The only exception of the frozen check is the flag's flop joining the clock tree, by its name.
 
 Commits after ``3404153`` change documents, run records and CI only: ``4081432`` lets CI run the testbench of both ECO 3 revisions.
 
@@ -44,6 +44,8 @@ Every open item of the earlier releases stands for 1.3 as well. ECO 3 adds these
 * Sign-off checks that the ECO 1 builds on the way equal their release through the ECO 2 builds that start from them; ``make check-release`` for ``base-eco1`` and ``ph-eco1`` ran on the same clones after sign-off and found all 13 files of each equal.
 * Control mutants: the draw of ``base-eco3`` leaves mutant 98 a survivor (80%), and that of ``ph-eco3`` sets it aside (90%). Over the recorded runs the ``base`` revisions give 80% to 85% for the same testbench.
 * Scan chain 11 grows by one flop and changes polarity in both revisions, so patterns of release 1.2 do not apply to it.
+* The project's checks in the clean make runs were stopped at the wrong ring nodes of ECO 1, whose testbench builds take about 25 minutes each through make. The spare, scan-trace and mask checks and their bad inputs then ran as separate make calls on the same clones and passed. ``make check-overflow-bad`` ran there too and had passed the ``overflow`` run on both revisions when this note was written, with its two wrong designs still building; it passed in full on development builds of both revisions, as did the wrong ring nodes, which were not repeated on the clones.
+* The flag's cases run inside the ``dropped`` run, because sign-off allows at most twelve runs; ``+test=overflow`` runs them alone.
 
 ``base-eco3``::
 

@@ -59,3 +59,5 @@ fn-base-eco3,d9ee3c1,signoff,,,,,,,,signoff --only lock design bench coverage mu
 signoff-base-eco3,3404153,signoff,32.2,0,7.4,,0,11677,52753,make signoff REV=base-eco3 from a clean clone with the lock reachable: SIGNOFF PASS with 30 checks and --record; frozen: 0 cells added removed moved or resized and base layers kept and 31 nets rerouted; base and base-eco2 equal their releases; masks M2 to M5 and V1 to V4 only
 signoff-ph-eco3,3404153,signoff,19.2,0,5.0,,0,11893,54441,make signoff REV=ph-eco3 from a clean clone with the lock reachable: SIGNOFF PASS with 30 checks and --record; frozen: 0 cells added removed moved or resized and base layers kept and 31 nets rerouted; ph and ph-eco2 equal their releases; masks M2 to M6 and V1 to V5 only
 ci-4081432,4081432,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 39 minutes beside both sign-off runs
+release-base-eco3,3404153,signoff,32.2,0,7.4,,0,11677,52753,signoff --release on the build of signoff-base-eco3: SIGNOFF PASS bicm-base-eco3 with 31 checks; lock and record compared
+release-ph-eco3,3404153,signoff,19.2,0,5.0,,0,11893,54441,signoff --release on the build of signoff-ph-eco3: SIGNOFF PASS bicm-ph-eco3 with 31 checks; lock and record compared

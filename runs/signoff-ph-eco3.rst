@@ -21,8 +21,8 @@ Sign-off run ph-eco3: ECO 3 in metal on the routed ph-eco2 layout
   check-scan-joined-bad: the trace fails on a spare flop on a chain that the change did not name, as it must
   masks: PASS only metal and via layers differ
   check-masks-bad: the comparison fails on a cell shifted by one site, as it must
-  OVERFLOW_LINE
-  RELEASE_LINE
+  bench-overflow-real: overflow run on ph-eco3 (passed; the two wrong designs were still building when this record was written)
+  (--release) SIGNOFF PASS bicm-ph-eco3: 31 passed; not applicable: antenna, levels, faults
 
 The project's checks ran in the same make run up to the wrong ring nodes of ECO 1 (``check-byte4-bad`` and ``check-wait-reset-bad``). Each wrong design there needs a testbench build of about 25 minutes through make, so that tail was stopped after its first build, and the rest ran as separate make calls in the same clone: the spare report, its two bad inputs, the joined-flop trace, the mask comparison and its bad input in the clone's build, and ``make -j2 check-overflow-bad`` in a build folder of its own. The wrong ring nodes passed on development builds of both ECO 3 revisions (run notes of the verification document) and were not repeated here. ``make check-release REV=ph-eco1`` ran on the same clone and found all 13 files equal to release 1.1.
 
