@@ -610,7 +610,7 @@ Sign-off's source checks ran on each revision with ``signoff run signoff/bicm.to
      - ``base-eco3``
      - ``ph-eco3``
    * - lock
-     - not applicable, no ``../shared/lock`` beside this checkout
+     - not applicable, as no locked limits were reachable from that checkout
      - not applicable, as for ``base-eco3``
    * - design
      - pass, 14 of 14 items
