@@ -10,7 +10,15 @@ PATCHES.base-eco2 = $(PATCHES.base-eco1)
 PATCHES.ph-eco2 = $(PATCHES.ph-eco1)
 PATCHES.base-eco3 = $(PATCHES.base-eco1) eco/eco3.patch eco/eco3_bench.patch
 PATCHES.ph-eco3 = $(PATCHES.ph-eco1) eco/eco3.patch eco/eco3_bench.patch
-PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3
+PATCHES.base-lp = $(PATCHES.base-eco3) eco/lp.patch
+PATCHES.ph-lp = $(PATCHES.ph-eco3) eco/lp.patch
+PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3 base-lp ph-lp
+
+# Power revisions: ECO 3's function with the SRAM clocks gated, each a fresh layout in the outline of its release 1.0
+# revision, whose routed layout is the start of its frozen check
+POWER_REVS = base-lp ph-lp
+POWER_START.base-lp = base
+POWER_START.ph-lp = ph
 
 # A revision whose layout is an ECO on the routed database of an earlier one
 ECO_START.base-eco1 = base
