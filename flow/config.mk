@@ -67,6 +67,8 @@ export PRECODER_WIDTH = 44
 export PRECODER_HEIGHT = 48
 PRECODER_DENSITY.base = 45
 PRECODER_DENSITY.ph = 80
+PRECODER_DENSITY.base-lp = 45
+PRECODER_DENSITY.ph-lp = 80
 export PRECODER_DENSITY = $(PRECODER_DENSITY.$(FLOW_VARIANT))
 
 # Taps and power grid
@@ -90,6 +92,10 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_post.tcl
 export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/bicm_func.sdc
 export SRAM_CLOCK_LEAD = 35
+# The power revisions gate each SRAM port's clock in the RTL, and the hooks hang each gate, not its macro, on the tree.
+SRAM_CLOCK_GATES.base-lp = 1
+SRAM_CLOCK_GATES.ph-lp = 1
+export SRAM_CLOCK_GATES = $(or $(SRAM_CLOCK_GATES.$(FLOW_VARIANT)),0)
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
