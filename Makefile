@@ -32,7 +32,7 @@ endef
 # leaves the base layout as it is.
 settings = { awk '/^\# Floorplan$$/ { exit } { print }' flow/config.mk; \
 	awk -v from='\# $(1)' -v to='\# $(2)' '$$0 == from { on = 1 } $$0 == to { on = 0 } on' flow/config.mk; } \
-	| awk '!/^[A-Z0-9_]+\.[a-z0-9]+ *=/ || /^[A-Z0-9_]+\.$(REV) *=/'
+	| awk '!/^[A-Z0-9_]+\.[a-z0-9-]+ *=/ || /^[A-Z0-9_]+\.$(REV) *=/'
 FORCE:
 
 # Synthesis
@@ -73,7 +73,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 
 # Clock tree, with the SRAMs hung on the register tree and timing repaired at both corners
 cts: $(RESULTS)/4_cts.odb
-CTS_SCRIPTS = flow/clock_tree_pre.tcl flow/clock_tree_post.tcl constraints/bicm_func.sdc
+CTS_SCRIPTS = flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_tree_sram.tcl flow/clock_tree_gates.tcl \
+	constraints/bicm_func.sdc
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),$(call settings,Clock tree,Global route))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
@@ -180,15 +181,18 @@ SIGNOFF_ARGS ?=
 SIGNOFF_START = $(or $(ECO_START.$(REV)),$(REV))
 SIGNOFF_ROOT = $(call eco_root,$(REV))
 SIGNOFF_RELEASED = $(sort $(SIGNOFF_START) $(SIGNOFF_ROOT))
+SIGNOFF_BEFORE = $(if $(filter ph,$(REV) $(POWER_START.$(REV))),base) $(POWER_START.$(REV))
 signoff:
 	$(MAKE) --no-print-directory clean BUILD=$(BUILD)
-	$(if $(filter ph,$(REV)),$(MAKE) --no-print-directory final BUILD=$(BUILD) REV=base THREADS=$(THREADS))
+	$(foreach rev,$(SIGNOFF_BEFORE),$(MAKE) --no-print-directory final BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS)
+	)
 	$(MAKE) --no-print-directory final views $(if $(ECO_START.$(REV)),synth) BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS)
 	status=0; \
 	$(if $(ECO_START.$(REV)),$(foreach rev,$(SIGNOFF_RELEASED),$(MAKE) --no-print-directory check-release BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS) || status=1;)) \
+	$(if $(POWER_START.$(REV)),$(foreach rev,$(SIGNOFF_BEFORE),$(MAKE) --no-print-directory check-release BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS) || status=1;)) \
 	signoff run signoff/bicm.toml $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) REV=$(SIGNOFF_ROOT) THREADS=$(THREADS) || status=1; \
-	$(if $(filter ph,$(REV)),$(MAKE) --no-print-directory check-macros BUILD=$(BUILD) REV=$(REV) || status=1;) \
+	$(if $(filter ph $(POWER_REVS),$(REV)),$(MAKE) --no-print-directory check-macros BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) \
 		CHECK_STAGE=6_final CLOCK_STAGE=6_final || status=1; \
 	$(if $(filter $(REV),$(LOGIC_ECO_REVS)),$(MAKE) --no-print-directory eco-paths BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
@@ -196,6 +200,8 @@ signoff:
 	$(if $(filter $(REV),$(SPARE_REVS)),$(MAKE) --no-print-directory spares check-spares-bad check-spares-used-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	$(if $(filter $(REV),$(METAL_ECO_REVS)),$(MAKE) --no-print-directory check-scan-joined-bad masks check-masks-bad check-overflow-bad \
 		BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) CHECK_STAGE=6_final || status=1;) \
+	$(if $(filter $(REV),$(POWER_REVS)),$(MAKE) --no-print-directory check-gated-clocks check-gated-clocks-bad sram-clock \
+		check-gating-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	exit $$status
 
 # Released views of a revision
