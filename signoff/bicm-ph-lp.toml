@@ -1,0 +1,45 @@
+# bicm sign-off, power revision of the phase-hopping drop
+# The RTL and testbench are those of ph-eco3 with the patch that gates the SRAM clocks applied in the build. The layout
+# is new, in the outline of the routed base layout, which the ph layout keeps.
+design = "$build/rtl-ph-lp/design.json"
+
+[files]
+synth = "$build/synth-ph-lp/bicm.v"
+
+# frozen outline of the routed ph layout
+[frozen]
+start = "$build/layout/results/asap7/bicm/ph/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the power revision is laid out afresh in the outline of the routed ph layout, which is that of the base layout, so the die, the core, the ports and every pin's shape, layer and place on its edge must stay as there; the cells and wiring are new, and the macros, which [frozen] would only hold with every cell, are compared by make check-macros"
+
+# size of the drop
+# The plan puts the drop at about 50,000 placed cells and 52% of the core. The cell count may lie within 5% of that.
+# Sign-off's utilization counts the taps (0.5 points), which the plan leaves out, and repair may add up to 1.5 points.
+[[goal]]
+figure = "placed_cells"
+min = 47500
+max = 52500
+
+[[goal]]
+figure = "utilisation_pct"
+max = 54
+
+# power at the workload
+# With every SRAM port gated, the 3 mW per SRAM of the specification and the logic remain, and the SRAMs' own power falls
+# to their enabled cycles. A build that left one store on the free-running clock would stay above this goal.
+[[goal]]
+figure = "power_mw"
+max = 70
+
+# hand-off views, written by make views from the routed database
+[[rebuilt]]
+committed = "views/ph-lp/bicm.lef"
+built = "$build/views/ph-lp/bicm.lef"
+
+[[rebuilt]]
+committed = "views/ph-lp/bicm_*.lib"
+built = "$build/views/ph-lp/bicm_*.lib"
+
+[[rebuilt]]
+committed = "views/ph-lp/bicm_*.sdc"
+built = "$build/views/ph-lp/bicm_*.sdc"
