@@ -1,0 +1,61 @@
+# SRAM clock gating of the power revisions
+
+.PHONY: check-gated-clocks check-gated-clocks-bad sram-clock
+
+# Gate of every macro clock pin on the routed layout
+GATED_CLOCK_CHECK = python3 scripts/check_gated_clocks.py $(addprefix --lef ,$(CHECK_LEFS)) --clock clk_core
+check-gated-clocks: $(RESULTS)/6_final.def
+	$(GATED_CLOCK_CHECK) --def $<
+
+# The check must fail on a layout whose macro clocks come from the tree without a gate
+# ECO 3 is the last revision with ungated macro clocks. Its layout is built first, or found up to date.
+GATED_CLOCK_BAD_REV = base-eco3
+GATED_CLOCK_BAD_DEF = $(LAYOUT_DIR)/results/asap7/bicm/$(GATED_CLOCK_BAD_REV)/6_final.def
+GATED_CLOCK_BAD_LOG = $(BUILD)/gated_clocks_bad.log
+check-gated-clocks-bad:
+	$(MAKE) --no-print-directory final REV=$(GATED_CLOCK_BAD_REV) BUILD=$(BUILD) THREADS=$(THREADS)
+	@if $(GATED_CLOCK_CHECK) --def $(GATED_CLOCK_BAD_DEF) > $(GATED_CLOCK_BAD_LOG) 2>&1; then \
+		cat $(GATED_CLOCK_BAD_LOG); echo "check-gated-clocks-bad: the check passed the ungated clocks of $(GATED_CLOCK_BAD_REV)"; exit 1; fi
+	grep -E "^gated_clocks: FAIL u_ti_addr.u_state.u_ram/clk is not gated: it is driven by port clk_core through sram_clkbuf_" \
+		$(GATED_CLOCK_BAD_LOG)
+	grep -E "^gated_clocks: FAIL 25 of 25 clock pins of 13 macros$$" $(GATED_CLOCK_BAD_LOG)
+	@echo "check-gated-clocks-bad: the check fails on the ungated macro clocks of $(GATED_CLOCK_BAD_REV), as it must"
+
+# SRAM clock arrival, lead, gate and buffer delay and slack on the routed layout
+# Each corner is read in a session of its own, on wires extracted at that corner.
+SRAM_CLOCK_CORNERS = ss ff
+sram-clock: $(foreach corner,$(SRAM_CLOCK_CORNERS),$(REPORTS)/sram_clock_routed_$(corner).rpt)
+	@for report in $^; do echo "sram-clock: $$report"; cat $$report; done
+
+$(REPORTS)/sram_clock_routed_%.rpt: $(RESULTS)/6_final.gds flow/sram_clock_report.tcl constraints/bicm_func.sdc
+	@mkdir -p $(REPORTS)
+	@SRAM_CLOCK_DB=$(RESULTS)/6_final.odb SRAM_CLOCK_CORNER=$* SRAM_CLOCK_REPORT=$@ \
+		SRAM_CLOCK_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" SRAM_CLOCK_SDC=constraints/bicm_func.sdc \
+		SRAM_CLOCK_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FLOW_HOME=$(FLOW_HOME) \
+		$(LAYOUT_SCRIPT) flow/sram_clock_report.tcl > $(REPORTS)/sram_clock_routed_$*.log 2>&1 \
+		|| { tail -20 $(REPORTS)/sram_clock_routed_$*.log; exit 1; }
+	@grep -E "^sram_clock: [0-9]+ clock pins" $(REPORTS)/sram_clock_routed_$*.log
+
+# SRAM port duty in the workload run
+# The probe is bound into the three macro wrappers of a revision's patched copy, whose design.json names the sources.
+# Its counts are printed at the end of the simulation, after BENCH PASS, so the run is judged on the lines before them.
+DUTY_REV ?= base-eco3
+DUTY_DIR = $(BUILD)/duty-$(DUTY_REV)
+DUTY_DESIGN = $(call rev_dir,$(DUTY_REV))/design.json
+DUTY_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DUTY_DESIGN)
+.PHONY: duty
+duty: $(DUTY_DESIGN) scripts/duty_probe.sv
+	@$(MAKE) --no-print-directory -f scripts/bench.mk bench-build BENCH_DIR=$(DUTY_DIR) BENCH_THREADS=$(THREADS) \
+		RTL_FILES="$$($(call DUTY_LIST,["files"]))" \
+		BENCH_SOURCES="$$($(call DUTY_LIST,["bench"]["files"])) scripts/duty_probe.sv"
+	@echo "duty: $(DUTY_REV) workload running"
+	@$(DUTY_DIR)/obj/Vbicm_tb +test=workload +period_ns=0.943 > $(DUTY_DIR)/workload.log 2>&1; \
+		status=$$?; \
+		last=$$(grep -v -e '^- ' -e '^duty: ' $(DUTY_DIR)/workload.log | tail -1); \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+			tail -30 $(DUTY_DIR)/workload.log; echo "duty: $(DUTY_REV) workload FAILED"; exit 1; fi
+	@grep '^duty: ' $(DUTY_DIR)/workload.log > $(DUTY_DIR)/duty.txt
+	@test $$(wc -l < $(DUTY_DIR)/duty.txt) -eq 13 || { echo "duty: expected 13 macros in $(DUTY_DIR)/duty.txt"; exit 1; }
+	@awk '{ line = $$1 " " $$2; for (field = 3; field < NF - 3; field += 2) \
+		line = line sprintf(" %s %.2f%%", $$field, 100 * $$(field + 1) / $$(NF - 1)); print line " of " $$(NF - 1) " cycles" }' \
+		$(DUTY_DIR)/duty.txt
