@@ -643,7 +643,13 @@ foreach net $watched {
         }
     }
 }
-if {$moved_nets > 0} {
+
+# A fresh layout that only gains its spares holds no start wiring (SPARE_KEEP_WIRING = 0), so moved wires are counted
+# there and the stage goes on.
+set keep_wiring [expr {![info exists ::env(SPARE_KEEP_WIRING)] || $::env(SPARE_KEEP_WIRING)}]
+if {$moved_nets > 0 && !$keep_wiring} {
+    puts "eco2: the router moved the wiring of $moved_nets nets of the routed layout, which holds no start wiring"
+} elseif {$moved_nets > 0} {
     set out [open $::env(ECO_AVOID_OUT) a]
     foreach place [lsort -unique $crowding] {
         puts $out $place
@@ -651,8 +657,9 @@ if {$moved_nets > 0} {
     close $out
     puts "eco2: retry, the router moved the wiring of $moved_nets nets of the start layout"
     exit 1
+} else {
+    puts "eco2: the router moved no wiring of the start layout"
 }
-puts "eco2: the router moved no wiring of the start layout"
 source $::env(ROUTE_CHECK_TCL)
 
 # List what the change did

@@ -83,6 +83,27 @@ RTL_FILES := $(call rev_rtl_files,$(REV))
 $(STAMPS)/synth: $(call rev_dir,$(REV))/design.json
 endif
 
+# Run an ECO script on a routed database until it needs no other attempt
+# $(1) routed database. The script writes the fill stage of the revision, from which the flow's final report writes DEF,
+# netlist and GDS.
+define eco_stage
+	@mkdir -p $(RESULTS) $(REPORTS) $(dir $(ECO_LOG))
+	@rm -f $(RESULTS)/6_1_fill.odb
+	@echo "eco: $(ECO_SCRIPT) on $(1)"
+	@rm -f $(ECO_AVOID)
+	@for attempt in 1 2 3 4 5 6 7 8; do \
+		ECO_START_DB=$(abspath $(1)) ROUTE_CHECK_TCL=$(ROUTE_CHECK_TCL) SPARE_KEEP_WIRING=$(SPARE_KEEP_WIRING) \
+			ECO_AVOID=$(abspath $(ECO_AVOID)) ECO_AVOID_OUT=$(abspath $(ECO_AVOID)) \
+			$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
+		grep -E "^$(ECO_NAME): retry" $(ECO_LOG) || break; \
+	done
+	@grep -q "^$(ECO_NAME): wrote " $(ECO_LOG) || { tail -30 $(ECO_LOG); echo "eco: $(ECO_SCRIPT) failed"; exit 1; }
+	@grep -E "^$(ECO_NAME): " $(ECO_LOG)
+endef
+ECO_LOG = $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/6_0_eco.log
+ECO_AVOID = $(RESULTS)/6_0_eco_avoid.txt
+SPARE_KEEP_WIRING = $(if $(filter $(REV),$(POWER_REVS)),0,1)
+
 # ECO stage on the routed database of the start revision
 # The start revision is built by its own rules first. The script edits a copy of its routed database and writes the
 # ECO's fill stage, from which the flow's final report writes DEF, netlist and GDS. A script that asks for another
@@ -92,8 +113,6 @@ endif
 ifneq ($(filter $(REV),$(ECO_REVS)),)
 ECO_START_REV = $(ECO_START.$(REV))
 ECO_START_RESULTS = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_START_REV)
-ECO_LOG = $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/6_0_eco.log
-ECO_AVOID = $(RESULTS)/6_0_eco_avoid.txt
 ECO_ROOT_REV = $(call eco_root,$(REV))
 UTILIZATION_DEF = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_ROOT_REV)/3_3_place_gp.def
 SCAN_REPORT = $(LAYOUT_DIR)/reports/asap7/bicm/$(ECO_ROOT_REV)/scan_chains.txt
@@ -120,18 +139,7 @@ $(STAMPS)/final: $(ECO_START_RESULTS)/6_final.odb FORCE
 	$(call stamp,$(ECO_START_RESULTS)/6_final.odb $(ECO_SCRIPT) flow/final_pre.tcl constraints/bicm_func.sdc,$(call settings,Final,End))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
-	@mkdir -p $(RESULTS) $(REPORTS) $(dir $(ECO_LOG))
-	@rm -f $(RESULTS)/6_1_fill.odb
-	@echo "eco: $(ECO_SCRIPT) on $(ECO_START_RESULTS)/6_final.odb"
-	@rm -f $(ECO_AVOID)
-	@for attempt in 1 2 3 4 5 6 7 8; do \
-		ECO_START_DB=$(abspath $(ECO_START_RESULTS)/6_final.odb) ROUTE_CHECK_TCL=$(ROUTE_CHECK_TCL) \
-			ECO_AVOID=$(abspath $(ECO_AVOID)) ECO_AVOID_OUT=$(abspath $(ECO_AVOID)) \
-			$(LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
-		grep -E "^$(ECO_NAME): retry" $(ECO_LOG) || break; \
-	done
-	@grep -q "^$(ECO_NAME): wrote " $(ECO_LOG) || { tail -30 $(ECO_LOG); echo "eco: $(ECO_SCRIPT) failed"; exit 1; }
-	@grep -E "^$(ECO_NAME): " $(ECO_LOG)
+	$(call eco_stage,$(ECO_START_RESULTS)/6_final.odb)
 	cp $(ECO_START_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
 	cp $(ECO_START_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
 	$(LAYOUT) do-6_final.sdc do-6_report do-gds
@@ -162,14 +170,31 @@ $(REPORTS)/eco_paths_%.rpt: $(RESULTS)/6_final.gds flow/eco_paths.tcl
 		|| { tail -20 $(REPORTS)/eco_paths_$*.log; exit 1; }
 endif
 
+# Spare stage of a power revision
+# A power revision is a fresh layout, and the spare stage of ECO 2 adds its clusters to the routed layout, with the same
+# lattice, mix and ties, before the final report.
+ifneq ($(filter $(REV),$(POWER_REVS)),)
+ECO_SCRIPT = flow/eco2.tcl
+ECO_NAME = eco2
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(ECO_SCRIPT) flow/final_pre.tcl,$(call settings,Final,End))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(call eco_stage,$(RESULTS)/5_route.odb)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(LAYOUT) do-6_final.sdc do-6_report do-gds
+	@ls -l $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
+endif
+
 # Spare cells of a revision that adds or uses them
 # The report lists every cluster and fails when a placed cell lies further than the radius from the nearest cluster.
 # It gives the reach of each kind of spare, lists the free spares of each cluster and the nets of the used ones, and
-# fails on a spare input that is on no net or a tie net with another driver. The gates of ECO 1 are mapped onto the
-# free spares as a trial of the mix and the lattice.
-SPARE_REVS = base-eco2 ph-eco2 base-eco3 ph-eco3
+# fails on a spare input that is on no net or a tie net with another driver. In the ECO revisions the gates of ECO 1 are
+# mapped onto the free spares as a trial of the mix and the lattice; a power revision synthesizes ECO 1 with the rest.
+SPARE_REVS = base-eco2 ph-eco2 base-eco3 ph-eco3 base-lp ph-lp
 SPARE_RADIUS = 20
-SPARE_CHECK = python3 scripts/spare_report.py $(addprefix --lef ,$(CHECK_LEFS)) --radius $(SPARE_RADIUS) --trial eco1_
+SPARE_CHECK = python3 scripts/spare_report.py $(addprefix --lef ,$(CHECK_LEFS)) --radius $(SPARE_RADIUS) \
+	$(if $(filter $(REV),$(POWER_REVS)),,--trial eco1_)
 .PHONY: spares check-spares-bad check-spares-used-bad
 spares: $(REPORTS)/spares.ok
 $(REPORTS)/spares.ok: $(RESULTS)/6_final.def scripts/spare_report.py
