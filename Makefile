@@ -97,9 +97,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist and GDS for sign-off
-# An ECO revision has its own final stage, on the routed database of its start revision.
+# An ECO revision has its own final stage, on the routed database of its start revision, and a power revision adds its
+# spares to its own routed database.
 final: $(RESULTS)/6_final.gds
-ifeq ($(filter $(REV),$(ECO_REVS)),)
+ifeq ($(filter $(REV),$(ECO_REVS) $(POWER_REVS)),)
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(RESULTS)/5_route.odb flow/final_pre.tcl,$(call settings,Final,End))
 $(RESULTS)/6_final.gds: $(STAMPS)/final
@@ -329,6 +330,7 @@ include scripts/ci.mk
 include scripts/checks.mk
 include scripts/eco_bad.mk
 include scripts/masks.mk
+include scripts/power.mk
 ci: ci-tables ci-generated ci-model ci-model-eco1 ci-model-eco3 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-sources-base-eco3 ci-sources-ph-eco3 ci-layout
 ci-layout: globalplace check-place-bad equivalence check-reference-bad check-floorplan check-floorplan-bad early
 
