@@ -7,9 +7,33 @@
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Gate and buffer delay assumed for the first choice of tree nets, as measured at the slow corner; each choice is then
-# measured
+# Gate and buffer delay assumed for the first choice of tree nets, as measured at the slow corner
 set chain_delay 85
+
+# Hang a gate on the tree net that gives its macro pin the lead best
+# The tree's levels are some 40 ps apart, so a net that leaves the pin late is taken only where no net gives the lead.
+# Returns how far the pin then arrives after its target, in ps.
+proc hang_gate {tree gate name pin target chain_delay x y} {
+    set gate_clock [$gate findITerm CLK]
+    set trials [lrange [nets_near $tree $x $y [expr {$target - $chain_delay - 50}] [expr {$target - $chain_delay + 15}]] 0 15]
+    if {![llength $trials]} { error "clock: no tree net for [$gate getName]" }
+    set best ""
+    foreach net $trials {
+        if {[$gate_clock getNet] ne "NULL"} { $gate_clock disconnect }
+        $gate_clock connect $net
+        estimate_parasitics -placement
+        set late [expr {[clock_arrival [get_pins $name/$pin] slow] - $target}]
+        set miss [expr {$late > 2 ? 1000 + $late : abs($late)}]
+        puts [format "clock: trial %s/%s on %s, %.1f ps from the lead" $name $pin [$net getName] $late]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $late] }
+        if {$miss < 4} break
+    }
+    $gate_clock disconnect
+    $gate_clock connect [lindex $best 0]
+    return [lindex $best 2]
+}
+
+# Buffer each gated clock beside its pin, put the gate beside the buffer, away from the macro, and hang the gate
 set index 0
 set gated {}
 foreach entry $::sram_clock_gates {
@@ -19,39 +43,36 @@ foreach entry $::sram_clock_gates {
     set box [[$inst findITerm $pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set target [expr {[launch_mean $name slow] - $lead}]
-
-    # Buffer the gated clock beside the pin, and put the gate beside the buffer, away from the macro
     set side [expr {[$inst getOrient] in {MY R180} ? 1.0 : -1.0}]
     set location [list [expr {$x / double($dbu) + 2.0 * $side}] [expr {$y / double($dbu)}]]
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $name/$pin] \
         -location $location -buffer_name sram_clkbuf_$index -net_name sram_clknet_$index]
     $gate setLocation [expr {round($x + 4.5 * $side * $dbu)}] [expr {round($y)}]
     $gate setPlacementStatus PLACED
-    set gate_clock [$gate findITerm CLK]
-
-    # Try the nearest tree nets in the window and keep the one that gives the lead best
-    # The tree's levels are some 40 ps apart, so a net that leaves the pin late is taken only where no net gives the lead.
-    set trials [lrange [nets_near $tree $x $y [expr {$target - $chain_delay - 50}] [expr {$target - $chain_delay + 15}]] 0 15]
-    if {![llength $trials]} { error "clock: no tree net for $gate_name" }
-    set best ""
-    foreach net $trials {
-        if {[$gate_clock getNet] ne "NULL"} { $gate_clock disconnect }
-        $gate_clock connect $net
-        estimate_parasitics -placement
-        set late [expr {[clock_arrival [get_pins $name/$pin] slow] - $target}]
-        set miss [expr {$late > 2 ? 1000 + $late : abs($late)}]
-        puts [format "clock: trial %s/%s on %s, %.1f ps from the lead" $name $pin [$net getName] $late]
-        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss] }
-        if {$miss < 4} break
-    }
-    set net [lindex $best 0]
-    $gate_clock disconnect
-    $gate_clock connect $net
-    set buffer_name [get_full_name $buffer]
-    puts "clock: $name/$pin on [$net getName] through $gate_name and $buffer_name"
-    lappend gated [list $name $pin $gate_name $buffer_name]
+    hang_gate $tree $gate $name $pin [expr {[launch_mean $name slow] - $lead}] $chain_delay $x $y
+    lappend gated [list $name $pin $gate_name [get_full_name $buffer] $x $y]
     incr index
+}
+
+# Hang again the gates that later gates on the same tree nets have made late
+# Each gate's clock wire loads its tree net, so the arrivals move as the other gates join.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set again 0
+    foreach entry $gated {
+        lassign $entry name pin gate_name buffer_name x y
+        set target [expr {[launch_mean $name slow] - $lead}]
+        set late [expr {[clock_arrival [get_pins $name/$pin] slow] - $target}]
+        if {$late <= 3 && $late >= -15} continue
+        hang_gate $tree [$block findInst $gate_name] $name $pin $target $chain_delay $x $y
+        incr again
+    }
+    puts "clock: pass $pass hung $again gates again"
+    if {!$again} break
+}
+foreach entry $gated {
+    lassign $entry name pin gate_name buffer_name
+    puts "clock: $name/$pin on [[[[$block findInst $gate_name] findITerm CLK] getNet] getName] through $gate_name and $buffer_name"
 }
 
 # Report the lead of each gated macro clock at both corners, with the delay of its gate and its buffer

@@ -149,9 +149,17 @@ foreach name $macros {
             lappend slacks - -
         }
 
+        # Worst slack of the gate's enable, a clock gating check against the gate's own clock
+        set enable_slacks {- -}
+        if {$gate ne ""} {
+            set enable [get_pins $gate/ENA]
+            set enable_slacks [list [format %.1f [worst_slack "into $gate/ENA" -to $enable -path_delay max]] \
+                [format %.1f [worst_slack "into $gate/ENA" -to $enable -path_delay min]]]
+        }
+
         set gate_name [expr {$gate eq "" ? "-" : [string map {\\ ""} $gate]}]
         lappend rows [list $label $at_pin {*}$launch {*}$capture [expr {[lindex $launch 0] - $at_pin}] \
-            $gate_delay $buffer_delay $slew {*}$slacks $gate_name]
+            $gate_delay $buffer_delay $slew {*}$slacks {*}$enable_slacks $gate_name]
         puts "sram_clock: $label at [format %.1f $at_pin] ps, gate $gate_name"
     }
 }
@@ -160,13 +168,14 @@ foreach name $macros {
 set out [open $::env(SRAM_CLOCK_REPORT) w]
 puts $out "# SRAM clock pins of $::env(SRAM_CLOCK_DB), $corner corner, extracted parasitics"
 puts $out "# Times in ps. Lead is the launch mean less the pin arrival. Gate is CLK to GCLK and buffer is A to Y along"
-puts $out "# the buffers to the pin, where the pin is gated. Slew is the rise transition at the pin."
-set format "%-40s %8s %8s %5s %8s %5s %7s %6s %7s %6s %9s %8s %9s %8s  %s"
+puts $out "# the buffers to the pin, where the pin is gated. Slew is the rise transition at the pin. The enable slacks are"
+puts $out "# the gate's clock gating checks."
+set format "%-40s %8s %8s %5s %8s %5s %7s %6s %7s %6s %9s %8s %9s %8s %9s %8s  %s"
 puts $out [format $format pin arrival launch flops capture flops lead gate buffer slew in_setup in_hold \
-    out_setup out_hold gate_cell]
+    out_setup out_hold en_setup en_hold gate_cell]
 foreach row $rows {
     lassign $row label at_pin launch launch_count capture capture_count lead gate_delay buffer_delay slew \
-        in_setup in_hold out_setup out_hold gate
+        in_setup in_hold out_setup out_hold en_setup en_hold gate
     set numbers [lmap value [list $at_pin $launch $lead $slew $in_setup $in_hold] { format %.1f $value }]
     lassign $numbers at_pin launch lead slew in_setup in_hold
     if {$out_setup ne "-"} {
@@ -174,7 +183,7 @@ foreach row $rows {
         set out_hold [format %.1f $out_hold]
     }
     puts $out [format $format $label $at_pin $launch $launch_count $capture $capture_count $lead $gate_delay \
-        $buffer_delay $slew $in_setup $in_hold $out_setup $out_hold $gate]
+        $buffer_delay $slew $in_setup $in_hold $out_setup $out_hold $en_setup $en_hold $gate]
 }
 close $out
 
