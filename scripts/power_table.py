@@ -171,12 +171,14 @@ def read_netlist(path):
         expect("(")
         inputs = []
         outputs = []
+        pins = {}
         while tokens[position] != ")":
             expect(".")
             pin = name()
             expect("(")
             connected = nets() if tokens[position] != ")" else []
             expect(")")
+            pins[pin] = connected
             if pin in OUTPUT_PINS:
                 outputs += connected
             elif pin in INPUT_PINS:
@@ -187,7 +189,7 @@ def read_netlist(path):
                 position += 1
         expect(")")
         expect(";")
-        cells[instance] = (master, inputs, outputs)
+        cells[instance] = (master, inputs, outputs, pins)
     return cells
 
 
@@ -196,7 +198,7 @@ def read_netlist(path):
 def trace_units(cells, units):
     sinks = collections.defaultdict(list)
     drivers = {}
-    for instance, (master, inputs, outputs) in cells.items():
+    for instance, (master, inputs, outputs, pins) in cells.items():
         for net in inputs:
             sinks[net].append(instance)
         for net in outputs:
@@ -311,6 +313,7 @@ def read_run(label, folder, limits, duty_file):
     units = {row["instance"]: unit_of(row) for row in rows}
     netlist = folder / "layout" / "final.v"
     traced = None
+    clocking = None
     if netlist.is_file():
         progress(f"{label}: tracing synthesis-named cells in {netlist}")
         cells = read_netlist(netlist)
@@ -319,6 +322,7 @@ def read_run(label, folder, limits, duty_file):
         if absent:
             raise Failure(f"{netlist}: {len(absent)} instances of the power table are not in it, {absent[0]} first")
         traced = trace_units(cells, units)
+        clocking = register_clocking(cells, rows)
         progress(f"{label}: {len(traced)} of {sum(unit == UNNAMED for unit in units.values())} traced to a unit")
     else:
         progress(f"{label}: no file {netlist}, so the unit table has no traced column")
@@ -329,7 +333,61 @@ def read_run(label, folder, limits, duty_file):
         progress(f"{label}: {len(duty)} duty lines over {', '.join(map(str, cycles))} cycles, "
                  f"workload of {figures['workload_ns']} ns in report.json")
     return {"label": label, "rows": rows, "figures": figures, "added": added, "units": units, "traced": traced,
-            "macros": macros, "duty": duty}
+            "macros": macros, "duty": duty, "clocking": clocking}
+
+
+# Count the flops behind a clock gate of the RTL, behind one that synthesis inferred, and on the free-running tree,
+# with their power, from the cell that drives each flop's clock pin
+def register_clocking(cells, rows):
+    drivers = {}
+    for instance, (master, inputs, outputs, pins) in cells.items():
+        for net in outputs:
+            drivers[net] = instance
+    power = {row["instance"]: row["total"] for row in rows}
+    groups = collections.defaultdict(lambda: [0, 0.0])
+    for instance, (master, inputs, outputs, pins) in cells.items():
+        if kind_of({"cell": master, "instance": instance}) != "sequential":
+            continue
+        clock = pins.get("CLK", [])
+        if len(clock) != 1:
+            raise Failure(f"flop {instance} has no clock net")
+
+        # Walk up the tree's buffers to a gate or to the clock port
+        net = clock[0]
+        group = "on the free-running clock tree"
+        for step in range(100):
+            if net not in drivers:
+                break
+            driver = drivers[net]
+            driver_master, _, _, driver_pins = cells[driver]
+            if driver_master.startswith("ICG"):
+                group = "behind a clock gate that synthesis inferred" if driver.startswith("clockgate") \
+                    else "behind a clock gate of the RTL"
+                break
+            if not driver_master.startswith(("BUF", "CKINV", "INV")) or len(driver_pins.get("A", [])) != 1:
+                raise Failure(f"the clock of flop {instance} passes {driver_master} {driver}")
+            net = driver_pins["A"][0]
+        else:
+            raise Failure(f"the clock of flop {instance} passes 100 buffers")
+        if instance not in power:
+            raise Failure(f"flop {instance} is not in the power table")
+        groups[group][0] += 1
+        groups[group][1] += power[instance]
+    return groups
+
+
+def clocking_table(runs):
+    groups = ["behind a clock gate of the RTL", "behind a clock gate that synthesis inferred",
+              "on the free-running clock tree"]
+    header = ["Flops"] + [f"{run['label']} (count, mW)" for run in runs]
+    lines = []
+    for group in groups:
+        cells = [group]
+        for run in runs:
+            count, watts = run["clocking"].get(group, [0, 0.0])
+            cells.append(f"{count}, {milliwatts(watts)}")
+        lines.append(cells)
+    return table("Flops by the clock that reaches them, with their power", header, lines)
 
 
 def part_table(runs):
@@ -468,6 +526,8 @@ def main():
         print(part_table(runs))
         print(unit_table(runs))
         print(macro_table(runs))
+        if all(run["clocking"] is not None for run in runs):
+            print(clocking_table(runs))
     except Failure as failure:
         print(f"power_table: FAIL {failure}", file=sys.stderr)
         return 1
