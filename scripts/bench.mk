@@ -24,8 +24,10 @@ BENCH_SOURCES ?= tb/model/bicm_model_pkg.sv \
                  tb/bicm_tb_passthrough.sv \
                  tb/bicm_tb.sv
 
+# Compile the model's C++ without optimization. The testbench's main process becomes one coroutine of about 250,000
+# lines, which Verilator can't split and the compiler needs some 15 minutes to optimize, against one minute at -O0.
 BENCH_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-               --top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj
+               --top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/obj -MAKEFLAGS OPT_FAST=-O0
 
 BENCH_EXE := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 

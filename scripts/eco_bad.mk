@@ -1,15 +1,17 @@
-# Wrong designs that the runs of the ECO revisions must fail
+# Wrong designs that the runs of the patched revisions must fail
 
-# Each wrong design is a copy of an ECO revision's patched sources with one edit of tests/cases/ in one RTL file. The
-# run must fail on it with the line that names the fault, and pass on the revision itself. The ring nodes run on an
-# ECO revision (base-eco1 unless REV names one), the overflow flags on an ECO 3 revision (base-eco3 unless REV names
-# one).
+# Each wrong design is a copy of a revision's patched sources with one edit of tests/cases/ in one RTL file. The run
+# must fail on it with the line that names the fault, and pass on the revision itself. The ring nodes run on an ECO
+# revision (base-eco1 unless REV names one), the overflow flags on an ECO 3 revision (base-eco3 unless REV names one),
+# and the clock gates of the SRAM ports on a power revision (base-lp unless REV names ph-lp).
 BAD_REV = $(if $(filter $(REV),$(ECO_REVS)),$(REV),base-eco1)
 OVERFLOW_REVS = base-eco3 ph-eco3
 OVERFLOW_REV = $(if $(filter $(REV),$(OVERFLOW_REVS)),$(REV),base-eco3)
+GATING_REV = $(if $(filter $(REV),$(POWER_REVS)),$(REV),base-lp)
 bad_dir = $(BUILD)/bad-$(2)-$(1)
 
-.PHONY: check-byte4-bad check-wait-reset-bad check-overflow-bad bench-dropped-real bench-overflow-real
+.PHONY: check-byte4-bad check-wait-reset-bad check-overflow-bad check-gating-bad bench-dropped-real bench-overflow-real \
+	bench-passthrough-real
 
 # Run one run on the revision itself
 # $(1) run, $(2) revision
@@ -25,6 +27,9 @@ bench-dropped-real: $(call rev_dir,$(BAD_REV))/design.json
 
 bench-overflow-real: $(call rev_dir,$(OVERFLOW_REV))/design.json
 	$(call bench_real,overflow,$(OVERFLOW_REV))
+
+bench-passthrough-real: $(call rev_dir,$(GATING_REV))/design.json
+	$(call bench_real,passthrough,$(GATING_REV))
 
 # Build one wrong design and show a run failing on it
 # $(1) name of the sed script, $(2) pattern of the failing line, $(3) edited file, $(4) run, $(5) revision
@@ -65,6 +70,21 @@ bad_line.overflow_read_kept = dropped: after a read at the limit: DROPPED reads 
 $(addprefix bad-,$(OVERFLOW_BAD_DESIGNS)): bad-%: bench-overflow-real
 	$(call run_bad,$*,$(bad_line.$*),rtl/bicm_cfg.sv,overflow,$(OVERFLOW_REV))
 
+# The wrong clock gates of the SRAM ports, the file that each edits and the line that each must fail with
+# Both fail the shortest run, whose blocks pass through both stores. The scoreboard sees only the cells, so each fault
+# shows as a first pair of wrong data at the right address and channel.
+GATING_BAD_DESIGNS = gating_write_late gating_parity_read_write
+GATING_BAD_LINE = scoreboard: block 0 \(cycle [0-9]+\) mismatch at pair 0: expected data [0-9a-f]+ address 0000000 \
+	channel 0, got data [0-9a-f]+ address 0000000 channel 0$$
+bad_file.gating_write_late = rtl/bicm_rf128x64.sv
+bad_file.gating_parity_read_write = rtl/bicm_rf64x64.sv
+bad_line.gating_write_late = $(GATING_BAD_LINE)
+bad_line.gating_parity_read_write = $(GATING_BAD_LINE)
+
+.PHONY: $(addprefix bad-,$(GATING_BAD_DESIGNS))
+$(addprefix bad-,$(GATING_BAD_DESIGNS)): bad-%: bench-passthrough-real
+	$(call run_bad,$*,$(bad_line.$*),$(bad_file.$*),passthrough,$(GATING_REV))
+
 # A waiting read given up one ring cycle before and one after its byte 4
 check-byte4-bad: bad-ring_giveup_byte3 bad-ring_giveup_byte5
 	@echo "$@: the dropped run fails on a give-up at byte 3 and at byte 5, as it must"
@@ -76,3 +96,7 @@ check-wait-reset-bad: bad-ring_wait_reset_kept
 # An overflow flag set at the 65,535th rejection, and one that a read leaves set
 check-overflow-bad: bad-overflow_set_early bad-overflow_read_kept
 	@echo "$@: the overflow run fails on a flag set one frame early and on a flag that a read leaves set, as it must"
+
+# A frame store write gate opened a cycle after the write, and a parity store read gate on the write enable
+check-gating-bad: bad-gating_write_late bad-gating_parity_read_write
+	@echo "$@: the passthrough run fails on a late write gate of the frame store and on a parity read gate that the write enable opens, as it must"

@@ -15,14 +15,18 @@ reason = "the power revision is laid out afresh in the outline of the routed ph 
 # size of the drop
 # The plan puts the drop at about 50,000 placed cells and 52% of the core. The cell count may lie within 5% of that.
 # Sign-off's utilization counts the taps (0.5 points), which the plan leaves out, and repair may add up to 1.5 points.
+# The power revision also carries the spare clusters of ECO 2, some 1,900 to 2,100 cells and one point of the core,
+# and the logic of ECO 1 and ECO 3 with its 25 clock gates and their buffers, so both bars of the ph revision are
+# raised by that much. The specification's cell ceiling and the utilization of the scan-inserted netlist, which the
+# project's own check reads before the spares, are unchanged.
 [[goal]]
 figure = "placed_cells"
 min = 47500
-max = 52500
+max = 55500
 
 [[goal]]
 figure = "utilisation_pct"
-max = 54
+max = 55.5
 
 # power at the workload
 # With every SRAM port gated, the 3 mW per SRAM of the specification and the logic remain, and the SRAMs' own power falls
