@@ -176,7 +176,9 @@ views-commit: $(VIEWS_DIR)/MANIFEST.sha256
 # so the routed base layout is built first as the start of its frozen check and macro comparison. An ECO revision
 # builds its start revision on the way, whose views, and those of the revision that first placed its cells, must equal
 # the released ones. Its resynthesised netlist is the reference of equivalence, and the floorplan and utilization
-# checks read the placement of that first revision, which the frozen checks hold every later one to.
+# checks read the placement of that first revision, which the frozen checks hold every later one to. A power revision
+# is a fresh layout: its 1.0 start layouts are built first and compared with their release, and its macro placement is
+# compared with the routed base layout.
 SIGNOFF_VARS = -D rev=$(REV) -D build=$(BUILD)
 SIGNOFF_ARGS ?=
 SIGNOFF_START = $(or $(ECO_START.$(REV)),$(REV))
@@ -331,7 +333,7 @@ include scripts/checks.mk
 include scripts/eco_bad.mk
 include scripts/masks.mk
 include scripts/power.mk
-ci: ci-tables ci-generated ci-model ci-model-eco1 ci-model-eco3 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-sources-base-eco3 ci-sources-ph-eco3 ci-layout
+ci: ci-tables ci-generated ci-model ci-model-eco1 ci-model-eco3 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-sources-base-eco3 ci-sources-ph-eco3 ci-sources-base-lp ci-sources-ph-lp ci-layout
 ci-layout: globalplace check-place-bad equivalence check-reference-bad check-floorplan check-floorplan-bad early
 
 clean:
