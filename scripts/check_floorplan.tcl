@@ -12,7 +12,7 @@ proc pass {message} { puts "check_floorplan: ok   $message" }
 set settings {}
 set config [open $::env(FLOW_CONFIG)]
 foreach line [split [read $config] \n] {
-    if {[regexp {^(?:export\s+)?([\w.]+)\s*=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+    if {[regexp {^(?:export\s+)?([\w.-]+)\s*=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
 }
 close $config
 proc setting {name} {
