@@ -59,3 +59,12 @@ duty: $(DUTY_DESIGN) scripts/duty_probe.sv
 	@awk '{ line = $$1 " " $$2; for (field = 3; field < NF - 3; field += 2) \
 		line = line sprintf(" %s %.2f%%", $$field, 100 * $$(field + 1) / $$(NF - 1)); print line " of " $$(NF - 1) " cycles" }' \
 		$(DUTY_DIR)/duty.txt
+
+# Picture of a power revision with its SRAM clock gates and buffers highlighted, and the gated clock nets from each
+# buffer to its macro
+GATE_CELLS = *u_read_gate.u_icg *u_write_gate.u_icg *u_state.u_gate.u_icg sram_clkbuf_*
+.PHONY: picture-gates
+picture-gates: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=doc/$(lastword $(subst -, ,$(REV))).png \
+		PICTURE_WIDTH=900 PICTURE_CELLS="$(GATE_CELLS)" PICTURE_NETS='sram_clknet_*' FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -exit flow/eco_picture.tcl
