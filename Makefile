@@ -187,8 +187,7 @@ SIGNOFF_RELEASED = $(sort $(SIGNOFF_START) $(SIGNOFF_ROOT))
 SIGNOFF_BEFORE = $(if $(filter ph,$(REV) $(POWER_START.$(REV))),base) $(POWER_START.$(REV))
 signoff:
 	$(MAKE) --no-print-directory clean BUILD=$(BUILD)
-	$(foreach rev,$(SIGNOFF_BEFORE),$(MAKE) --no-print-directory final BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS)
-	)
+	for rev in $(SIGNOFF_BEFORE); do $(MAKE) --no-print-directory final BUILD=$(BUILD) REV=$$rev THREADS=$(THREADS) || exit 1; done
 	$(MAKE) --no-print-directory final views $(if $(ECO_START.$(REV)),synth) BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS)
 	status=0; \
 	$(if $(ECO_START.$(REV)),$(foreach rev,$(SIGNOFF_RELEASED),$(MAKE) --no-print-directory check-release BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS) || status=1;)) \
