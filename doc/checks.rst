@@ -231,6 +231,24 @@ The spare stage of ECO 2 placed cells where fill and decap stood, so its base la
 
 ``make signoff`` of ``base-eco3`` and ``ph-eco3`` runs ``masks`` and ``check-masks-bad``.
 
+Gated SRAM clocks
+-----------------
+
+In the power revisions ``base-lp`` and ``ph-lp`` each SRAM clock pin must be driven through its own port's clock gate, which the clock-tree stage keeps between the tree and the macro (specification, section Power). ``scripts/check_gated_clocks.py`` reads the routed DEF and, for each of the 25 clock pins (``rclk`` and ``wclk`` of the twelve register files, ``clk`` of the state memory), follows the pin's net back through buffers alone. The driver it reaches must be the ``GCLK`` pin of that port's gate in the macro's wrapper (``u_read_gate``, ``u_write_gate`` or ``u_gate``). The gate's clock input must be on a net of the tree of ``clk_core``, neither the port itself nor a tie, floating net, its own output or another gate's output, and its enable must be on a net that no tie cell drives. The check prints one line for each pin with its buffers, gate and the gate's clock net, and fails on any pin that misses, or when it finds no macro::
+
+  make check-gated-clocks REV=base-lp
+  make check-gated-clocks-bad
+
+``check-gated-clocks-bad`` builds the routed ``base-eco3`` layout, whose macro clocks come from the tree through buffers alone, and passes only when the check fails there on all 25 pins, with the line that names the state memory's clock.
+
+``make sram-clock REV=...`` reports, on the routed layout of any revision, each macro clock pin's arrival, the mean arrival at the registers that launch its inputs and at those that capture its outputs, its lead, the delay of its gate and buffer, its transition, the worst setup and hold slack into its inputs and out of its outputs, and the setup and hold slack of its gate's enable. Each corner is read in a session of its own, with parasitics extracted at that corner, into ``sram_clock_routed_ss.rpt`` and ``sram_clock_routed_ff.rpt`` of the revision's reports folder. A value that cannot be found stops the report with a failure. On a database with one macro clock pin disconnected it failed with ``no rising clk_core arrival``.
+
+``make check-gating-bad`` builds two wrong designs of the power revision and passes only when the ``passthrough`` run fails on both with a wrong pair at the scoreboard: a frame store whose write gate opens a cycle after the write (``tests/cases/gating_write_late.sed``), and a parity store whose read gate takes the write enable (``tests/cases/gating_parity_read_write.sed``). It first runs ``passthrough`` on the revision itself, which must pass.
+
+``make duty`` counts the cycles in which each SRAM port is enabled in the ``workload`` run, with a probe bound into the macro wrappers of the locked testbench (``scripts/duty_probe.sv``), and ``scripts/power_table.py`` gives sign-off's power of a run by part, kind, unit and macro beside that duty. The table fails when its instances do not add up to the run's ``power_mw``, and the duty run fails unless the workload ends with ``BENCH PASS`` and all 13 macros report.
+
+``make signoff`` of a power revision runs ``check-gated-clocks``, ``check-gated-clocks-bad``, ``sram-clock`` and ``check-gating-bad``, with the spare report and its bad inputs, ``check-macros`` against ``base``, and ``check-release`` of the 1.0 layouts it starts from.
+
 Running the checks
 ------------------
 

@@ -283,3 +283,82 @@ The flag is made in metal from a spare flop of ECO 2 (specification, ECO 3). The
      - medium
      - None in metal: a hold buffer would be a cell added. The paths keep +7.4 ps (``base-eco3``) and +5.0 ps (``ph-eco3``) at FF, the block's tightest, and are listed as open items.
      - sign-off's hold check in both modes at every corner, and ``make eco-paths``, which reports the flop's scan input
+
+Review of the power recovery
+----------------------------
+
+The power revisions ``base-lp`` and ``ph-lp`` keep the function of ECO 3 and gate each SRAM port's clock by that port's access enable (specification, section Power). Before the work started, the requirements, the plan of the change and the project at release 1.3 were read for faults across the whole design. Each finding below changed the plan, and each has the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The released clock-tree stage takes every macro clock pin off its net and hangs it on the register tree through a buffer of its own. Run on a gated design it would bypass each new gate and leave it driving nothing, so power would stay near 126 mW while the equivalence of the placed netlist still passed.
+     - high
+     - A setting of the power revisions alone (``SRAM_CLOCK_GATES``) makes the hooks take each gate's clock input off the net instead, and hang the gate, not the macro pin, on the tree. The released revisions keep the hooks' old path, and their builds still equal their releases.
+     - ``make check-gated-clocks``, which traces every macro clock pin of the routed layout back to its own port's gate and fails on the ungated clocks of the routed ``base-eco3`` layout (``make check-gated-clocks-bad``), and ``make check-release`` of ``base`` and ``ph`` in the clean sign-off runs
+   * - P2
+     - A gate placed at its macro and driven from a leaf makes the macro pin arrive after its launching registers, where it now leads them by 35 ps. About 1,750 macro inputs would then need hold delay at FF, and read paths such as the transposition read into ``u_ldpc.cw_data`` (+32.2 ps) would lose the lead and the gate's delay at SS.
+     - high
+     - Each gate is hung on the tree net that makes its macro pin lead the registers that launch its inputs by 35 ps at SS, through the gate and a buffer, and is hung again where later gates on the same net have made it late. The gate's enable is timed against the gate's own, earlier clock.
+     - the lead of each gated pin at SS and FF in the clock-tree stage's report and in ``make sram-clock`` on the routed layout, with the worst setup and hold of the paths into and out of each macro, and sign-off's slack check in both modes at every corner
+   * - P3
+     - ``ICGx1`` alone on a macro clock pin gives about 160 to 185 ps at SS, 2.4 times its FF delay, with a transition near the 320 ps limit, and clock gates are on the don't-use list, so repair cannot size them.
+     - medium
+     - A ``BUFx12f`` after each gate drives the macro pin, and the gate drives only that buffer's input.
+     - the delay of each gate and buffer and the transition at each macro pin at SS and FF (``make sram-clock``), and sign-off's transition check
+   * - P4
+     - Full gating leaves about 39 mW (3 mW per SRAM), 13.6 mW of logic and a few mW of enabled SRAM cycles, about 60 mW. A goal of 90 mW would still pass with the whole parity store ungated (about 88 mW).
+     - high
+     - The goal is 70 mW in both sign-off configurations, and each macro's power is given beside its ports' measured duty.
+     - sign-off's power goal, and the table of each macro's power and duty in the run records
+   * - P5
+     - ``make signoff`` built ``base`` first only for ``ph``, and ran the release comparison only for ECO revisions, so a clean ``make signoff REV=base-lp`` would fail on a frozen start that was never built. Giving the power revisions an ECO start would make them ECO stages rather than fresh layouts.
+     - high
+     - ``make signoff`` of a power revision builds its 1.0 start layouts (``base``, and ``ph`` for ``ph-lp``), compares them with their release, builds the power revision as a fresh layout and compares its macro placement with ``base``.
+     - the clean ``make signoff`` runs of both power revisions
+
+The cases below were worked through the wrappers, the kit's clock gate and the macros' behaviour (specification, section Memories).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An access in the first cycle after reset. A gate whose enable came from logic that is unknown or late after reset would swallow the first edge.
+     - medium
+     - None needed. Every enable is a register that the core reset clears (``read_enable`` and ``write_enable`` of the frame store and parity store, ``mem_ce`` of the state memory), and the gate's latch follows it while the clock is low, so the first edge after an enable rises is passed.
+     - the ``resets`` and ``review`` runs (frames right after a core reset in mid-frame and with the frame store full), run unchanged on both power revisions, and sign-off's gate-level simulation of the routed netlists, which starts from random register values
+   * - G2
+     - Back-to-back accesses, and an access after a long idle time. A gate that needed a cycle to open would drop the second of two accesses or the first after an idle spell.
+     - medium
+     - None needed. The gate's latch is transparent while the clock is low, so each edge takes the enable of its own cycle, however long the gate was closed.
+     - the ``workload`` run (the frame store written and read in every cycle of a block, the parity store in every cycle of accumulation), the ``credits`` run (reads held off for many cycles by credit stalls, then resumed) and ``rejects`` (long spells of rejected frames with no access); the wrong design whose write gate opens a cycle late fails (``make check-gating-bad``)
+   * - G3
+     - A read and a write of one word in one cycle. With one gate for both ports, a read would clock the write port too, or the reverse.
+     - low
+     - Each port has a gate of its own, and a port acts on an edge only while its enable is high, so the result is that of the ungated macro. The logic never relies on the result of such an access (specification, section Memories).
+     - the wrong design whose parity read gate takes the write enable fails (``make check-gating-bad``); sign-off's equivalence of the routed netlist with the RTL, which holds the gates
+   * - G4
+     - Scan shift and capture through the gates. A gate closed in shift would stop nothing that scan needs, since the macros hold no scan flops, but a gate that the constraints left free would leave the macro paths of shift mode untimed or timed against the wrong clock.
+     - medium
+     - Scan enable drives each gate's test enable, as for the block's other clock gates, so every gate is open in shift, and the shift constraints hold ``scan_en`` at 1. In capture, with scan enable low, each gate follows its enable like in functional mode.
+     - sign-off's slack check in ``shift`` at every corner, the project's shift simulation of all 16 chains on the routed netlist, and sign-off's equivalence with ``scan_en`` held at 0
+   * - G5
+     - A gate's enable at its timing limit. The gate's clock leads the macro pin by the gate and buffer delay, so its enable has less time than the macro's own enable input.
+     - medium
+     - None needed. Each enable is a register next to its gate, timed as a clock gating check against the gate's clock at every corner, without a timing exception.
+     - sign-off's setup and hold checks (gating checks included) in both modes at every corner, and the enable slack of each gate at SS and FF in ``make sram-clock``
+
+No requirement was relaxed by any fix.

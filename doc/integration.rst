@@ -251,3 +251,14 @@ The flag's flop joins ``clk_core``'s tree on a free-running leaf and the scan ch
      - 11
      - 577 (576 before)
      - inverting (not inverting before)
+
+Power revisions at the top level
+--------------------------------
+
+``base-lp`` and ``ph-lp`` have the function of ECO 3 and gate the clock of each SRAM port by that port's access enable, so a macro is clocked only in the cycles in which it reads or writes. Nothing changes at the block's boundary: the outline, pins and pin order, power pins and grid, the 13 macros at their places, the port budgets, the latency of 10 cycles and the throughput of 2,025 cycles a 16QAM block. ``ID`` reads as in ECO 3 (0x42490031 and 0x42490032), since the function is the same, so software cannot tell a power revision from ECO 3, and need not.
+
+Each layout is new, in the outline of its 1.0 revision, so every cell and wire may differ from ECO 3. The LEF abstract equals that of release 1.3 apart from its first line, so the top level can keep its abstract. Time the power revision with its own timing models and mode constraints from ``views/base-lp/`` or ``views/ph-lp/``. The scan chains are stitched afresh, so a tester's patterns must be generated from the ``base-lp`` or ``ph-lp`` netlist.
+
+In shift mode scan enable opens every gate, as it opens the block's other clock gates, so the macros are clocked in every shift cycle as in release 1.3. Their contents are not kept through a scan test in any revision. In capture the gates follow the access enables, as in functional mode.
+
+The workload power falls from 125.7 mW and 126.9 mW in release 1.3 to the figures below, with the specification's 3 mW for each SRAM included. Budget the chip's grid and its drop for the lower figure only where the workload is like the specification's. A block that writes the frame store and the parity store in every cycle would draw up to the release 1.3 figure.

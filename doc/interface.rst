@@ -101,7 +101,7 @@ Ports
    * - ``scan_en``
      - in
      - both
-     - Scan shift enable. Held low in functional operation.
+     - Scan shift enable. Held low in functional operation. While high it opens every clock gate, those of the SRAM ports in ``base-lp`` and ``ph-lp`` included, so every macro is clocked in each shift cycle.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - both

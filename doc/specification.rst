@@ -715,6 +715,95 @@ The flow's tree builder builds both trees. The SRAM clock pins are taken off the
 
 Synthesis uses RVT and LVT cells, and SLVT where a path needs it. SLVT cells must stay at or below 32% of all cells.
 
+Power
+-----
+
+Sign-off gives the block's power on the workload run (``workload``, 16QAM blocks back to back at 943 ps), simulated on the routed netlist with its extracted parasitics at TT. The figure adds 3 mW for each of the 13 SRAMs to their own Liberty power. The tables below come from sign-off's power check on development builds of release 1.3 whose views equal the release (runs power-base-eco3 and power-ph-eco3), and from ``scripts/power_table.py`` on those runs. The generated tables in full, with those of the power revisions, are in the document Power tables.
+
+.. list-table:: Release 1.3 at the workload
+   :header-rows: 1
+
+   * - Part
+     - ``base-eco3`` (mW)
+     - ``ph-eco3`` (mW)
+   * - Internal
+     - 79.18
+     - 79.85
+   * - Switching
+     - 5.78
+     - 6.25
+   * - Leakage
+     - 1.74
+     - 1.74
+   * - Clock tree and clock gates
+     - 3.94
+     - 4.22
+   * - Flops
+     - 5.02
+     - 5.22
+   * - Combinational cells
+     - 4.66
+     - 5.33
+   * - SRAMs, Liberty power
+     - 73.07
+     - 73.08
+   * - SRAMs, 3 mW each
+     - 39.00
+     - 39.00
+   * - Total
+     - 125.69
+     - 126.85
+
+The SRAMs take 112 mW of the 126. Their views charge 1.345 pJ on every rising and every falling edge of each clock pin, enabled or not, which is 2.85 mW a pin at 943 ps: 5.71 mW for each two-port macro, with its read and write clocks, and 2.85 mW for the state memory. By unit, the frame store's six macros take 35.0 mW and the parity store's six 35.1 mW, and the state memory 3.0 mW. The logic of every unit together takes 13.6 mW. Of that, 5.6 mW (5.6 mW in ``ph-eco3``, 6.1 mW) is the clock tree and the repair buffers at the top level, 2.1 mW (2.9 mW) the precoder, 1.3 mW the LDPC encoder, 1.3 mW the mapper, 1.1 mW the frame store's logic and the rest under 0.4 mW a unit. Cells that synthesis named by number are given the unit that their outputs feed, so the figures by unit are estimates within about 1 mW.
+
+Each SRAM port acts only in the cycles in which its enable is high. The duty below was counted at the wrappers by a probe bound into the testbench's ``workload`` run (``make duty``, 31,748 cycles with the 84 reset cycles), and is the same in both revisions and in the power revisions, whose function is that of ECO 3.
+
+.. list-table:: Duty of each SRAM port in the workload run
+   :header-rows: 1
+
+   * - Macros
+     - Enable of the read port
+     - Enable of the write port
+     - Read duty
+     - Write duty
+   * - Frame store banks 0 and 1
+     - ``read_enable[bank]`` of the reader
+     - ``write_enable[bank]`` of the writer
+     - 2.91%
+     - 3.35%
+   * - Frame store banks 2 to 5
+     - the same
+     - the same
+     - 1.46%
+     - 1.63% to 1.72%
+   * - Parity store P0 to P5
+     - ``read_enable[macro]``
+     - ``write_enable[macro]``
+     - 11.31%
+     - 4.68%
+   * - State memory
+     - ``mem_ce`` (chip enable, both directions)
+     -
+     - 0.09% read
+     - 0.06% written
+
+In the workload, banks 0 and 1 are read and written about twice as often as banks 2 to 5. Every port is idle in at least 88% of the cycles, so nearly all of the SRAMs' Liberty power is spent on edges in which no port acts.
+
+Power revisions
+~~~~~~~~~~~~~~~
+
+``base-lp`` and ``ph-lp`` gate each of the 25 SRAM clock pins with a kit clock gate (``ICGx1``) in the macro wrappers, whose enable is that port's enable in the table above. A gated port sees a clock edge only in its enabled cycles, in which it acts as before, so the function, every register, ``ID``, the latency and the throughput are those of ECO 3. Scan enable opens every gate in shift mode. Each gate stays between the clock tree and its macro, with a ``BUFx12f`` of its own driving the macro pin, and hangs on the tree early enough that the pin still leads its launching registers by the SRAM clock lead (section Clock tree).
+
+At the measured duty, the clock pins' power falls from 71.3 mW to 3.5 mW (2.85 mW a pin times its duty, summed over the 25 pins), and the rest of the SRAMs' Liberty power, 1.8 mW on their data pins, stays. With the 39 mW of the specification and the 13.6 mW of logic, the expected total is about 58 mW in both revisions, under the goal of 70 mW. A build that left the parity store ungated would draw about 88 mW, and one that left one side of the frame store ungated about 75 mW.
+
+Further power that the breakdown shows, and what it is worth:
+
+* Flops that hold. 1,718 flops sit behind the RTL's clock gates and 4,714 behind the 316 gates that synthesis infers for enabled sets of 16 bits and more, and these draw 1.6 mW together. The 2,352 flops on the free-running tree draw 3.4 mW. Most of them are the pipeline registers of the mapper, precoder and pass-through, which change in nearly every cycle of the workload, so gating the enabled ones among them would save well under 1 mW, with more gates to balance in the tree. It is not done.
+* The cell link's free-running registers (``cl_valid``, ``cl_up`` and the credit input). They are a few flops, under 0.01 mW, kept on the free clock for the port window (section Clock tree). Nothing is done.
+* The clock tree, 3.9 mW. Its buffers toggle in every cycle, and 25 gates and buffers are added to it. Gating whole branches would need enables that hold for many cycles, which the workload's back-to-back blocks do not give. Nothing is done.
+
+The power revisions' figures, by part and by macro beside their duty, are in the run records of ``base-lp`` and ``ph-lp`` and in the document Power tables.
+
 Scan
 ----
 

@@ -12,7 +12,7 @@ You build and run every run in Verilator with::
 
   make -f scripts/bench.mk bench
 
-The build takes a few minutes on 4 threads and goes to ``build/bench`` unless you set ``BENCH_DIR``. A single run is ``make -f scripts/bench.mk bench-NAME``. Each run writes its log beside the executable, prints its progress with the cycle number, and passes only when its last line is ``BENCH PASS``. A run that stalls is stopped by a watchdog and fails. Sign-off runs the same runs from the plusargs in ``design.json``.
+The build takes about two minutes on 4 threads and goes to ``build/bench`` unless you set ``BENCH_DIR``. The model's C++ is compiled without optimization, because the testbench's main process becomes one coroutine of about 250,000 lines, which Verilator cannot split and the compiler took about 16 minutes to optimize (60 s at ``-O0``, 845 s at ``-O1``, 958 s at the default ``-Os``). Verilator's splitting options leave that coroutine whole. On ``base-eco3``, with the same sources, the build took 16 min 51 s before the change and 1 min 32 s after it, on a machine shared with other jobs. All twelve runs gave ``BENCH PASS`` on both builds with logs equal apart from their times, and the same figures (2,025 frame cycles, latency 10). The runs are slower unoptimized: all twelve took 95 s against 20 s, ``dropped`` alone 56 s against 11 s. Sign-off builds its own testbench and is not affected. A single run is ``make -f scripts/bench.mk bench-NAME``. Each run writes its log beside the executable, prints its progress with the cycle number, and passes only when its last line is ``BENCH PASS``. A run that stalls is stopped by a watchdog and fails. Sign-off runs the same runs from the plusargs in ``design.json``.
 
 The testbench reads ``ID`` and checks the revision that it finds. You run it on the ``ph`` revision by pointing ``RTL_FILES`` at the patched copy of the sources, for example::
 
@@ -726,6 +726,80 @@ Not covered in the ECO 3 runs
 * A ring reset after the fetch of a read with the flag set is not run. The flag takes the count's fetch strobe, whose ring reset case ``dropped`` covers.
 * A read that waits behind a cut read, and a read across a core reset, are not run with the flag set.
 * CI runs the testbench of ``base-eco3`` and ``ph-eco3`` (``ci-sources-base-eco3`` and ``ci-sources-ph-eco3``), and leaves their coverage and mutants to the whole sign-off (below).
+
+Power revisions
+---------------
+
+The testbench is held fixed for the power revisions. ``tb/`` and the testbench patches of ECO 1 and ECO 3 are those of release 1.3, and ``base-lp`` and ``ph-lp`` run them unchanged: the same twelve runs of their copy's ``design.json``, ``workload`` included. The patch of the power revisions changes RTL alone. The runs judge the gates only by the function that they must leave alone, so a gate that opens late, early or on the wrong enable shows as wrong data at the scoreboard, and a gate that stays open shows only in power, which sign-off's goal of 70 mW judges.
+
+Wrong gating designs
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-gating-bad`` builds two wrong designs of ``base-lp`` (or ``ph-lp`` with ``REV=ph-lp``) and runs ``passthrough``, the shortest run whose blocks pass through both stores, on each. Both fail with a wrong first pair at the right address and channel, and the run passes on the revision itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong design
+     - Edit
+     - Failing line
+   * - Frame store write gate a cycle late
+     - ``bicm_rf128x64.sv``: the write gate's enable is the write enable delayed by one register, so the edge of the write cycle is gated away and the next one passes
+     - ``scoreboard: block 0 (cycle N) mismatch at pair 0: expected data ... address 0000000 channel 0, got data ...``
+   * - Parity store read gate on the write enable
+     - ``bicm_rf64x64.sv``: the read gate's enable is ``write_enable``
+     - the same line, with other data
+
+``make check-gating-bad`` took 4 min 52 s on ``base-lp`` and 5 min 52 s on ``ph-lp`` on a shared machine, with three testbench builds each. Before ``passthrough`` was chosen, each wrong design was run through the runs from the shortest up: ``passthrough``, ``hopping``, ``credits`` and ``resets`` fail on both, and ``review`` on the late write gate. The two faults differ in their block summaries. The late write gate spoils 48 and 132 of the 1,013 pairs of blocks 1 and 2, and the parity read gate 1,001 and 1,013. The check was also seen to fail when its expected line was replaced by one that never appears.
+
+Mutants of the gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enable of the 25 gates was mutated by hand in the wrapper, five ways: stuck at 1, stuck at 0, swapped for the other port's enable (``we`` for the state memory), delayed by one register, and inverted. Each mutant of ``base-lp`` was built and run through the runs from the shortest up, with ``+verilator+error+limit+1000``, until one failed. These mutants are not committed; the two that ``make check-gating-bad`` keeps are the frame store's late write gate and the parity store's read gate on the write enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Stuck at 1
+     - Stuck at 0
+     - Swapped
+     - Late
+     - Inverted
+   * - Frame store read (``u_read_gate``, ``read_enable``)
+     - passes every run
+     - ``passthrough``
+     - ``passthrough``
+     - ``passthrough``
+     - ``passthrough``
+   * - Frame store write (``u_write_gate``, ``write_enable``)
+     - passes every run
+     - ``passthrough``
+     - ``passthrough``
+     - ``passthrough``
+     - ``passthrough``
+   * - Parity store read (``u_read_gate``, ``read_enable``)
+     - passes every run
+     - ``passthrough``
+     - ``passthrough``
+     - ``passthrough``
+     - ``passthrough``
+   * - Parity store write (``u_write_gate``, ``write_enable``)
+     - passes every run
+     - ``passthrough``
+     - ``passthrough``
+     - ``passthrough``
+     - ``passthrough``
+   * - State memory (``u_gate``, ``ce``)
+     - passes every run
+     - ``credits``
+     - ``credits``
+     - ``credits``
+     - ``credits``
+
+Every frame store and parity store mutant fails at the first pair of block 0 with wrong data at the right address, and every state memory mutant fails in ``credits`` with the right data at a wrong address (block 1 of channel 1 at address 0, where 0123457 was expected). ``passthrough`` does not see the state memory mutants, because it uses channel 0 alone, whose stored base is 0, and the simulator starts the memory at zero. An inverted enable passes only the edges in which the port is idle, so it fails like stuck at 0, with the same wrong data. A swapped frame store enable also fails like stuck at 0, so in these runs no bank is read and written in one cycle.
+
+A gate stuck at 1 passes every edge, which is the ungated macro of ECO 3, and the macro still acts only on its own port enable. These five mutants cannot change the function, so no functional run can catch them. They waste power only, and the sign-off goal of 70 mW and the table of each macro's power beside its duty in the run records are what catch them: a whole store left that way would draw about 75 mW (one side of the frame store) to 89 mW (the parity store). Sign-off's own mutant draw covers the RTL at large. Its draws on the power revisions are given with their results below.
 
 Known gaps and misses
 ---------------------
