@@ -1,6 +1,80 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 recovers power: ``base-lp`` and ``ph-lp`` keep the function of ECO 3 and gate the clock of each SRAM port by that port's access enable (specification, section Power). They are new layouts in the outline of ``base`` and ``ph``, with the same pins, pin order and macro places, and carry the spare clusters of ECO 2. ``ID`` reads as in release 1.3. At the workload the block draws 57.92 mW (``base-lp``) and 58.35 mW (``ph-lp``), against 125.69 mW and 126.85 mW in release 1.3, with the specification's 3 mW for each SRAM included. Releases 1.0 to 1.3 stay as they are and buildable.
+
+Release 2.0 is built from commit ``7eb076f``. ``make signoff REV=base-lp`` and ``REV=ph-lp`` in clean clones, with ``--record``, gave SIGNOFF PASS with 30 checks in both modes, the frozen check of the outline, the power goal of 70 mW and every other goal included, and the project's own checks passed in the same make runs (runs signoff-base-lp and signoff-ph-lp). ``signoff run ... --release`` on the same builds gave RELEASE_VERDICTS (runs release-base-lp and release-ph-lp). Each make run first built the 1.0 layouts it starts from, ``base`` (and ``ph`` for ``ph-lp``), which equal their released checksums in all 13 files, then the power revision as a fresh layout from synthesis. The macros stand at the places of ``base`` (``make check-macros``), every SRAM clock pin is driven through its own port's gate (``make check-gated-clocks``, which fails on the ungated clocks of ``base-eco3``), and the testbench fails on both wrong gating designs (``make check-gating-bad``). The views of both clean builds equal those committed under ``views/``.
+
+The four verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff REV=base-lp``, with ``--record`` (signoff-base-lp)
+     - SIGNOFF PASS bicm-base-lp, 30 checks; the project's checks passed
+   * - ``make signoff REV=ph-lp``, with ``--record`` (signoff-ph-lp)
+     - SIGNOFF PASS bicm-ph-lp, 30 checks; the project's checks passed
+   * - ``signoff run ... --release`` on the ``base-lp`` build (release-base-lp)
+     - RELEASE_BASE
+   * - ``signoff run ... --release`` on the ``ph-lp`` build (release-ph-lp)
+     - RELEASE_PH
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The LEF abstract of each power revision is the same as that of release 1.3 apart from its first line, which names the generator, so the top level can keep its abstract. The timing models and mode constraints are written anew from the new layouts; time each revision with its own views. The scan chains are stitched afresh, so patterns of release 1.3 do not apply (integration notes, Power revisions at the top level).
+
+``base-lp``::
+
+  a57b935ed6e61f3d597ff268ed56e17e3dafa7bddaecd9224dfece2e922cc82e  bicm.lef
+  943780dbc13e1f895cb9cdb642b753385327d9520bed19ab94d773ea770ca0f8  bicm_ss.lib
+  dbb950369569d7889837e4f1c185b67b3950a353ce1ce350b7b2f412448bdc4c  bicm_tt.lib
+  ee85fe02d63a1cc8c1cceabd1bb1562b1bc5f3e2f75435ff00d89714f89d0e01  bicm_ff.lib
+  171af9177c4120690c6e6c648c328e7f1d45af101fd0a5c35af018956db53283  bicm_func.sdc
+  d48320a029081d8b66cef7cac8730f9b880a24af61d23bb755bc806c9bd6b898  bicm_shift.sdc
+  a26d3fab17e6ec9b947d1e94068cdcca4daed94b893d771e565fdf2779e11aff  bicm.v
+  6d7f3f1d88df99f7e21d6894b41244e53a9a52eb393417b7e3bc16fc7ac0094c  bicm_pg.v
+  119441e2d2263510bd501848372e6d15c0f628b30316433a7ab0ab8a321f77b5  bicm.def
+  9c7d30d862ee775665d66e01e01402696ff9427a1ff94e982a345088301ecf76  bicm.gds
+  b7a6631e427beb46fcc5fcffba4ec2a41edb7bec2e55a5b2e750fe3ec4d7362c  bicm_ss.spef
+  45fcbff22107336bbb45dc83acdff2a0f87ffe5be4b8535d687076cfc8046953  bicm_tt.spef
+  615f4f7bad5f776e073f4813ab211b1840f473b105e6d28d07f67254bd08db1e  bicm_ff.spef
+
+``ph-lp``::
+
+  c58645334734aed95c02640090e5549ae8f2dd5f3fce9d2691c973cd9c951d0e  bicm.lef
+  e46387b5098db44df64eb72593ccb3c878af88e55acb5a5882f3d59016ad18f9  bicm_ss.lib
+  bfed46d2a0f3f544ea74aef98256e10a910fad220c9133c5854f35c2b65ce1bf  bicm_tt.lib
+  a4285209e35b2aec999367bcf28f5f363969f86a3ff7bf6e9614602aea31daf7  bicm_ff.lib
+  eb56804d1e1aaf0b9e08c565f182c508612a49f31ff353718a7e47d4f401a4af  bicm_func.sdc
+  c5292c95d715fc5e6aaa2e0b95e78a260a111b0a21d034d5fba02d52b759fd19  bicm_shift.sdc
+  474072f4531e5611a23f99c03ea8f611942ae963fae465cef671c754367b825b  bicm.v
+  519ede32d06659f5d069945dd12caf00133d63df364a0bd6bd32deee1e285b55  bicm_pg.v
+  a91c12360712d37486fce24193ea776e0c84ea0fa891b918861449465ff7c2fb  bicm.def
+  7dee6ecd064b3fe8847882187b82d08161a942b1f3d88eb46855f57be9124967  bicm.gds
+  556b12dd82a116ed422f69056440cdc9b8ca60e371b580f388d8817dfcc49feb  bicm_ss.spef
+  a7e44856d0d2ec8e8d2774959d3b28289dd12352be878a2ddbad262c3bb249c3  bicm_tt.spef
+  a01c9de0897fd2e4a30dbcecc2afd4a822f79e40d077eef564740ad7b94b587e  bicm_ff.spef
+
+Open items
+~~~~~~~~~~
+
+Every open item of release 1.3 that concerns the function stands for 2.0 as well. The power revisions add these:
+
+* The SRAM clock lead is held more loosely than in release 1.3: 29.7 to 57.4 ps at SS in ``base-lp`` and 34.1 to 58.9 ps in ``ph-lp``, against 29.2 to 43.7 ps in ``base-eco3``. The tree's levels lie some 40 ps apart, and a gate is hung late only where no net gives the lead, so several pins lead by more. The worst hold into a macro at FF is 14.9 ps or more, and every path meets timing at every corner.
+* ``ph-lp``'s size goals are those of ``ph`` raised by its spare clusters and the logic of ECO 1 and ECO 3 (55,500 placed cells and 55.5% of the core, against 52,500 and 54%). It has 54,993 placed cells and 54.8%. The specification's cell ceiling and the project's utilization check of the scan-inserted netlist are unchanged, and pass.
+* The enables of the gates are judged by function alone in the testbench. A gate held open changes no function and is caught only by the power goal and the table of each macro's power beside its duty (verification, section Power revisions).
+* Hold at FF stays the block's tightest margin: +8.2 ps in ``base-lp`` (on a ring input register) and +7.9 ps in ``ph-lp`` (on a scan path), against +7.4 and +5.0 ps in release 1.3.
+* Further power that the breakdown shows was not recovered: flops on the free-running tree (3.4 mW), the cell link's free-running registers and the clock tree (specification, section Power).
+* The testbench's C++ is now compiled without optimization, so a build through make takes about 1.5 minutes instead of 17, and the runs take about four times as long.
+* The first clean ``make signoff REV=base-lp`` lost its sign-off run to the kernel's memory limit, with four sign-off runs side by side on the machine. That clone was removed and the make run repeated from a new clone of the same commit, which is the run recorded here.
+
+
 Release 1.3
 -----------
 

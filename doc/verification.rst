@@ -799,7 +799,7 @@ Each enable of the 25 gates was mutated by hand in the wrapper, five ways: stuck
 
 Every frame store and parity store mutant fails at the first pair of block 0 with wrong data at the right address, and every state memory mutant fails in ``credits`` with the right data at a wrong address (block 1 of channel 1 at address 0, where 0123457 was expected). ``passthrough`` does not see the state memory mutants, because it uses channel 0 alone, whose stored base is 0, and the simulator starts the memory at zero. An inverted enable passes only the edges in which the port is idle, so it fails like stuck at 0, with the same wrong data. A swapped frame store enable also fails like stuck at 0, so in these runs no bank is read and written in one cycle.
 
-A gate stuck at 1 passes every edge, which is the ungated macro of ECO 3, and the macro still acts only on its own port enable. These five mutants cannot change the function, so no functional run can catch them. They waste power only, and the sign-off goal of 70 mW and the table of each macro's power beside its duty in the run records are what catch them: a whole store left that way would draw about 75 mW (one side of the frame store) to 89 mW (the parity store). Sign-off's own mutant draw covers the RTL at large. Its draws on the power revisions are given with their results below.
+A gate stuck at 1 passes every edge, which is the ungated macro of ECO 3, and the macro still acts only on its own port enable. These five mutants cannot change the function, so no functional run can catch them. They waste power only, and the sign-off goal of 70 mW and the table of each macro's power beside its duty in the run records are what catch them: a whole store left that way would draw about 75 mW (one side of the frame store) to 89 mW (the parity store). Sign-off's own draws on the power revisions (runs signoff-base-lp and signoff-ph-lp) hold no mutant of the gate enables. They caught 28 of 30 mutants in all and 17 of 20 (``base-lp``, 85%) and 18 of 20 (``ph-lp``, 90%) control mutants, with number 98 set aside in both. The survivors are those of ECO 3, 91, 97 and 108 in ``base-lp`` and 91 and 97 in ``ph-lp``, with the reasons given above. Coverage is 99.3% of lines and 99.5% of branches in both, and gate-level simulation passed every run on the synthesized and the routed netlists from three random starts and from all ones.
 
 Known gaps and misses
 ---------------------

@@ -44,6 +44,21 @@ bicm-base-eco2,setup_slack_ns,0.032226
 bicm-base-eco2,synth_cells,42400
 bicm-base-eco2,timed_endpoints,39256
 bicm-base-eco2,wire_length_um,435598
+bicm-base-eco3,bench_frame_cycles,2025
+bicm-base-eco3,bench_latency_cycles,10
+bicm-base-eco3,cell_area_um2,7884.95
+bicm-base-eco3,core_area_um2,21949.3
+bicm-base-eco3,die_area_um2,23325.7
+bicm-base-eco3,excepted_endpoints,344
+bicm-base-eco3,exceptions,14
+bicm-base-eco3,hold_slack_ns,0.007415
+bicm-base-eco3,max_delays_ns,0.943
+bicm-base-eco3,period_ns,0.943
+bicm-base-eco3,power_mw,125.692
+bicm-base-eco3,setup_slack_ns,0.032226
+bicm-base-eco3,synth_cells,41885
+bicm-base-eco3,timed_endpoints,39260
+bicm-base-eco3,wire_length_um,435779
 bicm-ph,bench_frame_cycles,2025
 bicm-ph,bench_latency_cycles,10
 bicm-ph,cell_area_um2,7878.45
@@ -89,21 +104,6 @@ bicm-ph-eco2,setup_slack_ns,0.019234
 bicm-ph-eco2,synth_cells,43235
 bicm-ph-eco2,timed_endpoints,39600
 bicm-ph-eco2,wire_length_um,445925
-bicm-base-eco3,bench_frame_cycles,2025
-bicm-base-eco3,bench_latency_cycles,10
-bicm-base-eco3,cell_area_um2,7884.95
-bicm-base-eco3,core_area_um2,21949.3
-bicm-base-eco3,die_area_um2,23325.7
-bicm-base-eco3,excepted_endpoints,344
-bicm-base-eco3,exceptions,14
-bicm-base-eco3,hold_slack_ns,0.007415
-bicm-base-eco3,max_delays_ns,0.943
-bicm-base-eco3,period_ns,0.943
-bicm-base-eco3,power_mw,125.692
-bicm-base-eco3,setup_slack_ns,0.032226
-bicm-base-eco3,synth_cells,41885
-bicm-base-eco3,timed_endpoints,39260
-bicm-base-eco3,wire_length_um,435779
 bicm-ph-eco3,bench_frame_cycles,2025
 bicm-ph-eco3,bench_latency_cycles,10
 bicm-ph-eco3,cell_area_um2,8101.36
@@ -119,3 +119,33 @@ bicm-ph-eco3,setup_slack_ns,0.019234
 bicm-ph-eco3,synth_cells,43871
 bicm-ph-eco3,timed_endpoints,39604
 bicm-ph-eco3,wire_length_um,446090
+bicm-ph-lp,bench_frame_cycles,2025
+bicm-ph-lp,bench_latency_cycles,10
+bicm-ph-lp,cell_area_um2,8132.99
+bicm-ph-lp,core_area_um2,21949.3
+bicm-ph-lp,die_area_um2,23325.7
+bicm-ph-lp,excepted_endpoints,344
+bicm-ph-lp,exceptions,14
+bicm-ph-lp,hold_slack_ns,0.007871
+bicm-ph-lp,max_delays_ns,0.943
+bicm-ph-lp,period_ns,0.943
+bicm-ph-lp,power_mw,58.3525
+bicm-ph-lp,setup_slack_ns,0.029349
+bicm-ph-lp,synth_cells,43215
+bicm-ph-lp,timed_endpoints,39654
+bicm-ph-lp,wire_length_um,440021
+bicm-base-lp,bench_frame_cycles,2025
+bicm-base-lp,bench_latency_cycles,10
+bicm-base-lp,cell_area_um2,7955.08
+bicm-base-lp,core_area_um2,21949.3
+bicm-base-lp,die_area_um2,23325.7
+bicm-base-lp,excepted_endpoints,344
+bicm-base-lp,exceptions,14
+bicm-base-lp,hold_slack_ns,0.008174
+bicm-base-lp,max_delays_ns,0.943
+bicm-base-lp,period_ns,0.943
+bicm-base-lp,power_mw,57.9195
+bicm-base-lp,setup_slack_ns,0.024725
+bicm-base-lp,synth_cells,41890
+bicm-base-lp,timed_endpoints,39310
+bicm-base-lp,wire_length_um,440413

@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Eight revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` (release 1.1) are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. `base-eco2` and `ph-eco2` (release 1.2) add spare-cell clusters to the ECO 1 layouts. `base-eco3` and `ph-eco3` (release 1.3) are ECO 3, made in metal alone from those spares: `DROPPED` gains its overflow flag in bit 16 and `ID` bit 5. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds, except where `doc/release.rst` says otherwise. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), the ECO 1 revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal), the ECO 2 revisions from commit `33438c2` (runs signoff-base-eco2 and signoff-ph-eco2) and the ECO 3 revisions from commit `3404153` (runs signoff-base-eco3 and signoff-ph-eco3). Figures that rest on the SRAM views are estimates, because those views are typical only.
+Ten revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` (release 1.1) are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. `base-eco2` and `ph-eco2` (release 1.2) add spare-cell clusters to the ECO 1 layouts. `base-eco3` and `ph-eco3` (release 1.3) are ECO 3, made in metal alone from those spares: `DROPPED` gains its overflow flag in bit 16 and `ID` bit 5. `base-lp` and `ph-lp` (release 2.0) keep the function of ECO 3 and gate the clock of each SRAM port by that port's access enable, in fresh layouts of the same outline, which halves the block's power at the workload. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds, except where `doc/release.rst` says otherwise. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), the ECO 1 revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal), the ECO 2 revisions from commit `33438c2` (runs signoff-base-eco2 and signoff-ph-eco2) the ECO 3 revisions from commit `3404153` (runs signoff-base-eco3 and signoff-ph-eco3), and the power revisions from commit `7eb076f` (runs signoff-base-lp and signoff-ph-lp). Figures that rest on the SRAM views are estimates, because those views are typical only.
 
 | Target | Limit | `base` | `ph` | `base-eco1` | `ph-eco1` |
 |---|---|---|---|---|---|
@@ -49,6 +49,32 @@ The spare and metal-only revisions keep the outline, pins, macros and placement 
 | Equivalence, crossings, LVS, gate-level simulation, views rebuilt | pass | pass | pass | pass | pass |
 | Power at the workload | (recorded) | 125.69 mW | 126.85 mW | 125.69 mW | 126.85 mW |
 
+The power revisions are new layouts in the outline of their 1.0 revision, with the 13 macros at their places and the spare clusters of ECO 2. Their release 1.3 figures are those of the ECO 3 columns above.
+
+| Target | Limit | `base-lp` | `ph-lp` |
+|---|---|---|---|
+| Power at the workload, 3 mW per SRAM included | at most 70 mW (release 1.3: 125.69 and 126.85 mW) | 57.92 mW | 58.35 mW |
+| SRAMs' own power, clock tree, flops, combinational cells | (recorded) | 5.22, 3.98, 5.00, 4.73 mW | 5.21, 3.60, 5.16, 5.38 mW |
+| Setup, `clk_core` 943 ps with 5% OCV, SS (TT, FF) | slack at least 0 | +24.7 ps (+200.9, +251.9) | +29.3 ps (+200.6, +250.0) |
+| Hold, SS (TT, FF) | slack at least 0 | +25.6 ps (+14.9, +8.2) | +26.1 ps (+16.4, +7.9) |
+| Shift mode, 100 MHz, setup at SS and hold at FF | slack at least 0 | +480 ps, +8.2 ps | +531 ps, +7.9 ps |
+| Gate enables (clock gating checks), setup at SS and hold at FF | slack at least 0 | +293.1 ps, +105.7 ps | +337.2 ps, +132.4 ps |
+| SRAM clock lead over their launching registers, SS (FF) | 35 ps at SS (release 1.3: 29.2 to 43.7 ps) | 29.7 to 57.4 ps (14.7 to 36.6 ps) | 34.1 to 58.9 ps (17.2 to 35.7 ps) |
+| Gate and buffer delay, transition at the macro clock pins, SS | (recorded; release 1.3: up to 57.8 ps) | 33 to 43 ps and 42 to 44 ps, up to 32.2 ps | 35 to 45 ps and 42 to 48 ps, up to 32.0 ps |
+| Port registers around their mean clock arrival | 30 ps | 16.8 ps | 16.7 ps |
+| Throughput and latency (`frame_cycles`, `latency_cycles`) | 2,025 and 11 cycles | 2,025, 10 | 2,025, 10 |
+| Static IR drop | 3% per rail | 0.47% | 0.44% |
+| SLVT share, utilization of the scan-inserted netlist (project's checks) | 32%, 52% | 7.4%, 49.9% | 5.9%, 50.7% |
+| Placed cells, routed utilization | limit 92,000; `ph-lp` goals 55,500 and 55.5% | 53,387, 54.0% | 54,993, 54.8% |
+| Spares | every placed cell within 20 um of a cluster | 67 clusters, 2,144 spares | 59 clusters, 1,888 spares |
+| Macro placement against `base`, clock pins through their gates | unchanged, all 25 | 13 of 13 unchanged, 25 of 25 | 13 of 13 unchanged, 25 of 25 |
+| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12; 99.3%, 99.5%; 93.3% and 85% | 12 of 12; 99.3%, 99.5%; 93.3% and 90% |
+| Wrong gating designs (`make check-gating-bad`) | both fail | both fail | both fail |
+| Scan chains in shift simulation, four-state reset | all 16 shift, none unknown | 16 of 16, none | 16 of 16, none |
+| Equivalence, crossings, LVS, gate-level simulation, views rebuilt | pass | pass | pass |
+
+![base-lp with its 25 SRAM clock gates and their buffers highlighted beside the macros' clock pins](doc/lp.png)
+
 ![the ten spares of ECO 3 in base-eco3 (highlighted) and their new wires](doc/eco3.png)
 
 On the same builds, `signoff run ... --release` gave SIGNOFF PASS for every revision, with the figures compared to the record (`doc/release.rst`).
@@ -57,7 +83,7 @@ On the same builds, `signoff run ... --release` gave SIGNOFF PASS for every revi
 
 ## Status
 
-Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. Spare cells (ECO 2) in `base-eco2` and `ph-eco2`, and ECO 3 made in metal alone from those spares in `base-eco3` and `ph-eco3` (`flow/eco3.tcl`), each signed off from clean clones. `signoff/pending` is empty.
+Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. Spare cells (ECO 2) in `base-eco2` and `ph-eco2`, and ECO 3 made in metal alone from those spares in `base-eco3` and `ph-eco3` (`flow/eco3.tcl`), each signed off from clean clones. The power revisions `base-lp` and `ph-lp` (release 2.0), a patch on ECO 3 in `eco/` that gates each SRAM port's clock, each laid out afresh in the 1.0 outline with its spare clusters and signed off from a clean clone at 57.92 mW and 58.35 mW against the goal of 70 mW, with the power analysis in the specification (section Power) and the generated power tables. The open-item list is the testbench's `tb/pending`, which holds only the locked line on the fixed testbench; no check is pending.
 
 Open:
 
@@ -71,6 +97,7 @@ Open:
 * ECO 1: a read of `DROPPED` cut after its byte 3 restarts the count and loses its value, as the interface description states. The byte-4 give-up is placed to one ring cycle and fails on designs one cycle early or late. Three mutants of the changed RTL planted by hand survive as unreachable from the ports; the second draw's survivors each have a test or a reason (`doc/verification.rst`). The release 1.1 commit's runs catch 17 of 20 control mutants (85%) in both ECO 1 revisions; in `base-eco1` sign-off set one mutant aside and redrew it, which the run at `bc31b07` (80%) had counted as a survivor.
 * ECO 2: spares are 3.5% and 3.9% of cells, above the expected 1%; the trial of ECO 1 finds spares for 21 and 34 of 37 gates; two own checks were fixed after the clean builds and passed on equal development builds (`doc/release.rst`).
 * ECO 3: the flag's flop is the block's tightest hold path at FF, on its scan path: +7.4 ps into it in `base-eco3` and +5.0 ps out of it in `ph-eco3` (ECO 2: +9.9 and +6.5 ps elsewhere). Bit 16's OR is built from three spares, because the nearest `AO22x1` lay 28 um from the old data's driver. Most spare kinds leave some cell more than 20 um from their nearest spare, up to 34 um in `base-eco3` after the change (specification, section ECO 3). The reference netlists of ECO 3 are synthesized with the operator choices of their root revision, and `ph-eco3`'s proof takes about half of sign-off's default time-out, which its configuration doubles (`tools/README.rst`). Rows of the ECO 2 columns above that its run record does not give are marked as not recorded.
+* Release 2.0: the SRAM clock lead is held more loosely than in release 1.3 (up to 57 ps at SS against 44), and the worst hold into a macro at FF is +10.9 ps in `base-lp` against +14.3 ps in `base-eco3`. `ph-lp`'s size goals are those of `ph` raised by the spares and the ECO logic (55,500 cells and 55.5%, against 52,500 and 54%). A gate held open changes no function, so the testbench cannot see it; the power goal and the table of each macro's power beside its duty catch it. Flops on the free-running tree (3.4 mW), the cell link's free-running registers and the clock tree were not gated further (specification, section Power). The testbench's C++ is now compiled without optimization: a build through make takes about 1.5 minutes instead of 17, and the runs take about four times as long.
 * Control mutants in the `base` revisions: sign-off sets mutant 98 (`bicm_mapper.sv:68`, `coef_valid` stuck at 1) aside in some runs and counts it as a survivor in others, so the recorded runs give 80% to 85% for the same RTL and testbench (`doc/verification.rst`).
 * The netlists, DEF, GDS and SPEF of the hand-off are built by `make views` and named with their checksums in `doc/release.rst`, but are not committed, because committed netlists, GDS and SPEF are outside the project's scope. Sign-off therefore compares only the LEF, Liberty and constraint views with a fresh build.
 * The DRC deck ran on sign-off's default sample of 49 of the die's 242 windows.
@@ -84,7 +111,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1 and ECO 3 revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `4081432` it passed in a clean clone with an empty HOME in 39 minutes, beside two whole sign-off runs; it took 12 minutes on a quiet machine at commit `a4f267e`, before the ECO 3 testbench joined it, and has not been timed on one since.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1, ECO 3 and power revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `4081432` it passed in a clean clone with an empty HOME in 39 minutes, beside two whole sign-off runs; it took 12 minutes on a quiet machine at commit `a4f267e`, before the ECO 3 testbench joined it, and has not been timed on one since.
 
 Other targets:
 
@@ -104,6 +131,12 @@ Other targets:
 | `make spares REV=base-eco3` | the spare report: clusters, reach of each kind, free spares left, the spares that a change used |
 | `make masks REV=base-eco3` | the GDS against its start revision's, layer by layer; fails where a layer other than metal or via differs |
 | `make check-overflow-bad REV=base-eco3` | the overflow run on two wrong flags, which it must fail |
+| `make signoff REV=base-lp` (or `ph-lp`) | the 1.0 start layouts from a clean tree and their comparison with their release, the power revision as a fresh layout with its spares, views, the whole sign-off and the own checks, the gating checks among them |
+| `make check-gated-clocks REV=base-lp`, `make check-gated-clocks-bad` | every macro clock pin of the routed layout through its own port's gate, and the check failing on the ungated `base-eco3` |
+| `make sram-clock REV=base-lp` (any revision) | each macro clock's arrival, lead, gate and buffer delay, transition and path slack at SS and FF |
+| `make check-gating-bad REV=base-lp` | the passthrough run on two wrong gating designs, which it must fail |
+| `make duty DUTY_REV=base-lp` | the duty of every SRAM port in the workload run |
+| `make picture-gates REV=base-lp` | the layout picture with the SRAM clock gates and buffers highlighted |
 | `make check-release REV=base` | a build's views against the checksums of its release |
 
 ## Documents
@@ -114,5 +147,6 @@ Other targets:
 * `doc/design_review.rst`: the review cases and what covers them.
 * `doc/verification.rst`: the testbench, its runs, the mutant survivors and the known gaps.
 * `doc/checks.rst`: the project's own checks.
+* `doc/power_tables.rst`: sign-off's workload power by part, unit and macro with each port's duty, generated by `scripts/power_table.py`.
 * `doc/release.rst`: the release note, with the hand-off files and their checksums.
 * `runs/`: the run table and the records of decisive runs.
