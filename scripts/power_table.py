@@ -364,6 +364,9 @@ def register_clocking(cells, rows):
                 group = "behind a clock gate that synthesis inferred" if driver.startswith("clockgate") \
                     else "behind a clock gate of the RTL"
                 break
+            if driver_master.startswith("TIE"):
+                group = "spare, with the clock tied off"
+                break
             if not driver_master.startswith(("BUF", "CKINV", "INV")) or len(driver_pins.get("A", [])) != 1:
                 raise Failure(f"the clock of flop {instance} passes {driver_master} {driver}")
             net = driver_pins["A"][0]
@@ -378,7 +381,7 @@ def register_clocking(cells, rows):
 
 def clocking_table(runs):
     groups = ["behind a clock gate of the RTL", "behind a clock gate that synthesis inferred",
-              "on the free-running clock tree"]
+              "on the free-running clock tree", "spare, with the clock tied off"]
     header = ["Flops"] + [f"{run['label']} (count, mW)" for run in runs]
     lines = []
     for group in groups:
