@@ -61,3 +61,11 @@ signoff-ph-eco3,3404153,signoff,19.2,0,5.0,,0,11893,54441,make signoff REV=ph-ec
 ci-4081432,4081432,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 39 minutes beside both sign-off runs
 release-base-eco3,3404153,signoff,32.2,0,7.4,,0,11677,52753,signoff --release on the build of signoff-base-eco3: SIGNOFF PASS bicm-base-eco3 with 31 checks; lock and record compared
 release-ph-eco3,3404153,signoff,19.2,0,5.0,,0,11893,54441,signoff --release on the build of signoff-ph-eco3: SIGNOFF PASS bicm-ph-eco3 with 31 checks; lock and record compared
+lay-lp1,364d28f,signoff,36.2,0,3.5,,0,11523,51545,first development layouts of base-lp and ph-lp: gates hung once on the tree with a delay guess of 70 ps and macro pins leading by 13 to 44 ps at SS; no spare stage yet; base-lp signoff passed every check but rebuilt and record at 57.913 mW (ph-lp 58.397 mW)
+power-base-eco3,66d4468,signoff,,,,,,,,signoff --only power on a development build of base-eco3 that check-release found equal to release 1.3 in all 13 files: 125.692 mW as recorded; the source of the release 1.3 power tables
+power-ph-eco3,66d4468,signoff,,,,,,,,signoff --only power on a development build of ph-eco3 that check-release found equal to release 1.3 in all 13 files: 126.850 mW as recorded
+duty-lp,39b40cc,bench,,,,,,,,make duty on base-eco3 ph-eco3 base-lp and ph-lp: workload BENCH PASS in 31748 cycles; the four duty files byte for byte equal; parity store read 11.31% written 4.68%; frame store 1.46% to 3.35%; state memory 0.15%
+lay-lp3,dd0c0a6,signoff,24.7,0,8.2,,0,11747,53387,development builds at the layout settings of release 2.0 (gates hung again where later gates made them late; spare stage on the routed layout): base-lp all checks passed but record; ph-lp failed only its size goals of ph (54993 cells and 54.82%) and record; views committed from these builds
+signoff-base-lp,7eb076f,signoff,24.7,0,8.2,,0,11747,53387,make signoff REV=base-lp from a clean clone with the lock reachable in 39 min 48 s: base equal to release 1.0; SIGNOFF PASS with 30 checks and --record; 57.92 mW; project checks and gating checks passed; a first clone's sign-off run had been killed for memory with four sign-off runs side by side
+signoff-ph-lp,7eb076f,signoff,29.3,0,7.9,,0,11925,54993,make signoff REV=ph-lp from a clean clone with the lock reachable in 47 min 4 s: base and ph equal to release 1.0; SIGNOFF PASS with 30 checks and --record; 58.35 mW; project checks and gating checks passed
+rebuild-base-eco3,7eb076f,signoff,32.2,0,7.4,,0,11677,52753,make signoff REV=base-eco3 from a clean clone to its end in 58 min 21 s with the faster testbench build: SIGNOFF PASS with 31 checks (record compared); base and base-eco2 and base-eco3 equal their releases; every project check and wrong design failed or passed as required
