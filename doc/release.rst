@@ -6,7 +6,7 @@ Release 2.0
 
 Release 2.0 recovers power: ``base-lp`` and ``ph-lp`` keep the function of ECO 3 and gate the clock of each SRAM port by that port's access enable (specification, section Power). They are new layouts in the outline of ``base`` and ``ph``, with the same pins, pin order and macro places, and carry the spare clusters of ECO 2. ``ID`` reads as in release 1.3. At the workload the block draws 57.92 mW (``base-lp``) and 58.35 mW (``ph-lp``), against 125.69 mW and 126.85 mW in release 1.3, with the specification's 3 mW for each SRAM included. Releases 1.0 to 1.3 stay as they are and buildable.
 
-Release 2.0 is built from commit ``7eb076f``. ``make signoff REV=base-lp`` and ``REV=ph-lp`` in clean clones, with ``--record``, gave SIGNOFF PASS with 30 checks in both modes, the frozen check of the outline, the power goal of 70 mW and every other goal included, and the project's own checks passed in the same make runs (runs signoff-base-lp and signoff-ph-lp). ``signoff run ... --release`` on the same builds gave RELEASE_VERDICTS (runs release-base-lp and release-ph-lp). Each make run first built the 1.0 layouts it starts from, ``base`` (and ``ph`` for ``ph-lp``), which equal their released checksums in all 13 files, then the power revision as a fresh layout from synthesis. The macros stand at the places of ``base`` (``make check-macros``), every SRAM clock pin is driven through its own port's gate (``make check-gated-clocks``, which fails on the ungated clocks of ``base-eco3``), and the testbench fails on both wrong gating designs (``make check-gating-bad``). The views of both clean builds equal those committed under ``views/``.
+Release 2.0 is built from commit ``7eb076f``. ``make signoff REV=base-lp`` and ``REV=ph-lp`` in clean clones, with ``--record``, gave SIGNOFF PASS with 30 checks in both modes, the frozen check of the outline, the power goal of 70 mW and every other goal included, and the project's own checks passed in the same make runs (runs signoff-base-lp and signoff-ph-lp). ``signoff run ... --release`` on the same builds gave SIGNOFF PASS with 31 checks for both, the lock and the record compared (runs release-base-lp and release-ph-lp). Each make run first built the 1.0 layouts it starts from, ``base`` (and ``ph`` for ``ph-lp``), which equal their released checksums in all 13 files, then the power revision as a fresh layout from synthesis. The macros stand at the places of ``base`` (``make check-macros``), every SRAM clock pin is driven through its own port's gate (``make check-gated-clocks``, which fails on the ungated clocks of ``base-eco3``), and the testbench fails on both wrong gating designs (``make check-gating-bad``). The views of both clean builds equal those committed under ``views/``.
 
 The four verdicts:
 
@@ -20,9 +20,9 @@ The four verdicts:
    * - ``make signoff REV=ph-lp``, with ``--record`` (signoff-ph-lp)
      - SIGNOFF PASS bicm-ph-lp, 30 checks; the project's checks passed
    * - ``signoff run ... --release`` on the ``base-lp`` build (release-base-lp)
-     - RELEASE_BASE
+     - SIGNOFF PASS bicm-base-lp, 31 checks
    * - ``signoff run ... --release`` on the ``ph-lp`` build (release-ph-lp)
-     - RELEASE_PH
+     - SIGNOFF PASS bicm-ph-lp, 31 checks
 
 Hand-off files
 ~~~~~~~~~~~~~~
@@ -66,7 +66,7 @@ Open items
 
 Every open item of release 1.3 that concerns the function stands for 2.0 as well. The power revisions add these:
 
-* The SRAM clock lead is held more loosely than in release 1.3: 29.7 to 57.4 ps at SS in ``base-lp`` and 34.1 to 58.9 ps in ``ph-lp``, against 29.2 to 43.7 ps in ``base-eco3``. The tree's levels lie some 40 ps apart, and a gate is hung late only where no net gives the lead, so several pins lead by more. The worst hold into a macro at FF is 14.9 ps or more, and every path meets timing at every corner.
+* The SRAM clock lead is held more loosely than in release 1.3: 29.7 to 57.4 ps at SS in ``base-lp`` and 34.1 to 58.9 ps in ``ph-lp``, against 29.2 to 43.7 ps in ``base-eco3``. The tree's levels lie some 40 ps apart, and a gate is hung late only where no net gives the lead, so several pins lead by more. The worst hold into a macro at FF is +10.9 ps in ``base-lp`` (``base-eco3``: +14.3 ps) and +14.9 ps in ``ph-lp`` (``ph-eco3``: +12.8 ps), and every path meets timing at every corner.
 * ``ph-lp``'s size goals are those of ``ph`` raised by its spare clusters and the logic of ECO 1 and ECO 3 (55,500 placed cells and 55.5% of the core, against 52,500 and 54%). It has 54,993 placed cells and 54.8%. The specification's cell ceiling and the project's utilization check of the scan-inserted netlist are unchanged, and pass.
 * The enables of the gates are judged by function alone in the testbench. A gate held open changes no function and is caught only by the power goal and the table of each macro's power beside its duty (verification, section Power revisions).
 * Hold at FF stays the block's tightest margin: +8.2 ps in ``base-lp`` (on a ring input register) and +7.9 ps in ``ph-lp`` (on a scan path), against +7.4 and +5.0 ps in release 1.3.

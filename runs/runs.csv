@@ -69,3 +69,5 @@ lay-lp3,dd0c0a6,signoff,24.7,0,8.2,,0,11747,53387,development builds at the layo
 signoff-base-lp,7eb076f,signoff,24.7,0,8.2,,0,11747,53387,make signoff REV=base-lp from a clean clone with the lock reachable in 39 min 48 s: base equal to release 1.0; SIGNOFF PASS with 30 checks and --record; 57.92 mW; project checks and gating checks passed; a first clone's sign-off run had been killed for memory with four sign-off runs side by side
 signoff-ph-lp,7eb076f,signoff,29.3,0,7.9,,0,11925,54993,make signoff REV=ph-lp from a clean clone with the lock reachable in 47 min 4 s: base and ph equal to release 1.0; SIGNOFF PASS with 30 checks and --record; 58.35 mW; project checks and gating checks passed
 rebuild-base-eco3,7eb076f,signoff,32.2,0,7.4,,0,11677,52753,make signoff REV=base-eco3 from a clean clone to its end in 58 min 21 s with the faster testbench build: SIGNOFF PASS with 31 checks (record compared); base and base-eco2 and base-eco3 equal their releases; every project check and wrong design failed or passed as required
+release-base-lp,7eb076f,signoff,24.7,0,8.2,,0,11747,53387,signoff --release on the build of signoff-base-lp: SIGNOFF PASS bicm-base-lp with 31 checks; lock and record compared
+release-ph-lp,7eb076f,signoff,29.3,0,7.9,,0,11925,54993,signoff --release on the build of signoff-ph-lp: SIGNOFF PASS bicm-ph-lp with 31 checks; lock and record compared

@@ -19,7 +19,7 @@ Sign-off run base-lp: the SRAM clocks gated in a fresh layout of ECO 3's base fu
   sram_clock: 25 clock pins of 13 macros, ss corner, leads 29.7 to 57.4 ps
   sram_clock: 25 clock pins of 13 macros, ff corner, leads 14.7 to 36.6 ps
   check-gating-bad: the passthrough run fails on a late write gate of the frame store and on a parity read gate that the write enable opens, as it must
-  (--release) RELEASE_LINE
+  (--release) SIGNOFF PASS bicm-base-lp: 31 passed; not applicable: antenna, levels, faults
 
 A first make run of the same commit lost its sign-off run to the kernel's memory limit after the slack check, with four sign-off runs side by side on the machine. That clone was removed, the ``ph-eco3`` make run was stopped to free memory, and the make run above was made from a new clone. The views of this build equal those committed under ``views/base-lp/``, which came from a development build of the same layout settings.
 
@@ -98,7 +98,7 @@ The clock pins' energy scales with the duty (2.85 mW a pin ungated), and what is
 Macro clocks
 ------------
 
-Each of the 25 gates is hung on the register tree so that its macro pin leads the registers that launch its inputs, through the gate and a ``BUFx12f`` beside the pin. ``make sram-clock`` reads the routed layout one corner a session, with extracted parasitics, against the released ``base-eco3`` layout (same report on the clean clone of its rebuild). Times in ps:
+Each of the 25 gates is hung on the register tree so that its macro pin leads the registers that launch its inputs, through the gate and a ``BUFx12f`` beside the pin. ``make sram-clock`` reads the routed layout one corner a session, with extracted parasitics, against the released ``base-eco3`` layout (the same report on the clean rebuild of release 1.3, run rebuild-base-eco3). Times in ps:
 
 .. list-table::
    :header-rows: 1

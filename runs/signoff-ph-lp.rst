@@ -20,7 +20,7 @@ Sign-off run ph-lp: the SRAM clocks gated in a fresh layout of ECO 3's phase-hop
   sram_clock: 25 clock pins of 13 macros, ss corner, leads 34.1 to 58.9 ps
   sram_clock: 25 clock pins of 13 macros, ff corner, leads 17.2 to 35.7 ps
   check-gating-bad: the passthrough run fails on a late write gate of the frame store and on a parity read gate that the write enable opens, as it must
-  (--release) RELEASE_LINE
+  (--release) SIGNOFF PASS bicm-ph-lp: 31 passed; not applicable: antenna, levels, faults
 
 The views of this build equal those committed under ``views/ph-lp/``, which came from a development build of the same layout settings.
 
@@ -99,7 +99,7 @@ The clock pins' energy scales with the duty (2.85 mW a pin ungated), and what is
 Macro clocks
 ------------
 
-Each of the 25 gates is hung on the register tree so that its macro pin leads the registers that launch its inputs, through the gate and a ``BUFx12f`` beside the pin. ``make sram-clock`` reads the routed layout one corner a session, with extracted parasitics, against the released ``ph-eco3`` layout (same report on the clean clone of its rebuild). Times in ps:
+Each of the 25 gates is hung on the register tree so that its macro pin leads the registers that launch its inputs, through the gate and a ``BUFx12f`` beside the pin. ``make sram-clock`` reads the routed layout one corner a session, with extracted parasitics, against the released ``ph-eco3`` layout (the same report on a development build that equals release 1.3 in all 13 files). Times in ps:
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +110,9 @@ Each of the 25 gates is hung on the register tree so that its macro pin leads th
      - ``ph-eco3`` FF
      - ``ph-lp`` FF
    * - Lead of the 25 pins over their launching registers
-     - PHE_SS_LEAD
+     - 27.0 to 46.9
      - 34.1 to 58.9
-     - PHE_FF_LEAD
+     - 4.9 to 25.3
      - 17.2 to 35.7
    * - Gate delay, buffer delay
      - none
@@ -120,19 +120,19 @@ Each of the 25 gates is hung on the register tree so that its macro pin leads th
      - none
      - 17.2 to 21.1, 19.3 to 21.4
    * - Largest transition at a macro clock pin
-     - PHE_SS_SLEW
+     - 58.2
      - 32.0
-     - PHE_FF_SLEW
+     - 30.2
      - 16.8
    * - Worst setup, hold into the macros
-     - PHE_SS_IN
+     - +219.5, +86.5
      - +174.4, +86.6
-     - PHE_FF_IN
+     - +538.5, +12.8
      - +504.6, +14.9
    * - Worst setup, hold out of the macros
-     - PHE_SS_OUT
+     - +66.9, +111.5
      - +49.0, +82.5
-     - PHE_FF_OUT
+     - +342.1, +148.3
      - +335.0, +131.5
    * - Worst setup, hold of the gates' enables
      - none
@@ -140,7 +140,7 @@ Each of the 25 gates is hung on the register tree so that its macro pin leads th
      - none
      - +645.9, +132.4
 
-The lead is held more loosely than in release 1.3, because the tree's levels lie some 40 ps apart and a gate is hung late only where no net gives the lead. PHE_HOLD_SENTENCE Every path meets timing.
+The lead is held more loosely than in release 1.3 at SS and more tightly at FF, because the tree's levels lie some 40 ps apart and a gate is hung late only where no net gives the lead. The worst hold into a macro at FF rises from +12.8 to +14.9 ps. Every path meets timing.
 
 Timing and layout
 -----------------
