@@ -754,7 +754,7 @@ Sign-off gives the block's power on the workload run (``workload``, 16QAM blocks
      - 125.69
      - 126.85
 
-The SRAMs take 112 mW of the 126. Their views charge 1.345 pJ on every rising and every falling edge of each clock pin, enabled or not, which is 2.85 mW a pin at 943 ps: 5.71 mW for each two-port macro, with its read and write clocks, and 2.85 mW for the state memory. By unit, the frame store's six macros take 35.0 mW and the parity store's six 35.1 mW, and the state memory 3.0 mW. The logic of every unit together takes 13.6 mW. Of that, 5.6 mW (5.6 mW in ``ph-eco3``, 6.1 mW) is the clock tree and the repair buffers at the top level, 2.1 mW (2.9 mW) the precoder, 1.3 mW the LDPC encoder, 1.3 mW the mapper, 1.1 mW the frame store's logic and the rest under 0.4 mW a unit. Cells that synthesis named by number are given the unit that their outputs feed, so the figures by unit are estimates within about 1 mW.
+The SRAMs take 112 mW of the 126. Their views charge 1.345 pJ on every rising and every falling edge of each clock pin, enabled or not, which is 2.85 mW a pin at 943 ps: 5.71 mW for each two-port macro, with its read and write clocks, and 2.85 mW for the state memory. By unit, the frame store's six macros take 35.0 mW and the parity store's six 35.1 mW, and the state memory 3.0 mW. The logic of every unit together takes 13.6 mW. Of that, 5.6 mW (6.1 mW in ``ph-eco3``) is the clock tree and the repair buffers at the top level, 2.1 mW (2.9 mW) the precoder, 1.3 mW the LDPC encoder, 1.3 mW the mapper, 1.2 mW the pass-through and other top-level logic, 1.1 mW the frame store's logic and the rest under 0.4 mW a unit. Cells that synthesis named by number are given the unit that their outputs feed, so the figures by unit are estimates within about 1 mW.
 
 Each SRAM port acts only in the cycles in which its enable is high. The duty below was counted at the wrappers by a probe bound into the testbench's ``workload`` run (``make duty``, 31,748 cycles with the 84 reset cycles), and is the same in both revisions and in the power revisions, whose function is that of ECO 3.
 
