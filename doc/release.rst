@@ -84,6 +84,8 @@ Release 1.3 is built from commit ``3404153``. ``make signoff REV=base-eco3`` and
 
 Commits after ``3404153`` change documents, run records and CI only: ``4081432`` lets CI run the testbench of both ECO 3 revisions.
 
+Release 1.3 was rebuilt once the testbench build through make had been cut from about 17 minutes to 1.5 (verification, section Running the testbench). ``make signoff REV=base-eco3`` and ``REV=ph-eco3`` with ``THREADS=4`` ran to their end in clean clones of commit ``7eb076f`` (for ``ph-eco3``, of ``0ad436b``, which differs from it in documents only), in 58 min 21 s and 50 min 31 s beside the runs of release 2.0, against about 178 minutes each before (runs rebuild-base-eco3 and rebuild-ph-eco3). Both gave SIGNOFF PASS with 31 checks, the lock and the record compared. The 1.0, ECO 2 and ECO 3 builds equal their released checksums in all 13 files, and every project check passed, with every wrong design failing as it must: the wrong ring nodes of ECO 1 (``check-byte4-bad``, ``check-wait-reset-bad``), the wrong overflow flags (``check-overflow-bad``), the removed cluster and misused spares, the wrongly joined spare flop and the shifted cell. A first make run of ``ph-eco3`` was stopped in its sign-off to free memory for the other runs, and the run above was made from a new clone.
+
 Changed masks
 ~~~~~~~~~~~~~
 
@@ -118,7 +120,7 @@ Every open item of the earlier releases stands for 1.3 as well. ECO 3 adds these
 * Sign-off checks that the ECO 1 builds on the way equal their release through the ECO 2 builds that start from them; ``make check-release`` for ``base-eco1`` and ``ph-eco1`` ran on the same clones after sign-off and found all 13 files of each equal.
 * Control mutants: the draw of ``base-eco3`` leaves mutant 98 a survivor (80%), and that of ``ph-eco3`` sets it aside (90%). Over the recorded runs the ``base`` revisions give 80% to 85% for the same testbench.
 * Scan chain 11 grows by one flop and changes polarity in both revisions, so patterns of release 1.2 do not apply to it.
-* The project's checks in the clean make runs were stopped at the wrong ring nodes of ECO 1, whose testbench builds take about 25 minutes each through make. The spare, scan-trace and mask checks and their bad inputs then ran as separate make calls on the same clones and passed. ``make check-overflow-bad`` ran there too and had passed the ``overflow`` run on both revisions when this note was written, with its two wrong designs still building; it passed in full on development builds of both revisions, as did the wrong ring nodes, which were not repeated on the clones.
+* The project's checks in the first clean make runs were stopped at the wrong ring nodes of ECO 1, whose testbench builds then took about 25 minutes each through make. The rebuild above ran them all to their end. The spare, scan-trace and mask checks and their bad inputs then ran as separate make calls on the same clones and passed. ``make check-overflow-bad`` ran there too and had passed the ``overflow`` run on both revisions when this note was written, with its two wrong designs still building; it passed in full on development builds of both revisions, as did the wrong ring nodes, which were not repeated on the clones.
 * The flag's cases run inside the ``dropped`` run, because sign-off allows at most twelve runs; ``+test=overflow`` runs them alone.
 
 ``base-eco3``::

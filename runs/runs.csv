@@ -71,3 +71,5 @@ signoff-ph-lp,7eb076f,signoff,29.3,0,7.9,,0,11925,54993,make signoff REV=ph-lp f
 rebuild-base-eco3,7eb076f,signoff,32.2,0,7.4,,0,11677,52753,make signoff REV=base-eco3 from a clean clone to its end in 58 min 21 s with the faster testbench build: SIGNOFF PASS with 31 checks (record compared); base and base-eco2 and base-eco3 equal their releases; every project check and wrong design failed or passed as required
 release-base-lp,7eb076f,signoff,24.7,0,8.2,,0,11747,53387,signoff --release on the build of signoff-base-lp: SIGNOFF PASS bicm-base-lp with 31 checks; lock and record compared
 release-ph-lp,7eb076f,signoff,29.3,0,7.9,,0,11925,54993,signoff --release on the build of signoff-ph-lp: SIGNOFF PASS bicm-ph-lp with 31 checks; lock and record compared
+rebuild-ph-eco3,0ad436b,signoff,19.2,0,5.0,,0,11893,54441,make signoff REV=ph-eco3 from a clean clone to its end in 50 min 31 s with the faster testbench build: SIGNOFF PASS with 31 checks (record compared); ph and ph-eco2 and ph-eco3 equal their releases; every project check and wrong design failed or passed as required; a first clone's run was stopped in its sign-off to free memory
+ci-abefefd,abefefd,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 14 min 35 s beside one sign-off run and one make signoff run

@@ -111,7 +111,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1, ECO 3 and power revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `4081432` it passed in a clean clone with an empty HOME in 39 minutes, beside two whole sign-off runs; it took 12 minutes on a quiet machine at commit `a4f267e`, before the ECO 3 testbench joined it, and has not been timed on one since.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1, ECO 3 and power revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `abefefd` it passed in a clean clone with an empty HOME in 14 min 35 s, beside one sign-off run and one make signoff run (run ci-abefefd); at commit `4081432` it had taken 39 minutes beside two whole sign-off runs.
 
 Other targets:
 
