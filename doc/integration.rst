@@ -261,4 +261,25 @@ Each layout is new, in the outline of its 1.0 revision, so every cell and wire m
 
 In shift mode scan enable opens every gate, as it opens the block's other clock gates, so the macros are clocked in every shift cycle as in release 1.3. Their contents are not kept through a scan test in any revision. In capture the gates follow the access enables, as in functional mode.
 
-The workload power falls from 125.7 mW and 126.9 mW in release 1.3 to the figures below, with the specification's 3 mW for each SRAM included. Budget the chip's grid and its drop for the lower figure only where the workload is like the specification's. A block that writes the frame store and the parity store in every cycle would draw up to the release 1.3 figure.
+The workload power falls from 125.7 mW and 126.9 mW in release 1.3 to the figures below, with the specification's 3 mW for each SRAM included. Budget the chip's grid and its drop for the lower figure only where the workload is like the specification's. A block that reads and writes every SRAM in every cycle would draw up to the release 1.3 figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base-lp``
+     - ``ph-lp``
+   * - Power at the workload
+     - 57.92 mW
+     - 58.35 mW
+   * - SRAMs, Liberty power and 3 mW each
+     - 44.22 mW
+     - 44.21 mW
+   * - Static drop, worst rail
+     - 0.47%
+     - 0.44%
+   * - Worst setup at SS, hold at FF
+     - +24.7 ps, +8.2 ps
+     - +29.3 ps, +7.9 ps
+
+The figures come from the clean sign-off runs signoff-base-lp and signoff-ph-lp. The port budgets and the clock arrival at the port registers are those of every other revision (16.8 ps and 16.7 ps from their mean, against a window of 30 ps).
