@@ -9,7 +9,7 @@ EQUIVALENCE_TOOL = eqcheck
 # Synthesis: netlist and reports into $(SYNTH_DIR)
 define synthesize
 	@SYNTH_TOP=bicm SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
-	SYNTH_SDC=constraints/bicm_func.sdc SYNTH_FILES="$(RTL_FILES)" SYNTH_LIKE=$(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/choices.txt) \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIKE=$(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/choices.txt) \
 	$(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|^synth:" $(SYNTH_DIR)/synth.log
@@ -18,18 +18,25 @@ endef
 # Layout: the open flow, with the layout tool in place of OpenROAD
 # The flow's own synthesis is skipped by handing it the netlist, and each step is called by its do- target, so that make
 # here decides what is out of date.
-# The tree builder's skew bound and inverter ban are options of this layout tool alone, so they are given here.
-LAYOUT_CTS_ARGS = -max_skew 30 -no_inverters
+# The tree builder's skew bound and inverter ban are options of this layout tool alone, so they are given here. A
+# revision may have options of its own (LAYOUT_CTS_ARGS.rev). A revision with a core period of its own gives the flow
+# its constraints at that period, which the tree hook reads again once the tree stands.
+LAYOUT_CTS_ARGS = $(or $(LAYOUT_CTS_ARGS.$(REV)),-max_skew 30 -no_inverters)
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=$(REV) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/bicm.v) \
-	CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+	CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+	$(if $(CORE_PERIOD.$(REV)),SDC_FILE=$(abspath $(FUNC_SDC)) CLOCK_TREE_SDC=$(abspath $(FUNC_SDC)))
 
 # Wiring check of an ECO after its incremental route
 # The layout tool checks the routed wiring for opens by its own command, which the tool-neutral ECO scripts source.
 ROUTE_CHECK_TCL = $(CURDIR)/tools/route_check.tcl
+
+# Split of each failing path into clock skew, setup, launch, logic and wire, by the layout tool's own report, which the
+# tool-neutral endpoint script sources
+ENDPOINTS_PARTS_TCL = $(CURDIR)/tools/failing_paths.tcl
 
 # Layout tool on one script, for the checks, the netlist writer and the hand-off views
 LAYOUT_SCRIPT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
