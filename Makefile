@@ -10,6 +10,12 @@ REPORTS = $(LAYOUT_DIR)/reports/asap7/bicm/$(REV)
 STAMPS = $(BUILD)/stamps/$(REV)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Constraints of the revision: the released ones, or for a revision with a core period of its own (scripts/eco.mk) a
+# copy at that period under the build folder
+CONSTRAINTS_DIR = $(if $(CORE_PERIOD.$(REV)),$(BUILD)/constraints-$(REV),constraints)
+FUNC_SDC = $(CONSTRAINTS_DIR)/bicm_func.sdc
+SHIFT_SDC = $(CONSTRAINTS_DIR)/bicm_shift.sdc
+
 include tools/tools.mk
 include scripts/eco.mk
 
@@ -35,10 +41,40 @@ settings = { awk '/^\# Floorplan$$/ { exit } { print }' flow/config.mk; \
 	| awk '!/^[A-Z0-9_]+\.[a-z0-9-]+ *=/ || /^[A-Z0-9_]+\.$(REV) *=/'
 FORCE:
 
+# Constraints at the revision's own core period
+# The core clock and each bound of one core cycle take the period; everything else is the released constraints'.
+ifneq ($(CORE_PERIOD.$(REV)),)
+$(STAMPS)/period: FORCE
+	$(call stamp,scripts/period_sdc.py,echo $(CORE_PERIOD.$(REV)))
+$(FUNC_SDC): constraints/bicm_func.sdc $(STAMPS)/period
+	@mkdir -p $(dir $@)
+	python3 scripts/period_sdc.py --source $< --output $@ --revision $(REV) --released $(RELEASED_CORE_PERIOD) \
+		--period $(CORE_PERIOD.$(REV)) --clocks 1 --bounds 3
+$(SHIFT_SDC): constraints/bicm_shift.sdc $(STAMPS)/period
+	@mkdir -p $(dir $@)
+	python3 scripts/period_sdc.py --source $< --output $@ --revision $(REV) --released $(RELEASED_CORE_PERIOD) \
+		--period $(CORE_PERIOD.$(REV)) --clocks 0 --bounds 3
+$(STAMPS)/synth $(STAMPS)/floorplan $(STAMPS)/globalplace $(STAMPS)/cts: $(FUNC_SDC) $(SHIFT_SDC)
+endif
+.PHONY: constraints check-period-bad
+constraints: $(FUNC_SDC) $(SHIFT_SDC)
+
+# The copy must fail on released constraints that bound a crossing at another time than the period
+check-period-bad:
+	@mkdir -p $(BUILD)
+	sed -f tests/cases/period_bound_bad.sed constraints/bicm_func.sdc > $(BUILD)/period_bad.sdc
+	@! cmp -s constraints/bicm_func.sdc $(BUILD)/period_bad.sdc || { echo "$@: the damage matched nothing"; exit 1; }
+	@if python3 scripts/period_sdc.py --source $(BUILD)/period_bad.sdc --output $(BUILD)/period_bad_out.sdc \
+		--revision bad --released $(RELEASED_CORE_PERIOD) --period 833 --clocks 1 --bounds 3 > $(BUILD)/period_bad.log 2>&1; \
+		then echo "$@: the copy passed a bound that is not one core period"; exit 1; fi
+	grep -E "^period_sdc: FAIL .*period_bad.sdc:[0-9]+ bounds a path at 900, not at the released period of 943 ps" \
+		$(BUILD)/period_bad.log
+	@echo "$@: the copy fails on a bound at another time than the core period, as it must"
+
 # Synthesis
 synth: $(SYNTH_DIR)/bicm.v
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/bicm_func.sdc $(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/bicm.v),true)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/bicm.v),true)
 $(SYNTH_DIR)/bicm.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) source files"
@@ -48,20 +84,20 @@ $(SYNTH_DIR)/bicm.v: $(STAMPS)/synth
 floorplan: $(RESULTS)/2_floorplan.odb
 FLOORPLAN_SCRIPTS = flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/place_regions.tcl flow/pdn.tcl
 $(STAMPS)/floorplan: $(SYNTH_DIR)/bicm.v FORCE
-	$(call stamp,$(SYNTH_DIR)/bicm.v constraints/bicm_func.sdc $(FLOORPLAN_SCRIPTS),$(call settings,Floorplan,Global placement))
+	$(call stamp,$(SYNTH_DIR)/bicm.v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(call settings,Floorplan,Global placement))
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/bicm.v $(RESULTS)/1_2_yosys.v
-	cp constraints/bicm_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT) do-1_synth do-floorplan
 
 # Global placement with scan stitched, and the checks that CI holds it to
 globalplace: $(RESULTS)/3_3_place_gp.odb
 $(STAMPS)/globalplace: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(RESULTS)/2_floorplan.odb constraints/bicm_shift.sdc flow/scan_stitch.tcl flow/global_place_post.tcl flow/check_place.tcl,$(call settings,Global placement,Detailed placement))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(SHIFT_SDC) flow/scan_stitch.tcl flow/global_place_post.tcl flow/check_place.tcl,$(call settings,Global placement,Detailed placement))
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/globalplace
 	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	CHECK_DB=$@ CHECK_SDC="constraints/bicm_func.sdc constraints/bicm_shift.sdc" CHECK_REPORTS=$(REPORTS) \
+	CHECK_DB=$@ CHECK_SDC="$(FUNC_SDC) $(SHIFT_SDC)" CHECK_REPORTS=$(REPORTS) \
 		$(LAYOUT_SCRIPT) flow/check_place.tcl
 
 # Repair and detailed placement
@@ -74,9 +110,9 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 # Clock tree, with the SRAMs hung on the register tree and timing repaired at both corners
 cts: $(RESULTS)/4_cts.odb
 CTS_SCRIPTS = flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_tree_sram.tcl flow/clock_tree_gates.tcl \
-	constraints/bicm_func.sdc
+	$(FUNC_SDC)
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),$(call settings,Clock tree,Global route))
+	$(call stamp,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),$(if $(LAYOUT_CTS_ARGS.$(REV)),{ $(call settings,Clock tree,Global route); echo '$(LAYOUT_CTS_ARGS)'; },$(call settings,Clock tree,Global route)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(LAYOUT) do-4_1_cts do-4_cts
 	@grep -E "^clock:" $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/4_1_cts.log
@@ -139,7 +175,7 @@ $(VIEWS_DIR)/bicm.lef $(VIEWS_DIR)/bicm.v $(VIEWS_DIR)/bicm_pg.v $(VIEWS_DIR)/bi
 	@python3 scripts/gds_clear_dates.py $(RESULTS)/6_final.gds $(VIEWS_DIR)/bicm.gds
 
 # Constraints of the timing models
-$(VIEWS_DIR)/timing_model.sdc: constraints/bicm_func.sdc
+$(VIEWS_DIR)/timing_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	sed '/^set_driving_cell /d' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "views: $@ still sets a driving cell"; exit 1; }
@@ -151,7 +187,7 @@ $(VIEWS_DIR)/bicm_%.lib $(VIEWS_DIR)/bicm_%.spef: $(RESULTS)/6_final.gds $(VIEWS
 		$(call views_run,$(VIEWS_DIR)/$*.log)
 	@$(call view_header,$(VIEWS_DIR)/bicm_$*.lib,/* $(views_note)$(comma) $(corner_name.$*). */)
 
-$(VIEWS_DIR)/bicm_%.sdc: constraints/bicm_%.sdc $(VIEWS_DIR)/bicm_ss.spef flow/views.tcl
+$(VIEWS_DIR)/bicm_%.sdc: $(CONSTRAINTS_DIR)/bicm_%.sdc $(VIEWS_DIR)/bicm_ss.spef flow/views.tcl
 	@echo "views: constraints of $(REV), mode $*"
 	@VIEWS_STEP=sdc VIEWS_MODE=$* VIEWS_LIBS="$(call corner_libs,SS)" VIEWS_SPEF=$(VIEWS_DIR)/bicm_ss.spef VIEWS_SDC=$< \
 		$(call views_run,$(VIEWS_DIR)/sdc_$*.log)
@@ -180,6 +216,7 @@ views-commit: $(VIEWS_DIR)/MANIFEST.sha256
 # is a fresh layout: its 1.0 start layouts are built first and compared with their release, and its macro placement is
 # compared with the routed base layout.
 SIGNOFF_VARS = -D rev=$(REV) -D build=$(BUILD)
+SIGNOFF_CONFIG = $(call signoff_config,$(REV))
 SIGNOFF_ARGS ?=
 SIGNOFF_START = $(or $(ECO_START.$(REV)),$(REV))
 SIGNOFF_ROOT = $(call eco_root,$(REV))
@@ -192,7 +229,7 @@ signoff:
 	status=0; \
 	$(if $(ECO_START.$(REV)),$(foreach rev,$(SIGNOFF_RELEASED),$(MAKE) --no-print-directory check-release BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS) || status=1;)) \
 	$(if $(POWER_START.$(REV)),$(foreach rev,$(SIGNOFF_BEFORE),$(MAKE) --no-print-directory check-release BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS) || status=1;)) \
-	signoff run signoff/bicm.toml $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) REV=$(SIGNOFF_ROOT) THREADS=$(THREADS) || status=1; \
 	$(if $(filter ph $(POWER_REVS),$(REV)),$(MAKE) --no-print-directory check-macros BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) \
@@ -223,8 +260,8 @@ check-release-bad: $(VIEWS_DIR)/MANIFEST.sha256
 
 # Placed timing at the slow corner
 timing: $(REPORTS)/placed_timing.rpt
-$(REPORTS)/placed_timing.rpt: $(RESULTS)/3_place.odb flow/report_timing.tcl constraints/bicm_func.sdc
-	TIMING_DB=$< TIMING_SDC=constraints/bicm_func.sdc TIMING_REPORT=$@ FLOW_HOME=$(FLOW_HOME) \
+$(REPORTS)/placed_timing.rpt: $(RESULTS)/3_place.odb flow/report_timing.tcl $(FUNC_SDC)
+	TIMING_DB=$< TIMING_SDC=$(FUNC_SDC) TIMING_REPORT=$@ FLOW_HOME=$(FLOW_HOME) \
 		$(LAYOUT_SCRIPT) flow/report_timing.tcl
 
 # Layout and netlist for the tools that cannot read the database
@@ -302,7 +339,7 @@ check-reference-bad: reference
 
 # Sign-off's early run on the placed layout
 early: $(RESULTS)/3_place.def
-	signoff run signoff/bicm.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $<
 
 # Layout picture for the documents
 PICTURE = doc/layout.png
@@ -332,7 +369,8 @@ include scripts/checks.mk
 include scripts/eco_bad.mk
 include scripts/masks.mk
 include scripts/power.mk
-ci: ci-tables ci-generated ci-model ci-model-eco1 ci-model-eco3 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-sources-base-eco3 ci-sources-ph-eco3 ci-sources-base-lp ci-sources-ph-lp ci-layout
+include scripts/grade.mk
+ci: ci-tables ci-generated ci-model ci-model-eco1 ci-model-eco3 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-sources-base-eco3 ci-sources-ph-eco3 ci-sources-base-lp ci-sources-ph-lp ci-sources-base-fast ci-sources-ph-fast check-period-bad ci-layout
 ci-layout: globalplace check-place-bad equivalence check-reference-bad check-floorplan check-floorplan-bad early
 
 clean:

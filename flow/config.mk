@@ -69,6 +69,8 @@ PRECODER_DENSITY.base = 45
 PRECODER_DENSITY.ph = 80
 PRECODER_DENSITY.base-lp = 45
 PRECODER_DENSITY.ph-lp = 80
+PRECODER_DENSITY.base-fast = 45
+PRECODER_DENSITY.ph-fast = 80
 export PRECODER_DENSITY = $(PRECODER_DENSITY.$(FLOW_VARIANT))
 
 # Taps and power grid
@@ -95,6 +97,8 @@ export SRAM_CLOCK_LEAD = 35
 # The power revisions gate each SRAM port's clock in the RTL, and the hooks hang each gate, not its macro, on the tree.
 SRAM_CLOCK_GATES.base-lp = 1
 SRAM_CLOCK_GATES.ph-lp = 1
+SRAM_CLOCK_GATES.base-fast = 1
+SRAM_CLOCK_GATES.ph-fast = 1
 export SRAM_CLOCK_GATES = $(or $(SRAM_CLOCK_GATES.$(FLOW_VARIANT)),0)
 export HOLD_SLACK_MARGIN = 10
 

@@ -8,7 +8,7 @@ CHECK_DIR = $(BUILD)/checks/$(REV)
 SCAN_CHAIN_COUNT = 16
 SLVT_LIMIT ?= 32
 UTILIZATION_LIMIT ?= 52
-UTILIZATION_PLAN = $(if $(filter base base-lp,$(call eco_root,$(REV))),48,52)
+UTILIZATION_PLAN = $(if $(filter base base-lp base-fast,$(call eco_root,$(REV))),48,52)
 CLOCK_STAGE ?= 4_cts
 CLOCK_DB ?= $(RESULTS)/$(CLOCK_STAGE).odb
 CLOCK_SPEF ?= $(wildcard $(RESULTS)/$(CLOCK_STAGE).spef)
@@ -134,10 +134,10 @@ check-utilization-bad:
 
 # Clock arrival at the port registers and insertion delay, at the slow and fast corners
 # $(1) database, $(2) log
-port_clock_run = CLOCK_DB=$(1) CLOCK_SDC=constraints/bicm_func.sdc CLOCK_SPEF="$(CLOCK_SPEF)" FLOW_HOME=$(FLOW_HOME) \
+port_clock_run = CLOCK_DB=$(1) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF="$(CLOCK_SPEF)" FLOW_HOME=$(FLOW_HOME) \
 	$(LAYOUT_SCRIPT) scripts/port_clock_report.tcl > $(2) 2>&1
 
-port-clock: $(CLOCK_DB)
+port-clock: $(CLOCK_DB) $(FUNC_SDC)
 	@mkdir -p $(CHECK_DIR)
 	@$(call port_clock_run,$<,$(CHECK_DIR)/port_clock.log); status=$$?; \
 		grep '^port_clock:' $(CHECK_DIR)/port_clock.log; \

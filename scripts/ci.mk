@@ -4,7 +4,7 @@ CI_SIGNOFF_DIR ?= $(BUILD)/signoff-ci
 MODEL_DIR ?= $(BUILD)/model
 
 .PHONY: ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 \
-	ci-sources-base-eco3 ci-sources-ph-eco3 ci-sources-base-lp ci-sources-ph-lp ci-tables ci-generated ci-model ci-model-eco1 check-model-eco1-bad ci-model-eco3 \
+	ci-sources-base-eco3 ci-sources-ph-eco3 ci-sources-base-lp ci-sources-ph-lp ci-sources-base-fast ci-sources-ph-fast ci-tables ci-generated ci-model ci-model-eco1 check-model-eco1-bad ci-model-eco3 \
 	check-model-eco3-bad
 
 # Sign-off's source checks: lock, design, bench, coverage and mutants
@@ -18,7 +18,7 @@ CI_SOURCE_CHECKS = lock,design,bench,coverage,mutants
 $(foreach rev,$(ECO_REVS) $(POWER_REVS),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design,bench
 $(foreach rev,$(filter-out $(METAL_ECO_REVS),$(SPARE_REVS)),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design
 $(foreach rev,$(PATCHED_REVS),ci-sources-$(rev)): ci-sources-%: $(BUILD)/rtl-%/design.json
-	signoff run signoff/bicm.toml -D rev=$* -D build=$(BUILD) --only $(CI_SOURCE_CHECKS) --out $(CI_SIGNOFF_DIR)-$*
+	signoff run $(call signoff_config,$*) -D rev=$* -D build=$(BUILD) --only $(CI_SOURCE_CHECKS) --out $(CI_SIGNOFF_DIR)-$*
 
 # Check the LDPC tables, and show the check failing on the damaged table
 ci-tables:

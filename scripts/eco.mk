@@ -12,13 +12,29 @@ PATCHES.base-eco3 = $(PATCHES.base-eco1) eco/eco3.patch eco/eco3_bench.patch
 PATCHES.ph-eco3 = $(PATCHES.ph-eco1) eco/eco3.patch eco/eco3_bench.patch
 PATCHES.base-lp = $(PATCHES.base-eco3) eco/lp.patch
 PATCHES.ph-lp = $(PATCHES.ph-eco3) eco/lp.patch
-PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3 base-lp ph-lp
+PATCHES.base-fast = $(PATCHES.base-lp)
+PATCHES.ph-fast = $(PATCHES.ph-lp)
+PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3 base-lp ph-lp base-fast ph-fast
 
 # Power revisions: ECO 3's function with the SRAM clocks gated, each a fresh layout in the outline of its release 1.0
 # revision, whose routed layout is the start of its frozen check
-POWER_REVS = base-lp ph-lp
+POWER_REVS = base-lp ph-lp $(GRADE_REVS)
 POWER_START.base-lp = base
 POWER_START.ph-lp = ph
+
+# Speed grade: the function of the power revisions laid out afresh at a core period of its own, in the same outline
+# The period of a revision is chosen here and nowhere else. Its constraints are the released ones with that period
+# (scripts/period_sdc.py), and its copy's design.json, its testbench runs, its layout, views and reports take it from
+# there. A revision without a period of its own keeps the released constraints as they are.
+GRADE_REVS = base-fast ph-fast
+POWER_START.base-fast = base
+POWER_START.ph-fast = ph
+CORE_PERIOD.base-fast = 833
+CORE_PERIOD.ph-fast = 833
+RELEASED_CORE_PERIOD = 943
+# The grade's sign-off configuration is named after its limits, which hold the core clock at its period.
+signoff_config = signoff/bicm$(if $(filter $(1),$(GRADE_REVS)),-fast).toml
+period_ns = $(shell awk 'BEGIN { print $(1) / 1000 }')
 
 # A revision whose layout is an ECO on the routed database of an earlier one
 ECO_START.base-eco1 = base
@@ -49,7 +65,8 @@ define patched_revision
 rtl-$(1): $(call rev_dir,$(1))/design.json
 
 $(BUILD)/stamps/rtl-$(1): FORCE
-	$$(call stamp,design.json $(FROZEN_RTL_FILES) $(FROZEN_BENCH_FILES) $(MODEL_SELFTEST) $(PATCHES.$(1)),true)
+	$$(call stamp,design.json $(FROZEN_RTL_FILES) $(FROZEN_BENCH_FILES) $(MODEL_SELFTEST) $(PATCHES.$(1)) \
+		$(if $(CORE_PERIOD.$(1)),scripts/design_period.py),$(if $(CORE_PERIOD.$(1)),echo $(CORE_PERIOD.$(1)),true))
 
 $(call rev_dir,$(1))/design.json: $(BUILD)/stamps/rtl-$(1)
 	rm -rf $(call rev_dir,$(1))
@@ -61,12 +78,14 @@ $(call rev_dir,$(1))/design.json: $(BUILD)/stamps/rtl-$(1)
 		design["files"] = [folder + "/" + name for name in design["files"]]; \
 		design["bench"]["files"] = [folder + "/" + name for name in design["bench"]["files"]]; \
 		json.dump(design, open(folder + "/design.json", "w"), indent=1)' $(call rev_dir,$(1))
+	$(if $(CORE_PERIOD.$(1)),python3 scripts/design_period.py $(call rev_dir,$(1))/design.json $(call period_ns,$(CORE_PERIOD.$(1))))
 	@echo "rtl-$(1): $(words $(FROZEN_RTL_FILES)) sources and $(words $(FROZEN_BENCH_FILES)) testbench files patched into $(call rev_dir,$(1))"
 
 # Run every testbench run that the copy's design.json lists
 bench-$(1): $(call rev_dir,$(1))/design.json
 	@echo "bench-$(1): testbench on the sources in $(call rev_dir,$(1))"
 	@$$(MAKE) --no-print-directory -f scripts/bench.mk bench BENCH_DIR=$(BUILD)/bench-$(1) \
+		$(if $(CORE_PERIOD.$(1)),BENCH_PERIOD=$(call period_ns,$(CORE_PERIOD.$(1)))) \
 		RTL_FILES="$(call rev_rtl_files,$(1))" BENCH_SOURCES="$(call rev_bench_files,$(1))" \
 		BENCH_TESTS="$$$$(python3 -c 'import json, sys; print(" ".join(arg.split("=")[1] for arg in \
 			json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(call rev_dir,$(1))/design.json)"
@@ -191,7 +210,7 @@ endif
 # It gives the reach of each kind of spare, lists the free spares of each cluster and the nets of the used ones, and
 # fails on a spare input that is on no net or a tie net with another driver. In the ECO revisions the gates of ECO 1 are
 # mapped onto the free spares as a trial of the mix and the lattice; a power revision synthesizes ECO 1 with the rest.
-SPARE_REVS = base-eco2 ph-eco2 base-eco3 ph-eco3 base-lp ph-lp
+SPARE_REVS = base-eco2 ph-eco2 base-eco3 ph-eco3 base-lp ph-lp $(GRADE_REVS)
 SPARE_RADIUS = 20
 SPARE_CHECK = python3 scripts/spare_report.py $(addprefix --lef ,$(CHECK_LEFS)) --radius $(SPARE_RADIUS) \
 	$(if $(filter $(REV),$(POWER_REVS)),,--trial eco1_)

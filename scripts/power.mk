@@ -27,10 +27,10 @@ SRAM_CLOCK_CORNERS = ss ff
 sram-clock: $(foreach corner,$(SRAM_CLOCK_CORNERS),$(REPORTS)/sram_clock_routed_$(corner).rpt)
 	@for report in $^; do echo "sram-clock: $$report"; cat $$report; done
 
-$(REPORTS)/sram_clock_routed_%.rpt: $(RESULTS)/6_final.gds flow/sram_clock_report.tcl constraints/bicm_func.sdc
+$(REPORTS)/sram_clock_routed_%.rpt: $(RESULTS)/6_final.gds flow/sram_clock_report.tcl $(FUNC_SDC)
 	@mkdir -p $(REPORTS)
 	@SRAM_CLOCK_DB=$(RESULTS)/6_final.odb SRAM_CLOCK_CORNER=$* SRAM_CLOCK_REPORT=$@ \
-		SRAM_CLOCK_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" SRAM_CLOCK_SDC=constraints/bicm_func.sdc \
+		SRAM_CLOCK_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" SRAM_CLOCK_SDC=$(FUNC_SDC) \
 		SRAM_CLOCK_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FLOW_HOME=$(FLOW_HOME) \
 		$(LAYOUT_SCRIPT) flow/sram_clock_report.tcl > $(REPORTS)/sram_clock_routed_$*.log 2>&1 \
 		|| { tail -20 $(REPORTS)/sram_clock_routed_$*.log; exit 1; }
@@ -49,7 +49,7 @@ duty: $(DUTY_DESIGN) scripts/duty_probe.sv
 		RTL_FILES="$$($(call DUTY_LIST,["files"]))" \
 		BENCH_SOURCES="$$($(call DUTY_LIST,["bench"]["files"])) scripts/duty_probe.sv"
 	@echo "duty: $(DUTY_REV) workload running"
-	@$(DUTY_DIR)/obj/Vbicm_tb +test=workload +period_ns=0.943 > $(DUTY_DIR)/workload.log 2>&1; \
+	@$(DUTY_DIR)/obj/Vbicm_tb +test=workload +period_ns=$(call period_ns,$(or $(CORE_PERIOD.$(DUTY_REV)),$(RELEASED_CORE_PERIOD))) > $(DUTY_DIR)/workload.log 2>&1; \
 		status=$$?; \
 		last=$$(grep -v -e '^- ' -e '^duty: ' $(DUTY_DIR)/workload.log | tail -1); \
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
