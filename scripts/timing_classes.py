@@ -45,9 +45,13 @@ def register(pin):
     return re.sub(r"\[[0-9]+\]$", "", name)
 
 
+TOP = "bicm"
+
+
 def classify(row):
     end, start = row["endpoint"], row["startpoint"]
-    end_cell, start_cell = row["endpoint_cell"], row["startpoint_cell"]
+    # A port's pin belongs to the top instance
+    end_cell, start_cell = (("port" if cell == TOP else cell) for cell in (row["endpoint_cell"], row["startpoint_cell"]))
     if end_cell == "port":
         unit = start.split(".")[0] if "." in start else "ports"
     else:
