@@ -9,7 +9,7 @@ EQUIVALENCE_TOOL = eqcheck
 # Synthesis: netlist and reports into $(SYNTH_DIR)
 define synthesize
 	@SYNTH_TOP=bicm SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIKE=$(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/choices.txt) \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" SYNTH_AVOID_CELLS="$(SYNTH_AVOID_CELLS.$(REV))" SYNTH_LIKE=$(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/choices.txt) \
 	$(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|^synth:" $(SYNTH_DIR)/synth.log
@@ -29,6 +29,13 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/bicm.v) \
 	CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
 	$(if $(CORE_PERIOD.$(REV)),SDC_FILE=$(abspath $(FUNC_SDC)) CLOCK_TREE_SDC=$(abspath $(FUNC_SDC)))
+
+# Repair effort and the price of speed in area of a revision that the layout settings give its own
+# (REPAIR_EFFORT.rev, REPAIR_AREA_PER_PERIOD.rev in flow/config.mk), as this layout tool's own variables for its
+# set_effort and set_opt_config -area_per_period
+layout_setting = $(shell sed -n 's/^$(1)\.$(REV) *= *//p' flow/config.mk)
+LAYOUT += $(if $(call layout_setting,REPAIR_EFFORT),PNR_EFFORT=$(call layout_setting,REPAIR_EFFORT)) \
+	$(if $(call layout_setting,REPAIR_AREA_PER_PERIOD),PNR_AREA_PER_PERIOD=$(call layout_setting,REPAIR_AREA_PER_PERIOD))
 
 # Wiring check of an ECO after its incremental route
 # The layout tool checks the routed wiring for opens by its own command, which the tool-neutral ECO scripts source.
