@@ -74,7 +74,7 @@ check-period-bad:
 # Synthesis
 synth: $(SYNTH_DIR)/bicm.v
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/bicm.v),true)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/bicm.v),$(if $(SYNTH_AVOID_CELLS.$(REV)),echo '$(SYNTH_AVOID_CELLS.$(REV))',true))
 $(SYNTH_DIR)/bicm.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) source files"
@@ -110,7 +110,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 # Clock tree, with the SRAMs hung on the register tree and timing repaired at both corners
 cts: $(RESULTS)/4_cts.odb
 CTS_SCRIPTS = flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_tree_sram.tcl flow/clock_tree_gates.tcl \
-	$(FUNC_SDC)
+	flow/clock_tree_leads.tcl flow/sram_leads_common.tcl $(FUNC_SDC)
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(RESULTS)/3_place.odb $(CTS_SCRIPTS),$(if $(LAYOUT_CTS_ARGS.$(REV)),{ $(call settings,Clock tree,Global route); echo '$(LAYOUT_CTS_ARGS)'; },$(call settings,Clock tree,Global route)))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
@@ -239,8 +239,11 @@ signoff:
 	$(if $(filter $(REV),$(SPARE_REVS)),$(MAKE) --no-print-directory spares check-spares-bad check-spares-used-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	$(if $(filter $(REV),$(METAL_ECO_REVS)),$(MAKE) --no-print-directory check-scan-joined-bad masks check-masks-bad check-overflow-bad \
 		BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) CHECK_STAGE=6_final || status=1;) \
-	$(if $(filter $(REV),$(POWER_REVS)),$(MAKE) --no-print-directory check-gated-clocks check-gated-clocks-bad sram-clock \
+	$(if $(filter $(REV),$(POWER_REVS)),$(MAKE) --no-print-directory check-gated-clocks check-gated-clocks-bad \
 		check-gating-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
+	$(if $(filter $(REV),$(POWER_REVS)),$(MAKE) --no-print-directory sram-clock BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
+	$(if $(filter $(REV),$(GRADE_REVS)),$(MAKE) --no-print-directory check-leads-bad bench-switchover-grade \
+		check-switchover-grade-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	exit $$status
 
 # Released views of a revision

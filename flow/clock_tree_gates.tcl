@@ -96,3 +96,8 @@ foreach corner {slow fast} {
         [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 close $report
+
+# A revision may give each pin a lead of its own, chosen from its paths (SRAM_CLOCK_LEADS = 1)
+if {[info exists ::env(SRAM_CLOCK_LEADS)] && $::env(SRAM_CLOCK_LEADS)} {
+    source [file join [file dirname [info script]] clock_tree_leads.tcl]
+}

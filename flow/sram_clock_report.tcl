@@ -192,3 +192,38 @@ set leads [lmap row $rows { lindex $row 6 }]
 puts [format "sram_clock: %d clock pins of %d macros, %s corner, leads %.1f to %.1f ps" [llength $rows] [llength $macros] \
     $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 puts "sram_clock: wrote $::env(SRAM_CLOCK_REPORT)"
+
+# Where the clock tree chose a lead for each gated pin (SRAM_CLOCK_CHOSEN names its list), the layout holds each pin
+# within SRAM_CLOCK_LEAD_LIMIT ps of it at the slow corner. Every gated pin must be on the list, and every pin on the
+# list in the layout.
+if {[info exists ::env(SRAM_CLOCK_CHOSEN)] && $::env(SRAM_CLOCK_CHOSEN) ne "" && $corner eq "ss"} {
+    set limit $::env(SRAM_CLOCK_LEAD_LIMIT)
+    if {![file readable $::env(SRAM_CLOCK_CHOSEN)]} { fail "cannot read the chosen leads $::env(SRAM_CLOCK_CHOSEN)" }
+    set listed {}
+    set file [open $::env(SRAM_CLOCK_CHOSEN)]
+    while {[gets $file line] >= 0} {
+        if {[string match #* $line] || [string match "macro *" $line] || [string trim $line] eq ""} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(-?[0-9.]+)\s} $line -> macro pin value]} { fail "unread line of the chosen leads: $line" }
+        dict set listed [string map {\\ ""} $macro]/$pin $value
+    }
+    close $file
+    set misses 0
+    set offs {}
+    foreach row $rows {
+        set label [string map {\\ ""} [lindex $row 0]]
+        set gate [lindex $row end]
+        if {$gate eq "-"} continue
+        if {![dict exists $listed $label]} { fail "$label is gated but has no chosen lead" }
+        set off [expr {[lindex $row 6] - [dict get $listed $label]}]
+        lappend offs $off
+        set verdict [expr {abs($off) <= $limit ? "within" : "FAIL"}]
+        if {$verdict eq "FAIL"} { incr misses }
+        puts [format "sram_clock: lead %s %.1f ps, chosen %.1f ps, off %+.1f ps (%s %s ps)" $label [lindex $row 6] \
+            [dict get $listed $label] $off [expr {$verdict eq "FAIL" ? "over" : "within"}] $limit]
+        dict unset listed $label
+    }
+    if {[dict size $listed]} { fail "chosen leads for pins that the layout does not gate: [dict keys $listed]" }
+    if {$misses} { fail "$misses gated pins more than $limit ps from their chosen leads" }
+    puts [format "sram_clock: %d gated pins within %.1f to %+.1f ps of their chosen leads, limit %s ps" [llength $offs] \
+        [tcl::mathfunc::min {*}$offs] [tcl::mathfunc::max {*}$offs] $limit]
+}

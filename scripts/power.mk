@@ -27,14 +27,36 @@ SRAM_CLOCK_CORNERS = ss ff
 sram-clock: $(foreach corner,$(SRAM_CLOCK_CORNERS),$(REPORTS)/sram_clock_routed_$(corner).rpt)
 	@for report in $^; do echo "sram-clock: $$report"; cat $$report; done
 
+# A revision whose tree chose a lead for each gated pin is held to it within SRAM_CLOCK_LEAD_LIMIT ps at the slow corner.
+SRAM_CLOCK_LEAD_LIMIT = 5
+# The setting is read from the layout settings, where the tree hook takes it.
+SRAM_CLOCK_LEADS_OF_REV = $(shell sed -n 's/^SRAM_CLOCK_LEADS\.$(REV) *= *//p' flow/config.mk)
+SRAM_CLOCK_CHOSEN = $(if $(filter 1,$(SRAM_CLOCK_LEADS_OF_REV)),$(REPORTS)/sram_clock_leads.txt)
 $(REPORTS)/sram_clock_routed_%.rpt: $(RESULTS)/6_final.gds flow/sram_clock_report.tcl $(FUNC_SDC)
 	@mkdir -p $(REPORTS)
 	@SRAM_CLOCK_DB=$(RESULTS)/6_final.odb SRAM_CLOCK_CORNER=$* SRAM_CLOCK_REPORT=$@ \
+		SRAM_CLOCK_CHOSEN=$(SRAM_CLOCK_CHOSEN) SRAM_CLOCK_LEAD_LIMIT=$(SRAM_CLOCK_LEAD_LIMIT) \
 		SRAM_CLOCK_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" SRAM_CLOCK_SDC=$(FUNC_SDC) \
 		SRAM_CLOCK_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FLOW_HOME=$(FLOW_HOME) \
 		$(LAYOUT_SCRIPT) flow/sram_clock_report.tcl > $(REPORTS)/sram_clock_routed_$*.log 2>&1 \
 		|| { tail -20 $(REPORTS)/sram_clock_routed_$*.log; exit 1; }
-	@grep -E "^sram_clock: [0-9]+ clock pins" $(REPORTS)/sram_clock_routed_$*.log
+	@grep -E "^sram_clock: [0-9]+ (clock pins|gated pins within)" $(REPORTS)/sram_clock_routed_$*.log
+
+# The lead check must fail on a list of chosen leads with one lead 10 ps longer than the layout's
+.PHONY: check-leads-bad
+check-leads-bad: $(RESULTS)/6_final.gds flow/sram_clock_report.tcl $(FUNC_SDC)
+	@test -n "$(SRAM_CLOCK_CHOSEN)" || { echo "check-leads-bad: $(REV) chooses no leads"; exit 1; }
+	awk '!done && $$1 !~ /^#/ && $$1 != "macro" { $$3 = sprintf("%.1f", $$3 + 10); done = 1 } { print }' \
+		$(SRAM_CLOCK_CHOSEN) > $(BUILD)/sram_leads_bad.txt
+	@if SRAM_CLOCK_DB=$(RESULTS)/6_final.odb SRAM_CLOCK_CORNER=ss SRAM_CLOCK_REPORT=$(BUILD)/sram_leads_bad.rpt \
+		SRAM_CLOCK_CHOSEN=$(BUILD)/sram_leads_bad.txt SRAM_CLOCK_LEAD_LIMIT=$(SRAM_CLOCK_LEAD_LIMIT) \
+		SRAM_CLOCK_LIBS="$(call corner_libs,SS)" SRAM_CLOCK_SDC=$(FUNC_SDC) \
+		SRAM_CLOCK_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FLOW_HOME=$(FLOW_HOME) \
+		$(LAYOUT_SCRIPT) flow/sram_clock_report.tcl > $(BUILD)/sram_leads_bad.log 2>&1; then \
+		tail -5 $(BUILD)/sram_leads_bad.log; echo "check-leads-bad: the lead check passed a lead 10 ps off"; exit 1; fi
+	grep -E "^sram_clock: lead .* off -[0-9.]+ ps \(over 5 ps\)$$" $(BUILD)/sram_leads_bad.log
+	grep -E "^sram_clock: FAIL 1 gated pins more than 5 ps from their chosen leads$$" $(BUILD)/sram_leads_bad.log
+	@echo "check-leads-bad: the lead check fails on a chosen lead 10 ps off the layout's, as it must"
 
 # SRAM port duty in the workload run
 # The probe is bound into the three macro wrappers of a revision's patched copy, whose design.json names the sources.
