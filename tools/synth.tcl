@@ -21,9 +21,10 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64} {
 
 # Bar cells that scan or the platform cannot take
 # DFFHQx4 has no scan twin, and the layout swaps every DFFHQN for an SDFH.
-# A revision may keep more cells out of its logic (SYNTH_AVOID_CELLS)
-set avoid [expr {[info exists ::env(SYNTH_AVOID_CELLS)] ? $::env(SYNTH_AVOID_CELLS) : ""}]
-set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* {*}$avoid]
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
+}
 
 # Read the wires of the process
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
