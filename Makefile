@@ -74,7 +74,7 @@ check-period-bad:
 # Synthesis
 synth: $(SYNTH_DIR)/bicm.v
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/bicm.v),$(if $(SYNTH_AVOID_CELLS.$(REV)),echo '$(SYNTH_AVOID_CELLS.$(REV))',true))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/bicm.v),true)
 $(SYNTH_DIR)/bicm.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) source files"

@@ -32,10 +32,6 @@ POWER_START.ph-fast = ph
 CORE_PERIOD.base-fast = 833
 CORE_PERIOD.ph-fast = 833
 RELEASED_CORE_PERIOD = 943
-# Cells that synthesis keeps out of a grade revision's logic. In the phase-hopping grade the full adder's sum output
-# served as a three-input XOR in the BCH and LDPC carry networks at 94 to 130 ps at the slow corner, and the adder chains
-# of the multipliers rippled through its carry; two-input XORs and majority gates are faster there.
-SYNTH_AVOID_CELLS.ph-fast = FAx1_ASAP7_75t_*
 # The grade's sign-off configuration is named after its limits, which hold the core clock at its period.
 signoff_config = signoff/bicm$(if $(filter $(1),$(GRADE_REVS)),-fast).toml
 period_ns = $(shell awk 'BEGIN { print $(1) / 1000 }')
