@@ -30,13 +30,6 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
 	$(if $(CORE_PERIOD.$(REV)),SDC_FILE=$(abspath $(FUNC_SDC)) CLOCK_TREE_SDC=$(abspath $(FUNC_SDC)))
 
-# Repair effort and the price of speed in area of a revision that the layout settings give its own
-# (REPAIR_EFFORT.rev, REPAIR_AREA_PER_PERIOD.rev in flow/config.mk), as this layout tool's own variables for its
-# set_effort and set_opt_config -area_per_period
-layout_setting = $(shell sed -n 's/^$(1)\.$(REV) *= *//p' flow/config.mk)
-LAYOUT += $(if $(call layout_setting,REPAIR_EFFORT),PNR_EFFORT=$(call layout_setting,REPAIR_EFFORT)) \
-	$(if $(call layout_setting,REPAIR_AREA_PER_PERIOD),PNR_AREA_PER_PERIOD=$(call layout_setting,REPAIR_AREA_PER_PERIOD))
-
 # Wiring check of an ECO after its incremental route
 # The layout tool checks the routed wiring for opens by its own command, which the tool-neutral ECO scripts source.
 ROUTE_CHECK_TCL = $(CURDIR)/tools/route_check.tcl
