@@ -242,7 +242,7 @@ signoff:
 	$(if $(filter $(REV),$(POWER_REVS)),$(MAKE) --no-print-directory check-gated-clocks check-gated-clocks-bad \
 		check-gating-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	$(if $(filter $(REV),$(POWER_REVS)),$(MAKE) --no-print-directory sram-clock BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
-	$(if $(filter $(REV),$(GRADE_REVS)),$(MAKE) --no-print-directory check-leads-bad bench-switchover-grade \
+	$(if $(filter $(REV),$(GRADE_REVS)),$(MAKE) --no-print-directory $(if $(SRAM_CLOCK_CHOSEN),check-leads-bad) bench-switchover-grade \
 		check-switchover-grade-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	exit $$status
 

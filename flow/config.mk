@@ -82,12 +82,6 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
-# Repair effort and the share of area that repair may spend on speed, for a revision that needs more than the
-# defaults give (the tool layer hands them to the layout tool). The phase-hopping grade missed 833 ps by 8 to 26 ps
-# at the slow corner with the defaults, while the repair log reported free area left unspent and 1% of the period
-# worth 1.4% of area.
-REPAIR_EFFORT.ph-fast = high
-REPAIR_AREA_PER_PERIOD.ph-fast = 20
 
 # Detailed placement
 # The stock repair and legalization run here, with no settings of their own.
@@ -112,7 +106,6 @@ export SRAM_CLOCK_GATES = $(or $(SRAM_CLOCK_GATES.$(FLOW_VARIANT)),0)
 # SRAM_CLOCK_TRUNK ps after the first tree net, with delay cells after the gate where no tree net gives it
 # (flow/clock_tree_leads.tcl).
 SRAM_CLOCK_LEADS.base-fast = 1
-SRAM_CLOCK_LEADS.ph-fast = 1
 export SRAM_CLOCK_LEADS = $(or $(SRAM_CLOCK_LEADS.$(FLOW_VARIANT)),0)
 export SRAM_CLOCK_HOLD_FLOOR = 10
 export SRAM_CLOCK_LEAD_TOLERANCE = 3
