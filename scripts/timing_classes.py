@@ -18,7 +18,8 @@ import sys
 # Register kinds by unit: (endpoint pattern, startpoint pattern, kind), the first match wins
 KINDS = [
     (r"^u_bch\.remainder", r"", "XOR network"),
-    (r"^u_ldpc\.(cw_data|operand_q)", r"^u_ldpc\.cw_data", "rotator"),
+    (r"^u_ldpc\.cw_data", r"^u_ldpc\.cw_data", "column carry"),
+    (r"^u_ldpc\.operand_q", r"^u_ldpc\.cw_data", "rotator"),
     (r"^u_ldpc\.(cw_data|operand_q|entry_|read_row)", r"^u_bil\.u_writer\.", "frame-store control"),
     (r"^u_ldpc\.", r"", "LDPC control"),
     (r"^u_precoder\..*\.product", r"", "multiplier"),
@@ -101,7 +102,7 @@ def read(prefix):
 def summary(rows):
     classes = {}
     for row in rows.values():
-        entry = classes.setdefault(row["class"], {"count": 0, "worst": 0.0, "total": 0.0, "parts": []})
+        entry = classes.setdefault(row["class"], {"count": 0, "worst": row["slack"], "total": 0.0, "parts": []})
         entry["count"] += 1
         entry["worst"] = min(entry["worst"], row["slack"])
         entry["total"] += min(row["slack"], 0.0)
