@@ -30,6 +30,9 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
 	$(if $(CORE_PERIOD.$(REV)),SDC_FILE=$(abspath $(FUNC_SDC)) CLOCK_TREE_SDC=$(abspath $(FUNC_SDC)))
 
+# Repair on the routed layout by the layout tool's own command, which the tool-neutral stage script sources
+ROUTED_REPAIR_TCL = $(CURDIR)/tools/routed_repair.tcl
+
 # Wiring check of an ECO after its incremental route
 # The layout tool checks the routed wiring for opens by its own command, which the tool-neutral ECO scripts source.
 ROUTE_CHECK_TCL = $(CURDIR)/tools/route_check.tcl
