@@ -189,17 +189,31 @@ $(REPORTS)/eco_paths_%.rpt: $(RESULTS)/6_final.gds flow/eco_paths.tcl
 		|| { tail -20 $(REPORTS)/eco_paths_$*.log; exit 1; }
 endif
 
+# Repair on the routed layout
+# A revision listed here has its setup repaired once more on extracted wires after detailed routing, by a scripted
+# stage that routes its own changes, and its spare stage starts from that layout.
+ROUTED_REPAIR_REVS = ph-fast
+ROUTED_DB = $(if $(filter $(REV),$(ROUTED_REPAIR_REVS)),$(RESULTS)/5_4_repair.odb,$(RESULTS)/5_route.odb)
+$(STAMPS)/routed_repair: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(RESULTS)/5_route.odb flow/routed_repair.tcl $(ROUTED_REPAIR_TCL),true)
+$(RESULTS)/5_4_repair.odb: $(STAMPS)/routed_repair
+	ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl \
+		RUN_LOG_NAME_STEM=5_4_repair > /dev/null
+	@grep -q "^routed_repair: wrote " $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/5_4_repair.log \
+		|| { tail -30 $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/5_4_repair.log; exit 1; }
+	@grep -E "^routed_repair: " $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/5_4_repair.log
+
 # Spare stage of a power revision
 # A power revision is a fresh layout, and the spare stage of ECO 2 adds its clusters to the routed layout, with the same
 # lattice, mix and ties, before the final report.
 ifneq ($(filter $(REV),$(POWER_REVS)),)
 ECO_SCRIPT = flow/eco2.tcl
 ECO_NAME = eco2
-$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(ECO_SCRIPT) flow/final_pre.tcl,$(call settings,Final,End))
+$(STAMPS)/final: $(ROUTED_DB) FORCE
+	$(call stamp,$(ROUTED_DB) $(ECO_SCRIPT) flow/final_pre.tcl,$(call settings,Final,End))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
-	$(call eco_stage,$(RESULTS)/5_route.odb)
+	$(call eco_stage,$(ROUTED_DB))
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	$(LAYOUT) do-6_final.sdc do-6_report do-gds
 	@ls -l $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
