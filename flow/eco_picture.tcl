@@ -15,13 +15,20 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells {}
+# Cells are chosen by instance name (PICTURE_CELLS) or by cell type (PICTURE_MASTERS)
+set name_patterns [expr {[info exists ::env(PICTURE_CELLS)] ? $::env(PICTURE_CELLS) : ""}]
+set master_patterns [expr {[info exists ::env(PICTURE_MASTERS)] ? $::env(PICTURE_MASTERS) : ""}]
 foreach inst [$block getInsts] {
-    foreach pattern $::env(PICTURE_CELLS) {
-        if {[string match $pattern [$inst getName]]} {
-            lappend cells $inst
-            break
-        }
+    set chosen 0
+    foreach pattern $name_patterns {
+        if {[string match $pattern [$inst getName]]} { set chosen 1; break }
     }
+    set master [[$inst getMaster] getName]
+    foreach pattern $master_patterns {
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} break
+        if {[string match $pattern $master]} { set chosen 1; break }
+    }
+    if {$chosen} { lappend cells $inst }
 }
 set nets {}
 if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
@@ -35,7 +42,7 @@ if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
     }
 }
 if {[llength $cells] == 0} {
-    error "picture: no cell matches $::env(PICTURE_CELLS)"
+    error "picture: no cell matches $name_patterns $master_patterns"
 }
 set xs {}
 set ys {}

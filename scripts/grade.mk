@@ -62,3 +62,10 @@ check-switchover-grade-bad: rtl-$(REV)
 		echo "check-switchover-grade-bad: the unchanged switchover run passed at $(CORE_PERIOD.$(REV)) ps"; exit 1; fi
 	grep -E "switchover: status byte of the second COMMIT -?[0-9.]+ ns before block" $(BUILD)/switchover_bad_$(REV).log
 	@echo "check-switchover-grade-bad: the unchanged switchover run stops on its edge test at $(CORE_PERIOD.$(REV)) ps, as it must"
+
+# Picture of a grade revision with its SLVT cells highlighted
+.PHONY: picture-slvt
+picture-slvt: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=doc/$(REV)_slvt.png \
+		PICTURE_WIDTH=900 PICTURE_MASTERS='*_ASAP7_75t_SL' FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -exit flow/eco_picture.tcl
