@@ -249,6 +249,18 @@ In the power revisions ``base-lp`` and ``ph-lp`` each SRAM clock pin must be dri
 
 ``make signoff`` of a power revision runs ``check-gated-clocks``, ``check-gated-clocks-bad``, ``sram-clock`` and ``check-gating-bad``, with the spare report and its bad inputs, ``check-macros`` against ``base``, and ``check-release`` of the 1.0 layouts it starts from.
 
+SRAM clock leads of the speed grade
+-----------------------------------
+
+In ``base-fast`` the clock tree stage chooses a lead for each gated SRAM clock pin and writes it to ``sram_clock_leads.txt`` in the revision's reports (specification, section Speed grade). ``make sram-clock`` then reads the routed layout on extracted wires at SS and FF, one corner to a session, and at SS compares each gated pin's lead with its chosen one. The lead is the mean clock arrival at the flops that launch the pin's own inputs, less the pin's arrival, in both places. Every gated pin must have a chosen lead and every chosen lead a gated pin, and the check fails on any pin more than 5 ps (``SRAM_CLOCK_LEAD_LIMIT``) from its choice, or on a line of the list that it cannot read. It prints one line for each pin with its lead, its choice and the difference.
+
+``make check-leads-bad REV=base-fast`` adds 30 ps to the first chosen lead of a copy of the list and passes only when the check then names that pin, with its new choice, as over the limit and fails. The check fails on the routed ``base-fast`` layout itself, with 10 pins over the limit (specification, section SRAM clock leads).
+
+Switchover at the grade's period
+--------------------------------
+
+The testbench's ``switchover`` run cannot serve at 833 ps: it issues its second ``COMMIT`` 215 core cycles before a block starts, so that the status byte, which the ring carries at its own clock, leaves just before the block, and at 833 ps the byte leaves 1.5 ns after the block has started, which the run reports as a failure of its own timing before it checks a configuration version. ``make bench-switchover-grade REV=base-fast`` (or ``ph-fast``) stands in. It copies the testbench, changes that count alone to the same time at the revision's period (243 cycles at 833 ps), checks that exactly one line changed, and runs ``switchover`` on the revision's sources at 833 ps, which must pass with every version check. ``make check-switchover-grade-bad`` runs the unchanged testbench's ``switchover`` at 833 ps and passes only when it fails with the edge message.
+
 Running the checks
 ------------------
 

@@ -59,6 +59,36 @@ bicm-base-eco3,setup_slack_ns,0.032226
 bicm-base-eco3,synth_cells,41885
 bicm-base-eco3,timed_endpoints,39260
 bicm-base-eco3,wire_length_um,435779
+bicm-base-fast,bench_frame_cycles,2025
+bicm-base-fast,bench_latency_cycles,10
+bicm-base-fast,cell_area_um2,8059.81
+bicm-base-fast,core_area_um2,21949.3
+bicm-base-fast,die_area_um2,23325.7
+bicm-base-fast,excepted_endpoints,344
+bicm-base-fast,exceptions,14
+bicm-base-fast,hold_slack_ns,0.002002
+bicm-base-fast,max_delays_ns,0.833
+bicm-base-fast,period_ns,0.833
+bicm-base-fast,power_mw,59.3877
+bicm-base-fast,setup_slack_ns,0.036047
+bicm-base-fast,synth_cells,42570
+bicm-base-fast,timed_endpoints,39310
+bicm-base-fast,wire_length_um,433454
+bicm-base-lp,bench_frame_cycles,2025
+bicm-base-lp,bench_latency_cycles,10
+bicm-base-lp,cell_area_um2,7955.08
+bicm-base-lp,core_area_um2,21949.3
+bicm-base-lp,die_area_um2,23325.7
+bicm-base-lp,excepted_endpoints,344
+bicm-base-lp,exceptions,14
+bicm-base-lp,hold_slack_ns,0.008174
+bicm-base-lp,max_delays_ns,0.943
+bicm-base-lp,period_ns,0.943
+bicm-base-lp,power_mw,57.9195
+bicm-base-lp,setup_slack_ns,0.024725
+bicm-base-lp,synth_cells,41890
+bicm-base-lp,timed_endpoints,39310
+bicm-base-lp,wire_length_um,440413
 bicm-ph,bench_frame_cycles,2025
 bicm-ph,bench_latency_cycles,10
 bicm-ph,cell_area_um2,7878.45
@@ -134,18 +164,18 @@ bicm-ph-lp,setup_slack_ns,0.029349
 bicm-ph-lp,synth_cells,43215
 bicm-ph-lp,timed_endpoints,39654
 bicm-ph-lp,wire_length_um,440021
-bicm-base-lp,bench_frame_cycles,2025
-bicm-base-lp,bench_latency_cycles,10
-bicm-base-lp,cell_area_um2,7955.08
-bicm-base-lp,core_area_um2,21949.3
-bicm-base-lp,die_area_um2,23325.7
-bicm-base-lp,excepted_endpoints,344
-bicm-base-lp,exceptions,14
-bicm-base-lp,hold_slack_ns,0.008174
-bicm-base-lp,max_delays_ns,0.943
-bicm-base-lp,period_ns,0.943
-bicm-base-lp,power_mw,57.9195
-bicm-base-lp,setup_slack_ns,0.024725
-bicm-base-lp,synth_cells,41890
-bicm-base-lp,timed_endpoints,39310
-bicm-base-lp,wire_length_um,440413
+bicm-ph-fast,bench_frame_cycles,2025
+bicm-ph-fast,bench_latency_cycles,10
+bicm-ph-fast,cell_area_um2,8365.06
+bicm-ph-fast,core_area_um2,21949.3
+bicm-ph-fast,die_area_um2,23325.7
+bicm-ph-fast,excepted_endpoints,344
+bicm-ph-fast,exceptions,14
+bicm-ph-fast,hold_slack_ns,0.00935
+bicm-ph-fast,max_delays_ns,0.833
+bicm-ph-fast,period_ns,0.833
+bicm-ph-fast,power_mw,60.9305
+bicm-ph-fast,setup_slack_ns,0.001592
+bicm-ph-fast,synth_cells,44255
+bicm-ph-fast,timed_endpoints,39654
+bicm-ph-fast,wire_length_um,446674

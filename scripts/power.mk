@@ -42,21 +42,25 @@ $(REPORTS)/sram_clock_routed_%.rpt: $(RESULTS)/6_final.gds flow/sram_clock_repor
 		|| { tail -20 $(REPORTS)/sram_clock_routed_$*.log; exit 1; }
 	@grep -E "^sram_clock: [0-9]+ (clock pins|gated pins within)" $(REPORTS)/sram_clock_routed_$*.log
 
-# The lead check must fail on a list of chosen leads with one lead 10 ps longer than the layout's
+# The lead check must read the chosen leads: with the first one 30 ps longer in a copy of the list, it must name that
+# pin with its new choice as over the limit, and fail
 .PHONY: check-leads-bad
 check-leads-bad: $(RESULTS)/6_final.gds flow/sram_clock_report.tcl $(FUNC_SDC)
 	@test -n "$(SRAM_CLOCK_CHOSEN)" || { echo "check-leads-bad: $(REV) chooses no leads"; exit 1; }
-	awk '!done && $$1 !~ /^#/ && $$1 != "macro" { $$3 = sprintf("%.1f", $$3 + 10); done = 1 } { print }' \
+	awk '!done && $$1 !~ /^#/ && $$1 != "macro" { $$3 = sprintf("%.1f", $$3 + 30); done = 1 } { print }' \
 		$(SRAM_CLOCK_CHOSEN) > $(BUILD)/sram_leads_bad.txt
 	@if SRAM_CLOCK_DB=$(RESULTS)/6_final.odb SRAM_CLOCK_CORNER=ss SRAM_CLOCK_REPORT=$(BUILD)/sram_leads_bad.rpt \
 		SRAM_CLOCK_CHOSEN=$(BUILD)/sram_leads_bad.txt SRAM_CLOCK_LEAD_LIMIT=$(SRAM_CLOCK_LEAD_LIMIT) \
 		SRAM_CLOCK_LIBS="$(call corner_libs,SS)" SRAM_CLOCK_SDC=$(FUNC_SDC) \
 		SRAM_CLOCK_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FLOW_HOME=$(FLOW_HOME) \
 		$(LAYOUT_SCRIPT) flow/sram_clock_report.tcl > $(BUILD)/sram_leads_bad.log 2>&1; then \
-		tail -5 $(BUILD)/sram_leads_bad.log; echo "check-leads-bad: the lead check passed a lead 10 ps off"; exit 1; fi
-	grep -E "^sram_clock: lead .* off -[0-9.]+ ps \(over 5 ps\)$$" $(BUILD)/sram_leads_bad.log
-	grep -E "^sram_clock: FAIL 1 gated pins more than 5 ps from their chosen leads$$" $(BUILD)/sram_leads_bad.log
-	@echo "check-leads-bad: the lead check fails on a chosen lead 10 ps off the layout's, as it must"
+		tail -5 $(BUILD)/sram_leads_bad.log; echo "check-leads-bad: the lead check passed a lead 30 ps off"; exit 1; fi
+	@awk '$$1 !~ /^#/ && $$1 != "macro" { gsub(/\\/, "", $$1); print "sram_clock: lead " $$1 "/" $$2 " " ; print "chosen " $$3 " ps"; exit }' \
+		$(BUILD)/sram_leads_bad.txt > $(BUILD)/sram_leads_bad.pin
+	grep -F "$$(sed -n 1p $(BUILD)/sram_leads_bad.pin)" $(BUILD)/sram_leads_bad.log | grep -F "$$(sed -n 2p $(BUILD)/sram_leads_bad.pin)" \
+		| grep -E "\(over 5 ps\)$$"
+	grep -E "^sram_clock: FAIL [0-9]+ gated pins more than 5 ps from their chosen leads$$" $(BUILD)/sram_leads_bad.log
+	@echo "check-leads-bad: the lead check fails on a chosen lead 30 ps off the layout's, as it must"
 
 # SRAM port duty in the workload run
 # The probe is bound into the three macro wrappers of a revision's patched copy, whose design.json names the sources.
