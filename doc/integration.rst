@@ -283,3 +283,32 @@ The workload power falls from 125.7 mW and 126.9 mW in release 1.3 to the figure
      - +29.3 ps, +7.9 ps
 
 The figures come from the clean sign-off runs signoff-base-lp and signoff-ph-lp. The port budgets and the clock arrival at the port registers are those of every other revision (16.8 ps and 16.7 ps from their mean, against a window of 30 ps).
+
+Speed grade at the top level
+----------------------------
+
+``base-fast`` and ``ph-fast`` run at a core clock of 833 ps (1.2 GHz) with the function, ``ID``, latency and throughput of the power revisions. Nothing changes at the block's boundary: the outline, pins and pin order, power pins and grid, the 13 macros at their places, and the LEF abstract, which equals that of release 2.0 apart from its first line. The outside delays that the block was signed off with stay those of 943 ps, because the chip's wires stay: ``bb_*`` and the other ports 380 ps, ``pt_*`` 520 ps and ``cl_*`` 470 ps of the 833 ps cycle, ``ring_*`` 4 ns, and 3 ns for every port in shift. The reset and the ring crossings are bounded at one core cycle, 833 ps, in both modes. Time each grade revision with its own timing models and mode constraints from ``views/base-fast/`` or ``views/ph-fast/``, which are written at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base-fast``
+     - ``ph-fast``
+   * - Mean ``clk_core`` arrival at the port registers, SS and FF
+     - 235 ps, 145 ps
+     - 331 ps, 183 ps
+   * - Port registers around that mean, SS (window 41.65 ps)
+     - 25.0 ps
+     - 27.4 ps
+   * - Worst setup at SS, hold at FF
+     - +36.0 ps, +2.0 ps
+     - +1.6 ps, +9.4 ps
+   * - Power at the workload at 833 ps, 3 mW a SRAM included
+     - 59.39 mW (``base-lp`` at 943 ps: 57.92 mW)
+     - 60.93 mW (``ph-lp``: 58.35 mW)
+   * - Static drop, worst rail
+     - 0.94%
+     - 0.47%
+
+The figures come from the clean sign-off runs signoff-base-fast and signoff-ph-fast. The slack at the pass-through inputs is small in both (hold +2.0 ps at FF in ``base-fast``, setup +1.6 ps at SS in ``ph-fast``), so leave the top's wires to ``pt_in_data`` no longer than the 520 ps budget, and time the block with its views rather than with a flat netlist of different extraction. The clock latency differs between the two revisions by about 95 ps at SS, so balance the top's tree for the revision that you place.

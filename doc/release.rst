@@ -1,6 +1,124 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is the speed grade: ``base-fast`` and ``ph-fast`` run the function of release 2.0 at a core clock of 833 ps (1.2 GHz), in fresh layouts with the outline, pins, pin order and macro places of release 1.0 and the spare clusters of ECO 2 (specification, section Speed grade). The RTL, ``ID`` (0x42490031 and 0x42490032), the latency of 10 cycles and the 2,025 cycles a block are those of release 2.0, and the outside delays at the ports stay as at 943 ps. Releases 1.0 to 2.0 stay as they are and build to their released checksums.
+
+Release 3.0 is built from commit ``0114bcd``. ``make signoff REV=base-fast`` ran in a clean clone of commit ``c57a371`` and ``make signoff REV=ph-fast`` in one of ``0114bcd``, each with ``--record`` and 4 threads (runs signoff-base-fast and signoff-ph-fast, 43 and 49 minutes). Between the two commits the phase-hopping grade's settings, the routed repair stage and the tool layer changed. No command or setting that the ``base-fast`` build runs changed, but some of its input files did (comments of the layout settings, the tool layer's make include), and its build was not repeated at ``0114bcd``. Each run built ``base`` (and ``ph``) first, which equal their release in all 13 files, then the grade from synthesis, its views, which equal those committed under ``views/``, the whole sign-off and the project's checks. ``make check-release`` on clean clones of commit ``51e7d81``, which uses every file of those builds as ``0114bcd`` does, found ``base-lp``, ``ph-lp``, ``base-eco3`` and ``ph-eco3`` equal to their releases in all 13 files. ``signoff run ... --release`` was not run on the grade's builds, because items are open and the release bars allow none.
+
+The four verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff REV=base-fast``, with ``--record`` (signoff-base-fast)
+     - SIGNOFF OPEN bicm-base-fast: 25 passed, open bench, coverage, mutants and gate-level simulation (the switchover run); the project's SRAM lead check failed (10 of 25 pins over 5 ps), and the make run stopped there before its switchover stand-in, which passed on the development build of the same layout
+   * - ``make signoff REV=ph-fast``, with ``--record`` (signoff-ph-fast)
+     - SIGNOFF FAIL bicm-ph-fast: 24 passed, failed goals (placed cells and utilization, now on the open-item list), open bench, coverage, mutants and gate-level simulation; the project's floorplan check failed on utilization (52.0% against 52%); every other project check passed, the switchover stand-in and its bad case included
+   * - ``--release`` on the ``base-fast`` build
+     - not run: items are open
+   * - ``--release`` on the ``ph-fast`` build
+     - not run: items are open
+
+Sign-off's timing passed in both modes and at every corner, with the locked limits of the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base-fast``
+     - ``ph-fast``
+   * - Setup at SS, TT, FF (``func``)
+     - +36.0, +138.1, +174.5 ps
+     - +1.6, +98.4, +145.7 ps
+   * - Hold at SS, TT, FF (``func``)
+     - +5.1, +8.1, +2.0 ps
+     - +24.7, +15.6, +9.4 ps
+   * - Shift mode, setup at SS, hold at FF
+     - +435.6 ps, +2.0 ps
+     - +438.0 ps, +9.4 ps
+   * - Port registers around their mean clock arrival, SS (limit 41.65 ps)
+     - 25.0 ps
+     - 27.4 ps
+   * - Power at the workload, run at 833 ps (goal 70 mW)
+     - 59.39 mW
+     - 60.93 mW
+   * - Static drop, worst rail
+     - 0.94%
+     - 0.47%
+   * - Placed cells, utilization by sign-off's count
+     - 54,093, 54.5%
+     - 56,998, 55.9% (goals 55,500 and 55.5%)
+   * - SLVT share (project's check, limit 32%)
+     - 17.8%
+     - 14.2%
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The LEF abstract of each grade revision is the same as that of release 2.0 apart from its first line, which names the generator, so the top level keeps its abstract. The timing models and mode constraints are written at 833 ps from the new layouts; time each revision with its own views. The scan chains are stitched afresh. The first 16 hex digits of each file's SHA-256 (the full sums are in ``views/base-fast/MANIFEST.sha256`` and ``views/ph-fast/MANIFEST.sha256``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ``base-fast``
+     - ``ph-fast``
+   * - ``bicm.lef``
+     - ``ec77486d27fa45bb``
+     - ``3542b0f31f95fbe4``
+   * - ``bicm_ss.lib``
+     - ``d10c6302706365b7``
+     - ``a1e81a7768a9e920``
+   * - ``bicm_tt.lib``
+     - ``5a32a9f1efca5ecc``
+     - ``952cf4c9ff940f43``
+   * - ``bicm_ff.lib``
+     - ``f6a1fd68b93c5f15``
+     - ``1d0a309255292397``
+   * - ``bicm_func.sdc``
+     - ``1ee4ec0e86ced233``
+     - ``3794d093e954a3e0``
+   * - ``bicm_shift.sdc``
+     - ``bcfe9d89c29ec6a0``
+     - ``a53b6b2b8f45e631``
+   * - ``bicm.v``
+     - ``57159014b1463f7a``
+     - ``5bbea019776d4c6b``
+   * - ``bicm_pg.v``
+     - ``cf94d31e53bcc59f``
+     - ``e876b4d411019763``
+   * - ``bicm.def``
+     - ``4a8247121a821171``
+     - ``c59608f538f171f1``
+   * - ``bicm.gds``
+     - ``692367a2cfaf2e79``
+     - ``b0ace64ab63d9fd3``
+   * - ``bicm_ss.spef``
+     - ``ae522f2474f75c5e``
+     - ``dba8ef27df3d9863``
+   * - ``bicm_tt.spef``
+     - ``2f068c1682faeb22``
+     - ``aacb0163ad8357bd``
+   * - ``bicm_ff.spef``
+     - ``f5133bc989a46ee9``
+     - ``d86cdfb5cb5b208d``
+
+Open items
+~~~~~~~~~~
+
+Every open item of release 2.0 stands for 3.0 as well. The grade adds these:
+
+* The testbench's ``switchover`` run fails at 833 ps on its own edge test: it places the second ``COMMIT`` 215 core cycles before a block, which puts its status byte, carried at the ring clock, 1.5 ns after the block start instead of before it. The testbench is held fixed, so sign-off's bench, coverage, mutant and gate-level switchover items stay on the open-item list in both revisions, and coverage and mutants were not measured at 833 ps. The limits ask for the testbench to run unchanged at 833 ps, which this run cannot do. ``make bench-switchover-grade`` passes with only that count scaled to the period, as a stand-in (verification, section Speed grade).
+* SRAM clock leads: each pin's lead is chosen from its paths and set within 3 ps at the clock tree, but after routing 10 of the 25 pins of ``base-fast`` are 5.6 to 14.0 ps from their choice (``make sram-clock`` fails), and ten pins are chosen by reach, below their windows. ``ph-fast`` keeps release 2.0's common lead, because the per-pin leads made its timing worse in three layouts (specification, section SRAM clock leads).
+* ``ph-fast`` exceeds the drop's size goals of 943 ps, 56,998 placed cells against 55,500 and 55.9% against 55.5%, and the project's floorplan check reads 52.0% on its placement against 52%. The cell ceiling of 92,000 holds.
+* Hold at FF is +2.0 ps in ``base-fast`` (a pass-through input) and setup at SS is +1.6 ps in ``ph-fast`` (a pass-through input). A top level that times the block flat may see hold a few ps worse than the block alone.
+* ``ph-fast`` needs a repair on its routed layout (``flow/routed_repair.tcl``) to meet 833 ps; without it the layout misses by 7.6 ps.
+
 Release 2.0
 -----------
 

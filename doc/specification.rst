@@ -804,6 +804,103 @@ Further power that the breakdown shows, and what it is worth:
 
 The power revisions' figures, by part and by macro beside their duty, are in the run records of ``base-lp`` and ``ph-lp`` and in the document Power tables.
 
+Speed grade
+-----------
+
+The speed grade runs the function of release 2.0 (ECO 3 with the SRAM clocks gated) at a core clock of 833 ps (1.2 GHz) in the same outline, pins and macro places. Its revisions are ``base-fast`` and ``ph-fast``. The RTL is that of ``base-lp`` and ``ph-lp`` without a change, so ``ID``, the latency of 10 cycles and the 2,025 cycles a block stay. The outside delays at the ports stay as at 943 ps, because the chip's wires do, so ``bb_*`` and the other ports keep 380 ps, ``pt_*`` 520 ps and ``cl_*`` 470 ps of the shorter cycle. The ring and shift clocks are unchanged, and the reset and the ring crossings are bounded at one core cycle of 833 ps in both modes.
+
+The period of a revision is chosen once, as ``CORE_PERIOD`` in ``scripts/eco.mk``. Its constraints are copies of the released ones with the core clock and every one-cycle bound at that period (``scripts/period_sdc.py``, which fails where the released period is missing or left over). Synthesis, the layout and its clock tree hook, the views, the port-clock and SRAM-clock reports, the testbench's period and the revision's ``design.json`` all take them, and ``make signoff`` runs the grade's own sign-off configuration (``signoff/bicm-fast.toml``).
+
+Misses of release 2.0 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layouts of release 2.0, from a clean build, were timed at SS with extracted wires at 833 ps (``make timing-classes``, which groups the failing endpoints by unit and by the kind of path). ``base-lp`` has 805 failing endpoints, worst -94.6 ps and total -30.4 ns, and ``ph-lp`` 1,275, worst -92.5 ps and total -44.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and path kind
+     - ``base-lp`` count, worst, total
+     - ``ph-lp`` count, worst, total
+   * - BCH encoder, XOR network into ``remainder``
+     - 153, -94.6 ps, -6.47 ns
+     - 167, -90.7 ps, -9.23 ns
+   * - Time-interleaver address, 28-bit adder into ``ta_addr``
+     - 12, -87.9 ps, -0.40 ns
+     - 6, -45.3 ps, -0.18 ns
+   * - LDPC encoder, column carry (``cw_data`` into ``cw_data``)
+     - 137, -85.9 ps, -6.16 ns
+     - 180, -85.6 ps, -8.06 ns
+   * - Precoder, multiplier into the products
+     - 134, -85.1 ps, -7.13 ns
+     - 175, -87.0 ps, -8.05 ns
+   * - LDPC encoder, rotator (``cw_data`` into ``operand_q``)
+     - 132, -80.6 ps, -3.36 ns
+     - 246, -64.9 ps, -6.89 ns
+   * - LDPC encoder, control (address table decode)
+     - 17, -73.6 ps, -0.77 ns
+     - 56, -92.5 ps, -1.62 ns
+   * - Frame store, writer shift into ``held_data``
+     - 64, -72.9 ps, -3.22 ns
+     - 64, -76.1 ps, -3.74 ns
+   * - Mapper, multiplier
+     - 24, -70.8 ps, -0.60 ns
+     - 2, -46.6 ps, -0.07 ns
+   * - LDPC encoder and frame store, writer control
+     - 88, -51.4 ps, -1.75 ns
+     - 43, -56.7 ps, -0.99 ns
+   * - Clock-gate enables of synthesis's gates
+     - 25, -44.2 ps, -0.39 ns
+     - 13, -30.5 ps, -0.24 ns
+   * - Precoder, adder into ``result``
+     - 11, -38.0 ps, -0.17 ns
+     - 44, -67.2 ps, -1.71 ns
+   * - LDPC encoder, macro read into ``operand_q``
+     - 4, -1.9 ps
+     - 39, -61.0 ps, -1.20 ns
+   * - Ports
+     - 2, -9.4 ps
+     - 238, -29.2 ps, -2.29 ns
+   * - Configuration and mapper control
+     - 2, -8.2 ps
+     - 2, -5.5 ps
+
+The worst path of each class was read. Three causes run through them:
+
+* Clock skew. At 802 of the 805 failing endpoints of ``base-lp`` the capture clock arrives before the launch clock, by 46 ps on the mean (44 ps in ``ph-lp``). Launch clocks reach their flops after 290 to 330 ps at SS through five buffer levels, a clock gate and a buffer, capture clocks after 242 to 273 ps, and the two branches part near the root, so pessimism removal gives back only 8 to 18 ps. About half of the difference is the 5% derate on these long branches. Without the skew, 479 of the 805 endpoints would meet 833 ps. The clock-gate enables lose 112 to 138 ps to skew.
+* Synthesis structure for 943 ps. The BCH and column-carry XOR trees use the full adder's sum as a three-input XOR, 94 to 130 ps at SS with transitions up to 129 ps, and an ``OR2x2`` drives 11 loads at 114 ps. The time-interleaver address is a ripple chain of 8 ``FAx1`` and 6 ``MAJx2`` carries, 536 ps from the register to its last carry, and the multipliers ripple through 7 full-adder carries. The address-table decode of the LDPC starts on nets of fanout 24 to 62.
+* Vt. RVT cells carry about a quarter of the delay of the worst paths (a third in ``ph-lp``), and most capture flops are RVT ``SDFH`` with about 40 ps of setup.
+
+The 229 ``pt_data1`` endpoints of ``ph-lp`` are pass-through inputs with no logic and 5 to 7 hold buffers (191 to 223 ps at SS) in front of the first register. The read out of a parity macro, the macro read class, fails in ``ph-lp`` by up to 61 ps, with the SRAM clock leading its launching flops by about 35 ps.
+
+Plan and outcome by class
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No class needed the RTL. Each was judged on a fresh layout at 833 ps and closed by synthesis, Vt and repair: in ``base-fast`` by the flow alone, and in ``ph-fast`` with one more repair on the routed layout. The plan for each class was:
+
+* XOR networks, adders, multipliers, the address-table decode and the writer control: synthesis at 833 ps, which rebuilds the operators for the shorter clock (faster adders and XOR trees, SLVT where a path needs it) and sizes the high-fanout nets. The synthesis estimate met 833 ps with 42,583 cells in ``base-fast`` and 11% SLVT.
+* Clock skew and the clock-gate enables: the tree builder's skew bound of 30 ps stays, and repair at both corners works on the propagated clocks. The grade's timing takes the skew as it comes, because the trial showed it to be spread over every class.
+* Macro reads: the SRAM clock lead of each gated pin, chosen from its own paths (section SRAM clock leads below).
+* Ports: the hold buffers of the pass-through inputs are repair's. With 313 ps left of the cycle after the 520 ps outside delay, a path of six buffers at SS does not fit, so the layout must meet hold there with fewer buffers.
+* What is left after routing: a repair of setup on extracted wires, which routes its own changes (``flow/routed_repair.tcl``, in revisions that list it).
+
+In ``base-fast`` every class closed. At SS with extracted wires, 17 endpoints lie within 50 ps of failing: the time-interleaver adder at +32.0 ps, 12 precoder multiplier endpoints from +44.7 ps, 3 column-carry endpoints from +49.1 ps and one LDPC control endpoint at +49.7 ps (``make timing-classes ENDPOINTS_SLACK_MAX=50``). ``ph-fast`` came out of detailed routing with 21 endpoints short: 6 column-carry endpoints down to -7.6 ps, 14 pass-through inputs down to -5.7 ps and one BCH endpoint at -3.5 ps (total -78 ps). Three changes were tried on top of that layout and each made it worse: a lead of its own for each SRAM pin (-26.1 ps), the same with more repair effort and area (-27.1 ps), and synthesis without full adders (-35.9 ps, with the BCH class closed but the multipliers and the mapper 34 to 36 ps short). A repair of setup on the extracted wires of the routed layout then closed it: sign-off's timing at SS gives +1.6 ps of setup and +9.4 ps of hold at FF, and the project's endpoint report, which reads 2 to 4 ps more pessimistic than sign-off's, one pass-through input at -0.5 ps.
+
+SLVT is spent where synthesis and repair put it, on the paths that the classes name: in ``base-fast`` 17.8% of all cells are SLVT, 42% of the repair buffers at the top level, 40% of the precoder's cells, 21% of the LDPC's and 15% of the BCH's, against 7.4% of all cells in ``base-lp`` (``scripts/vt_units.py`` on the routed netlist).
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+Release 2.0 hangs each of the 25 gated SRAM clock pins for one common lead of 35 ps at SS, which came out at 29.7 to 57.4 ps because the gates hang on tree nets about 40 ps apart. In ``base-fast`` each pin takes a lead of its own (``flow/clock_tree_leads.tcl``). With the common lead in place, the clock tree stage times each pin's paths: the worst setup slack into the pin's own inputs and into its gate's enable, and out of its outputs, at SS, and the worst hold slack into its inputs at FF. The leads that keep every setup slack at 100 ps or more and the hold slack at 10 ps or more form the pin's window. A pin whose common lead lies in its window keeps it. Any other pin is chosen the nearer bound, or, where its window is empty, the lead that balances the setup slacks of both sides above its hold bound. A pin that no tree net near its gate can bring early enough is chosen the longest lead that one gives. The lead is counted, as in the routed SRAM clock report, against the mean clock of the flops that launch the pin's own inputs.
+
+A pin that must lead more has its gate hung on each nearby tree net in turn, and keeps the latest net that does not leave it late. Delay buffers between the gate and its macro buffer, and the sizes of both, then bring it to within 3 ps. These buffers load no tree net, so trimming one pin moves no other. Gates stay off the root and first level of the tree (nets reached in the first 60 ps), since their wire there would move every register.
+
+In ``base-fast`` 15 pins keep their lead: the 12 frame-store pins, the time-interleaver's and the write ports of parity macros 2 and 3, which all have over 100 ps of setup on both sides. The other 10 are chosen by reach. The six parity read ports would need 73 to 83 ps of lead for 100 ps of slack on their reads, and four parity write ports 30 to 45 ps for 10 ps of hold at FF, but the tree nets near their gates give only 21 to 29 ps, and the first level of the tree is kept free of gates. Repair's hold buffers cover the write ports' hold. On the clock tree's estimates every pin is within 3 ps of its choice.
+
+On the routed layout with extracted wires, 15 of the 25 pins are within 5 ps of their chosen lead and 10 are not, from -14.0 ps (parity macro 0's read port) to +9.3 ps (frame store bank 4's write port) (``make sram-clock``, which fails on this). The frame store's six write pins lead 6.5 to 9.3 ps more than chosen, two of its read pins are 5.6 and 5.7 ps off, and parity macro 0's pins lead 10.6 and 14.0 ps less. The kept pins stay inside their windows but one, parity macro 2's write port, 2 ps below its hold bound, and every macro path meets setup and hold at sign-off. The 5 ps target is not held after routing, because the placement estimates of the tree and of the gates' wires differ from the extracted wires by that much. Trimming the pins again on the global routes was tried, and moved the routed leads as far the other way, because the global-route estimate differs from the extraction too. The next step would be an ECO on the routed database that trims each pin's delay cells on extracted wires.
+
+``ph-fast`` keeps release 2.0's common lead. With a lead of its own for each pin, three of its layouts missed 833 ps by 26 to 41 ps, against 7.6 ps with the common lead, and its routed leads strayed up to 16 ps from their choice; the cause of the larger misses was not isolated.
+
 Scan
 ----
 

@@ -801,6 +801,15 @@ Every frame store and parity store mutant fails at the first pair of block 0 wit
 
 A gate stuck at 1 passes every edge, which is the ungated macro of ECO 3, and the macro still acts only on its own port enable. These five mutants cannot change the function, so no functional run can catch them. They waste power only, and the sign-off goal of 70 mW and the table of each macro's power beside its duty in the run records are what catch them: a whole store left that way would draw about 75 mW (one side of the frame store) to 89 mW (the parity store). Sign-off's own draws on the power revisions (runs signoff-base-lp and signoff-ph-lp) hold no mutant of the gate enables. They caught 28 of 30 mutants in all and 17 of 20 (``base-lp``, 85%) and 18 of 20 (``ph-lp``, 90%) control mutants, with number 98 set aside in both. The survivors are those of ECO 3, 91, 97 and 108 in ``base-lp`` and 91 and 97 in ``ph-lp``, with the reasons given above. Coverage is 99.3% of lines and 99.5% of branches in both, and gate-level simulation passed every run on the synthesized and the routed netlists from three random starts and from all ones.
 
+Speed grade
+-----------
+
+``base-fast`` and ``ph-fast`` run the testbench of the power revisions unchanged, at 833 ps: their copy's ``design.json`` gives ``clk_core`` 0.833 ns, which the testbench takes as its period, and the ring clock stays at 10 ns. The RTL is that of the power revisions, so no mutant of a changed line exists.
+
+Eleven of the twelve runs pass at 833 ps, with 2,025 cycles a block and a latency of 10 cycles. ``switchover`` fails, by its own test that its packet timing hit the edge it aims at. It issues the second ``COMMIT`` 215 core cycles before a block starts and requires the status byte to leave within 40 ns before that block. The byte travels on the ring at 10 ns a cycle, about 180 ns after the ``COMMIT``, so it leaves 22.8 ns before the block at 943 ps and 1.5 ns after it at 833 ps. The design's behaviour in core and ring cycles is that of release 2.0. This miss stays in as listed, in both revisions and in sign-off's gate-level simulation of both netlists. Because sign-off takes coverage and draws its mutants only when every run passes on the unmutated RTL, neither was measured at 833 ps. The RTL and the other runs are those of release 2.0, where coverage was 99.3% of lines and 99.5% of branches and the control mutants 85% and 90%.
+
+``make bench-switchover-grade`` stands in for the failing run: a copy of the testbench with only that count scaled to 243 cycles (202.4 ns at 833 ps) passes ``switchover`` at 833 ps, with the status byte 28.5 ns before block 6 and every version check of both edges, and the unchanged run fails with its edge message (``make check-switchover-grade-bad``). The stand-in is not sign-off's run: the testbench is held fixed, so sign-off's bench, coverage, mutant and gate-level switchover items stay on the open-item list.
+
 Known gaps and misses
 ---------------------
 

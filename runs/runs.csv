@@ -73,3 +73,14 @@ release-base-lp,7eb076f,signoff,24.7,0,8.2,,0,11747,53387,signoff --release on t
 release-ph-lp,7eb076f,signoff,29.3,0,7.9,,0,11925,54993,signoff --release on the build of signoff-ph-lp: SIGNOFF PASS bicm-ph-lp with 31 checks; lock and record compared
 rebuild-ph-eco3,0ad436b,signoff,19.2,0,5.0,,0,11893,54441,make signoff REV=ph-eco3 from a clean clone to its end in 50 min 31 s with the faster testbench build: SIGNOFF PASS with 31 checks (record compared); ph and ph-eco2 and ph-eco3 equal their releases; every project check and wrong design failed or passed as required; a first clone's run was stopped in its sign-off to free memory
 ci-abefefd,abefefd,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 14 min 35 s beside one sign-off run and one make signoff run
+trial-release-2.0,e5902b0,timing,-94.6,-30443,,,,,53387,release 2.0 base-lp (clean build) timed at 833 ps at SS on extracted wires: 805 failing endpoints; ph-lp: 1275 endpoints; worst -92.5 ps; total -44265 ps (make timing-classes)
+grade-ph-a0,de39462,route,-7.6,-78,,,,,,ph-fast with the flow of base-fast and the common SRAM lead: 21 endpoints (column carry; pass-through inputs; BCH) by the project's endpoint report at SS
+grade-ph-a1,e4033c4,route,-26.1,-220,,,,,,ph-fast with a lead of its own for each SRAM pin: 41 endpoints
+grade-ph-a2,e4033c4,route,-27.1,-209,,,,,,ph-fast with per-pin leads; repair effort high and area price 20; leads trimmed on the global routes: 35 endpoints
+grade-ph-a2b,8a6b206,route,-41.1,-1360,,,,,,ph-fast as a2 without the trim on the global routes: 114 endpoints
+grade-ph-a3,e4033c4,route,-35.9,-1645,,,,,56998,ph-fast as a2 with full adders barred from synthesis: 117 endpoints; BCH class met
+grade-ph-a4,51e7d81,route,-0.5,0,,,,,56998,ph-fast as a0 with the repair on the routed layout: one pass-through input at -0.5 ps by the project's report; sign-off +1.6 ps
+signoff-base-fast,c57a371,signoff,36.0,0,2.0,,0,8060,54093,make signoff REV=base-fast from a clean clone with --record in 43 min: SIGNOFF OPEN (25 passed; switchover run open in bench; coverage; mutants; gatesim); base equals its release; SRAM lead check failed (10 of 25 pins over 5 ps)
+signoff-ph-fast,0114bcd,signoff,1.6,0,9.4,,0,8365,56998,make signoff REV=ph-fast from a clean clone with --record in 49 min: SIGNOFF FAIL (24 passed; goals placed_cells and utilisation failed and are now open; switchover run open); base and ph equal their release; floorplan check failed at 52.0%
+check-release-fast,51e7d81,check-release,,,,,,,,make check-release in clean clones: base-lp; ph-lp; base-eco3 and ph-eco3 equal their releases in all 13 files
+ci-ca67851,ca67851,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 16 min 31 s beside two make signoff runs

@@ -1,0 +1,161 @@
+Speed grade at 833 ps: base-fast and ph-fast
+============================================
+
+Release 2.0's function was laid out afresh at a core clock of 833 ps in the outline of release 1.0 (specification, section Speed grade). This record gives the timing classes before and after, the attempts on ``ph-fast``, the SLVT share by unit, the clock tree and SRAM leads, the spares, the power beside release 2.0's and the lines of sign-off's report. The clean sign-off runs are signoff-base-fast and signoff-ph-fast (section Sign-off below).
+
+Timing classes before and after
+-------------------------------
+
+Before: the routed release 2.0 layouts of a clean build (``/var/cache`` clone of commit ``e5902b0``, whose ``base-lp`` and ``ph-lp`` equal their release) timed at SS on extracted wires at 833 ps, run trial-release-2.0 (``make timing-classes REV=base-fast ENDPOINTS_DB=.../base-lp/6_final.odb``, the same for ``ph-lp``). After: the routed grade layouts of development builds equal to the clean ones, run classes-fast. Counts are endpoints under 0 ps before and under +50 ps after, with the worst slack of each class. The project's endpoint report reads 2 to 4 ps more pessimistic than sign-off's timing on these layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``base-lp`` at 833 ps
+     - ``base-fast``
+     - ``ph-lp`` at 833 ps
+     - ``ph-fast``
+   * - BCH encoder, XOR network
+     - 153, -94.6 ps
+     - none under +50 ps
+     - 167, -90.7 ps
+     - met
+   * - LDPC encoder, column carry
+     - 137, -85.9 ps
+     - 3, +49.1 ps
+     - 180, -85.6 ps
+     - met
+   * - LDPC encoder, rotator
+     - 132, -80.6 ps
+     - none under +50 ps
+     - 246, -64.9 ps
+     - met
+   * - Precoder, multiplier
+     - 134, -85.1 ps
+     - 12, +44.7 ps
+     - 175, -87.0 ps
+     - met
+   * - Time-interleaver address, adder
+     - 12, -87.9 ps
+     - 1, +32.0 ps
+     - 6, -45.3 ps
+     - met
+   * - LDPC encoder, control
+     - 17, -73.6 ps
+     - 1, +49.7 ps
+     - 56, -92.5 ps
+     - met
+   * - Frame store, writer shift and control; LDPC writer control
+     - 152, -72.9 ps
+     - none under +50 ps
+     - 107, -76.1 ps
+     - met
+   * - Mapper, multiplier
+     - 24, -70.8 ps
+     - none under +50 ps
+     - 2, -46.6 ps
+     - met
+   * - Clock-gate enables
+     - 25, -44.2 ps
+     - none under +50 ps
+     - 13, -30.5 ps
+     - met
+   * - Precoder, adder
+     - 11, -38.0 ps
+     - none under +50 ps
+     - 44, -67.2 ps
+     - met
+   * - LDPC encoder, macro read
+     - 4, -1.9 ps
+     - none under +50 ps
+     - 39, -61.0 ps
+     - met
+   * - Ports
+     - 2, -9.4 ps
+     - none under +50 ps
+     - 238, -29.2 ps
+     - one pass-through input at -0.5 ps by this report
+   * - All classes
+     - 805, -94.6 ps, total -30.4 ns
+     - 0 failing, worst +32.0 ps
+     - 1,275, -92.5 ps, total -44.3 ns
+     - sign-off +1.6 ps
+
+The worst ``base-fast`` path is the time-interleaver address add, ``u_ti_addr.active_base[0]`` to ``u_ti_addr.ta_addr[27]`` (sign-off: +36.0 ps at SS). Synthesis at 833 ps rebuilt the operators and placed SLVT on them; the layout's fresh clock tree and repair did the rest, with the tree builder's skew bound of 30 ps as in release 2.0.
+
+Attempts on ph-fast
+-------------------
+
+``ph-fast`` came out of detailed routing with the flow of ``base-fast`` 7.6 ps short, and three further changes made it worse before a repair on the routed layout closed it. Each row is a whole layout from synthesis (development builds, this project's endpoint report at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Failing endpoints, worst, total
+     - Classes
+   * - Flow of ``base-fast``, common SRAM lead (run grade-ph-a0)
+     - 21, -7.6 ps, -78 ps
+     - column carry 6 (-7.6 ps), pass-through inputs 14 (-5.7 ps), BCH 1 (-3.5 ps)
+   * - A lead of its own for each SRAM pin (grade-ph-a1)
+     - 41, -26.1 ps, -220 ps
+     - column carry 12 (-26.1 ps), BCH 9 (-13.0 ps), precoder multiplier 19 (-10.5 ps)
+   * - The same, with repair effort high, area price 20 and the leads trimmed again on the global routes (grade-ph-a2)
+     - 35, -27.1 ps, -209 ps
+     - column carry 12 (-27.1 ps), BCH 6 (-11.3 ps), precoder multiplier 16 (-9.5 ps)
+   * - The same without the trim on the global routes (grade-ph-a2b)
+     - 114, -41.1 ps, -1,360 ps
+     - column carry 20 (-41.1 ps), precoder multiplier 78 (-33.7 ps), BCH 10 (-18.2 ps)
+   * - Full adders barred from synthesis, with the leads and effort of a2 (grade-ph-a3)
+     - 117, -35.9 ps, -1,645 ps
+     - mapper 4 (-35.9 ps), precoder multiplier 74 (-34.3 ps), column carry 35 (-30.7 ps); BCH met
+   * - Flow of ``base-fast`` and a repair of setup on the routed layout's extracted wires (grade-ph-a4, kept)
+     - 1, -0.5 ps
+     - one pass-through input; sign-off +1.6 ps setup at SS, +9.4 ps hold at FF
+
+The cause of the larger misses with per-pin leads was not isolated. Those layouts differ from a0 in where nine SRAM gates hang on the tree, and in every later step of placement and repair that follows from it; their failing paths are the same classes with 15 to 35 ps more negative skew. Barring full adders closed the BCH class, whose XOR trees then used two-input XORs, but the multipliers and the mapper's look-ahead lost more than the XOR trees gained, and synthesis gave 46,018 cells against about 44,000. The routed repair (``flow/routed_repair.tcl``) ran one round on 57,476 extracted nets and kept it, with setup at +2.7 ps and hold at +9.6 ps by its own extraction; the spare stage followed.
+
+SLVT share by unit
+------------------
+
+``scripts/vt_units.py`` on the routed netlists. Cells named by number are counted with the unit that their outputs feed. Fill, decap and taps are left out, as in the project's SLVT check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``base-lp`` SLVT
+     - ``base-fast`` cells, SLVT
+   * - LDPC encoder
+     - see the generated table
+     - 16,134, 21.4%
+   * - Top-level clock tree and repair buffers
+     -
+     - 6,144, 42.4%
+   * - Precoder
+     -
+     - 5,340, 40.4%
+   * - BCH encoder
+     -
+     - 3,943, 14.6%
+   * - Frame store
+     -
+     - 7,235, 5.4%
+   * - Mapper
+     -
+     - 2,844, 7.8%
+   * - Configuration, time-interleaver address, intake, ring, link
+     -
+     - 5,554, 4.4% to 1.1%
+   * - Hold buffers, spare clusters
+     -
+     - 3,268 and 2,592, 0.7% and 0%
+   * - All
+     - 53,387, 7.4%
+     - 54,093, 17.8%
+
+Sign-off
+--------
+
+See the release note (Release 3.0) for the make runs, their verdicts and the lines of sign-off's report.

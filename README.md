@@ -1,12 +1,12 @@
 # bicm
 
-`bicm` is the two-antenna BICM encoder of a broadcast head-end exciter for T2-Lite and NGH. It takes baseband frames of up to 128 channels from a 64-bit AXI4-Stream, encodes them with the 16,200-bit BCH and LDPC codes, interleaves the bits, maps them to rotated QPSK to 256QAM cells with the cyclic Q delay, precodes each cell pair across the two antennas (eSM), and sends one precoded pair per cycle on a credit-based cell link with its time-interleaver address. A 257-bit DRAM pass-through crosses the block in two register stages, and an 8-bit register ring on its own clock configures it. The block is one flat level in ASAP7 at 943 ps, with 13 SRAM macros.
+`bicm` is the two-antenna BICM encoder of a broadcast head-end exciter for T2-Lite and NGH. It takes baseband frames of up to 128 channels from a 64-bit AXI4-Stream, encodes them with the 16,200-bit BCH and LDPC codes, interleaves the bits, maps them to rotated QPSK to 256QAM cells with the cyclic Q delay, precodes each cell pair across the two antennas (eSM), and sends one precoded pair per cycle on a credit-based cell link with its time-interleaver address. A 257-bit DRAM pass-through crosses the block in two register stages, and an 8-bit register ring on its own clock configures it. The block is one flat level in ASAP7 at 943 ps, with 13 SRAM macros, and its speed grade runs the same function at 833 ps (1.2 GHz) in the same outline.
 
 ![routed base layout, shown as placement density with the macros](doc/layout.png)
 
 ## Targets and results
 
-Ten revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` (release 1.1) are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. `base-eco2` and `ph-eco2` (release 1.2) add spare-cell clusters to the ECO 1 layouts. `base-eco3` and `ph-eco3` (release 1.3) are ECO 3, made in metal alone from those spares: `DROPPED` gains its overflow flag in bit 16 and `ID` bit 5. `base-lp` and `ph-lp` (release 2.0) keep the function of ECO 3 and gate the clock of each SRAM port by that port's access enable, in fresh layouts of the same outline, which halves the block's power at the workload. Each was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds, except where `doc/release.rst` says otherwise. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), the ECO 1 revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal), the ECO 2 revisions from commit `33438c2` (runs signoff-base-eco2 and signoff-ph-eco2) the ECO 3 revisions from commit `3404153` (runs signoff-base-eco3 and signoff-ph-eco3), and the power revisions from commit `7eb076f` (runs signoff-base-lp and signoff-ph-lp). Figures that rest on the SRAM views are estimates, because those views are typical only.
+Twelve revisions share one outline, with the same pins and macro placement. `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` (release 1.1) are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. `base-eco2` and `ph-eco2` (release 1.2) add spare-cell clusters to the ECO 1 layouts. `base-eco3` and `ph-eco3` (release 1.3) are ECO 3, made in metal alone from those spares: `DROPPED` gains its overflow flag in bit 16 and `ID` bit 5. `base-lp` and `ph-lp` (release 2.0) keep the function of ECO 3 and gate the clock of each SRAM port by that port's access enable, in fresh layouts of the same outline, which halves the block's power at the workload. `base-fast` and `ph-fast` (release 3.0, the speed grade) lay out the function of release 2.0 afresh at 833 ps. Each of the first ten was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds, except where `doc/release.rst` says otherwise. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), the ECO 1 revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal), the ECO 2 revisions from commit `33438c2` (runs signoff-base-eco2 and signoff-ph-eco2) the ECO 3 revisions from commit `3404153` (runs signoff-base-eco3 and signoff-ph-eco3), and the power revisions from commit `7eb076f` (runs signoff-base-lp and signoff-ph-lp). The speed grade is not signed off: its figures come from clean `make signoff` runs of commits `c57a371` and `0114bcd` (runs signoff-base-fast and signoff-ph-fast), whose verdicts were SIGNOFF OPEN and SIGNOFF FAIL, for the reasons in the table below and under Status. Figures that rest on the SRAM views are estimates, because those views are typical only.
 
 | Target | Limit | `base` | `ph` | `base-eco1` | `ph-eco1` |
 |---|---|---|---|---|---|
@@ -73,6 +73,33 @@ The power revisions are new layouts in the outline of their 1.0 revision, with t
 | Scan chains in shift simulation, four-state reset | all 16 shift, none unknown | 16 of 16, none | 16 of 16, none |
 | Equivalence, crossings, LVS, gate-level simulation, views rebuilt | pass | pass | pass |
 
+
+The speed grade runs the function of the power revisions at a core clock of 833 ps with the grade's locked limits (outside delays at the ports as at 943 ps), in fresh layouts of the 1.0 outline with the macros at their places and the spare clusters of ECO 2. Its analysis, by timing class, is in the specification (section Speed grade) and its run record in `runs/signoff-grade.rst`.
+
+| Target | Limit | `base-fast` | `ph-fast` |
+|---|---|---|---|
+| Sign-off verdict (run) | SIGNOFF PASS | SIGNOFF OPEN (signoff-base-fast): 25 checks passed; the switchover run open | SIGNOFF FAIL (signoff-ph-fast): 24 passed; size goals failed, now open; the switchover run open |
+| Setup, `clk_core` 833 ps with 5% OCV, SS (TT, FF) | slack at least 0 | +36.0 ps (+138.1, +174.5) | +1.6 ps (+98.4, +145.7) |
+| Hold, SS (TT, FF) | slack at least 0 | +5.1 ps (+8.1, +2.0) | +24.7 ps (+15.6, +9.4) |
+| Shift mode, setup at SS and hold at FF | slack at least 0 | +435.6 ps, +2.0 ps | +438.0 ps, +9.4 ps |
+| Timing classes of release 2.0 at 833 ps (trial) | none failing | 805 endpoints, -94.6 ps, total -30.4 ns in `base-lp`; all closed | 1,275, -92.5 ps, -44.3 ns in `ph-lp`; all closed after a repair on the routed layout |
+| Port registers around their mean clock arrival | 5% of the period (41.65 ps) | 25.0 ps | 27.4 ps |
+| Power at the workload at 833 ps | at most 70 mW (release 2.0 at 943 ps: 57.92 and 58.35 mW) | 59.39 mW | 60.93 mW |
+| Throughput and latency | 2,025 and 11 cycles | 2,025, 10 | 2,025, 10 |
+| Static IR drop | 3% per rail | 0.94% | 0.47% |
+| SLVT share (project's check) | at most 32% | 17.8% (release 2.0: 7.4%) | 14.2% (5.9%) |
+| Placed cells, utilization by sign-off's count | `ph`: goals 55,500 and 55.5% | 54,093, 54.5% (53,387, 54.0%) | 56,998, 55.9% (54,993, 54.8%), over the goals |
+| Utilization of the scan-inserted netlist (project's check) | 52% | 50.3% | 51.5%; the floorplan check reads 52.0% and fails |
+| Mean clock arrival at the port registers, SS | (recorded) | 235 ps | 331 ps |
+| SRAM clock leads | each pin within 5 ps of the lead chosen from its paths | chosen per pin; 15 of 25 within 5 ps after routing, the rest 5.6 to 14.0 ps off | common lead of release 2.0 (25.2 to 56.3 ps at SS) |
+| Spares | every cell within 20 um of a cluster | 81 clusters, 2,025 spares | 55 clusters, 1,375 spares |
+| Testbench | all runs at 833 ps | 11 of 12; `switchover` fails on its own edge test at 833 ps; stand-in passes | the same |
+| Coverage and mutants | 90%, 85% and 70% | not measured: sign-off needs every run to pass | not measured |
+| Macro placement, gated clocks, wrong gating designs | unchanged, all 25, both fail | 13 of 13, 25 of 25, both fail | 13 of 13, 25 of 25, both fail |
+| Equivalence, crossings, LVS, DRC, frozen outline, views rebuilt | pass | pass | pass |
+
+![base-fast with its 9,649 SLVT cells highlighted](doc/base-fast_slvt.png)
+
 ![base-lp with its 25 SRAM clock gates and their buffers highlighted beside the macros' clock pins](doc/lp.png)
 
 ![the ten spares of ECO 3 in base-eco3 (highlighted) and their new wires](doc/eco3.png)
@@ -83,7 +110,7 @@ On the same builds, `signoff run ... --release` gave SIGNOFF PASS for every revi
 
 ## Status
 
-Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. Spare cells (ECO 2) in `base-eco2` and `ph-eco2`, and ECO 3 made in metal alone from those spares in `base-eco3` and `ph-eco3` (`flow/eco3.tcl`), each signed off from clean clones. The power revisions `base-lp` and `ph-lp` (release 2.0), a patch on ECO 3 in `eco/` that gates each SRAM port's clock, each laid out afresh in the 1.0 outline with its spare clusters and signed off from a clean clone at 57.92 mW and 58.35 mW against the goal of 70 mW, with the power analysis in the specification (section Power) and the generated power tables. The open-item list is the testbench's `tb/pending`, which holds only the locked line on the fixed testbench; no check is pending.
+Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. Spare cells (ECO 2) in `base-eco2` and `ph-eco2`, and ECO 3 made in metal alone from those spares in `base-eco3` and `ph-eco3` (`flow/eco3.tcl`), each signed off from clean clones. The power revisions `base-lp` and `ph-lp` (release 2.0), a patch on ECO 3 in `eco/` that gates each SRAM port's clock, each laid out afresh in the 1.0 outline with its spare clusters and signed off from a clean clone at 57.92 mW and 58.35 mW against the goal of 70 mW, with the power analysis in the specification (section Power) and the generated power tables. The speed grade `base-fast` and `ph-fast` (release 3.0): the period chosen once for each revision and taken by synthesis, layout, views, reports, testbench and `design.json`; the trial of release 2.0 at 833 ps by timing class and the closure of every class; SRAM clock leads chosen per pin in `base-fast`; a repair stage on the routed layout of `ph-fast`; views and the release note. The open-item list is the testbench's `tb/pending`, which holds the locked line on the fixed testbench and the grade's open items below.
 
 Open:
 
@@ -99,6 +126,9 @@ Open:
 * ECO 3: the flag's flop is the block's tightest hold path at FF, on its scan path: +7.4 ps into it in `base-eco3` and +5.0 ps out of it in `ph-eco3` (ECO 2: +9.9 and +6.5 ps elsewhere). Bit 16's OR is built from three spares, because the nearest `AO22x1` lay 28 um from the old data's driver. Most spare kinds leave some cell more than 20 um from their nearest spare, up to 34 um in `base-eco3` after the change (specification, section ECO 3). The reference netlists of ECO 3 are synthesized with the operator choices of their root revision, and `ph-eco3`'s proof takes about half of sign-off's default time-out, which its configuration doubles (`tools/README.rst`). Rows of the ECO 2 columns above that its run record does not give are marked as not recorded.
 * Release 2.0: the SRAM clock lead is held more loosely than in release 1.3 (up to 57 ps at SS against 44), and the worst hold into a macro at FF is +10.9 ps in `base-lp` against +14.3 ps in `base-eco3`. `ph-lp`'s size goals are those of `ph` raised by the spares and the ECO logic (55,500 cells and 55.5%, against 52,500 and 54%). A gate held open changes no function, so the testbench cannot see it; the power goal and the table of each macro's power beside its duty catch it. Flops on the free-running tree (3.4 mW), the cell link's free-running registers and the clock tree were not gated further (specification, section Power). The testbench's C++ is now compiled without optimization: a build through make takes about 1.5 minutes instead of 17, and the runs take about four times as long.
 * Control mutants in the `base` revisions: sign-off sets mutant 98 (`bicm_mapper.sv:68`, `coef_valid` stuck at 1) aside in some runs and counts it as a survivor in others, so the recorded runs give 80% to 85% for the same RTL and testbench (`doc/verification.rst`).
+* Speed grade, testbench: the `switchover` run of the fixed testbench fails at 833 ps on its own edge test, because it times a ring write in core cycles that fit only 943 ps, so sign-off's bench, coverage, mutants and the gate-level switchover runs are open in both grade revisions, and coverage and mutants were not measured at 833 ps. The limits ask for the testbench to run unchanged at 833 ps, which this run cannot do. `make bench-switchover-grade` stands in (verification, section Speed grade).
+* Speed grade, SRAM clock leads: set within 3 ps at the clock tree, but 10 of the 25 pins of `base-fast` are 5.6 to 14.0 ps from their choice after routing, and `make sram-clock` fails on it; ten pins are chosen by reach, below their windows. `ph-fast` keeps the common lead of release 2.0, because per-pin leads made its timing worse in three layouts.
+* Speed grade, size: `ph-fast` has 56,998 placed cells and 55.9% utilization against the drop's goals of 55,500 and 55.5% set at 943 ps, and the floorplan check reads 52.0% against 52%. It needs a repair on its routed layout to meet 833 ps (7.6 ps short without it), and its setup slack is +1.6 ps. Hold at FF in `base-fast` is +2.0 ps.
 * The netlists, DEF, GDS and SPEF of the hand-off are built by `make views` and named with their checksums in `doc/release.rst`, but are not committed, because committed netlists, GDS and SPEF are outside the project's scope. Sign-off therefore compares only the LEF, Liberty and constraint views with a fresh build.
 * The DRC deck ran on sign-off's default sample of 49 of the die's 242 windows.
 * The scan-inserted base netlist fills 50.0% of the core, not the 48% that fixed the outline at RTL freeze, because the QPSK change added about 1,900 cells in the frozen outline. The project's utilization check reads that netlist's first placement, where the specification states the figure, and passes under its limit of 52%. The drop adds only 2.6% of cells, against the planned 8%, so `ph` reaches 50.8% rather than 52%.
@@ -111,7 +141,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1, ECO 3 and power revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `abefefd` it passed in a clean clone with an empty HOME in 14 min 35 s, beside one sign-off run and one make signoff run (run ci-abefefd); at commit `4081432` it had taken 39 minutes beside two whole sign-off runs.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1, ECO 3 and power revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `ca67851` it passed in a clean clone with an empty HOME in 16 min 31 s, beside two make signoff runs (run ci-ca67851); the grade's revisions get the lock and design checks there, as the power revisions do, and their testbench runs in `make signoff`. At commit `abefefd` it had passed in 14 min 35 s, beside one sign-off run and one make signoff run (run ci-abefefd); at commit `4081432` it had taken 39 minutes beside two whole sign-off runs.
 
 Other targets:
 
@@ -138,6 +168,11 @@ Other targets:
 | `make duty DUTY_REV=base-lp` | the duty of every SRAM port in the workload run |
 | `make picture-gates REV=base-lp` | the layout picture with the SRAM clock gates and buffers highlighted |
 | `make check-release REV=base` | a build's views against the checksums of its release |
+| `make signoff REV=base-fast` (or `ph-fast`) | the 1.0 start layouts and their comparison with their release, the speed grade as a fresh layout at 833 ps, views, the grade's sign-off (`signoff/bicm-fast.toml`) and the own checks |
+| `make timing-classes REV=base-fast` | failing endpoints at SS by unit and path kind (`ENDPOINTS_DB`, `ENDPOINTS_SLACK_MAX` for another layout or bound) |
+| `make bench-switchover-grade REV=base-fast`, `make check-switchover-grade-bad` | the switchover stand-in at the grade's period, and the unchanged run failing |
+| `make check-leads-bad REV=base-fast` | the SRAM lead check failing on a chosen lead moved by 30 ps |
+| `make picture-slvt REV=base-fast` | the layout picture with the SLVT cells highlighted |
 
 ## Documents
 
