@@ -119,43 +119,85 @@ The cause of the larger misses with per-pin leads was not isolated. Those layout
 SLVT share by unit
 ------------------
 
-``scripts/vt_units.py`` on the routed netlists. Cells named by number are counted with the unit that their outputs feed. Fill, decap and taps are left out, as in the project's SLVT check.
+``scripts/vt_units.py`` on the routed netlists of the clean builds (release 2.0) and the development builds equal to the clean grade builds. Cells named by number are counted with the unit that their outputs feed. Fill, decap and taps are left out, as in the project's SLVT check. Each cell gives the unit's cells and the SLVT share of them.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - ``base-lp`` SLVT
-     - ``base-fast`` cells, SLVT
+     - ``base-lp``
+     - ``base-fast``
+     - ``ph-lp``
+     - ``ph-fast``
    * - LDPC encoder
-     - see the generated table
+     - 15,516, 7.8%
      - 16,134, 21.4%
+     - 15,531, 3.6%
+     - 15,397, 17.2%
    * - Top-level clock tree and repair buffers
-     -
+     - 4,991, 19.9%
      - 6,144, 42.4%
+     - 5,207, 18.9%
+     - 6,579, 39.4%
    * - Precoder
-     -
+     - 5,097, 16.6%
      - 5,340, 40.4%
+     - 6,771, 13.4%
+     - 7,075, 20.8%
    * - BCH encoder
-     -
+     - 3,731, 10.6%
      - 3,943, 14.6%
+     - 3,802, 5.0%
+     - 3,912, 13.8%
    * - Frame store
-     -
+     - 7,156, 3.9%
      - 7,235, 5.4%
+     - 7,118, 2.8%
+     - 7,244, 7.1%
    * - Mapper
-     -
+     - 2,836, 6.2%
      - 2,844, 7.8%
-   * - Configuration, time-interleaver address, intake, ring, link
-     -
-     - 5,554, 4.4% to 1.1%
-   * - Hold buffers, spare clusters
-     -
-     - 3,268 and 2,592, 0.7% and 0%
-   * - All
+     - 2,834, 6.9%
+     - 2,912, 6.4%
+   * - Time-interleaver address
+     - 1,533, 2.5%
+     - 1,557, 4.4%
+     - 1,533, 4.3%
+     - 1,536, 5.1%
+   * - Hold buffers
+     - 5,467, 0.3%
+     - 3,268, 0.7%
+     - 5,241, 0.7%
+     - 5,631, 0.2%
+   * - Spare clusters
+     - 2,144, 0%
+     - 2,592, 0%
+     - 1,888, 0%
+     - 1,760, 0%
+   * - All cells
      - 53,387, 7.4%
      - 54,093, 17.8%
+     - 54,993, 5.9%
+     - 56,998, 14.2%
 
 Sign-off
 --------
 
-See the release note (Release 3.0) for the make runs, their verdicts and the lines of sign-off's report.
+Lines of ``report.json`` of the clean runs (signoff-base-fast, then signoff-ph-fast where it differs)::
+
+  sdc target/clk_core: 0.833 ns (at most 0.833), the shortest period of any mode, against the design's target_ns
+  sdc period/func, input_delay/func, output_delay/func: holds at 3 corners
+  slack setup/func/SS: 0.036047 ns (at least 0), u_ti_addr.active_base[0]$_DFFE_PP_/QN to u_ti_addr.ta_addr[27]$_DFF_P_/D
+  slack hold/func/FF: 0.002002 ns (at least 0), pt_in_data[131] to pt_data1[131]$_DFF_P_/D
+  slack setup/shift/SS: 0.43564 ns (at least 0)
+  clocks port_skew/func/SS/clk_core: 0.024962 ns (at most 0.04165), 0 of 715 port registers over
+  power total: 59.39 mW on the run test=workload, mode func, corner TT
+  power period/clk_core: the workload test=workload runs clk_core at 0.833 ns, and the mode func signs it off at 0.833 ns
+  goals power_mw: 59.388 (at most 70)
+  SIGNOFF OPEN bicm-base-fast (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+  slack setup/func/SS: 0.001592 ns (at least 0), pt_in_data[99] to pt_data1[99]$_DFF_P_/D
+  slack hold/func/FF: 0.00935 ns (at least 0), pt_out_data[146]$_DFF_P_/QN to pt_out_data[148]$_DFF_P_/SI
+  goals placed_cells/max: 56998 (at most 55500); utilisation_pct: 55.877 (at most 55.5); power_mw: 60.931 (at most 70)
+  SIGNOFF FAIL bicm-ph-fast (not signed off): 24 passed; failed: goals; open: bench, coverage, mutants, gatesim
+
+The clock gates' enables are timed as clock gating checks within ``slack`` and are met at every corner; ``report.json`` gives no line of their own for them. Power by part, in mW (``scripts/power_table.py``), beside release 2.0 at 943 ps: clock tree 3.55 and 4.07 (3.98 and 3.60), flops 5.71 and 5.95 (5.00 and 5.16), combinational cells 5.48 and 6.25 (4.73 and 5.38), SRAMs' Liberty power 5.65 and 5.66 (5.22 and 5.21), leakage 1.81 and 1.79, with 39 mW for the 13 SRAMs in all four. The clock tree's insertion delay at the port registers is 235 and 331 ps at SS (release 2.0 about 324 and 320 ps by the port clock report), and sign-off's clock skew 54.2 and 48.6 ps.
