@@ -84,3 +84,4 @@ signoff-base-fast,c57a371,signoff,36.0,0,2.0,,0,8060,54093,make signoff REV=base
 signoff-ph-fast,0114bcd,signoff,1.6,0,9.4,,0,8365,56998,make signoff REV=ph-fast from a clean clone with --record in 49 min: SIGNOFF FAIL (24 passed; goals placed_cells and utilisation failed and are now open; switchover run open); base and ph equal their release; floorplan check failed at 52.0%
 check-release-fast,51e7d81,check-release,,,,,,,,make check-release in clean clones: base-lp; ph-lp; base-eco3 and ph-eco3 equal their releases in all 13 files
 ci-ca67851,ca67851,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 16 min 31 s beside two make signoff runs
+ci-d390ea0,d390ea0,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 14 min 59 s with no other run beside it
