@@ -1,5 +1,5 @@
-# bicm gated SRAM clock pins: procedures shared by the clock tree stage (flow/clock_tree_leads.tcl) and the trim after
-# global routing (flow/sram_leads_trim.tcl). Each caller defines clock_arrival {pin corner} and the scenes slow and
+# bicm gated SRAM clock pins: procedures shared by the clock tree stage (flow/clock_tree_leads.tcl) and the trim on
+# the routed layout (flow/sram_leads_trim.tcl). Each caller defines clock_arrival {pin corner} and the scenes slow and
 # fast, and ::lead_estimate, the option of estimate_parasitics for the stage.
 
 # Worst slack of the paths that a find_timing_paths call gives, or "" where there is none

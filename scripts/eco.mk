@@ -193,7 +193,7 @@ endif
 # A revision listed here has its setup repaired once more on extracted wires after detailed routing, by a scripted
 # stage that routes its own changes, and its spare stage starts from that layout.
 ROUTED_REPAIR_REVS = ph-fast
-ROUTED_DB = $(if $(filter $(REV),$(ROUTED_REPAIR_REVS)),$(RESULTS)/5_4_repair.odb,$(RESULTS)/5_route.odb)
+REPAIRED_DB = $(if $(filter $(REV),$(ROUTED_REPAIR_REVS)),$(RESULTS)/5_4_repair.odb,$(RESULTS)/5_route.odb)
 $(STAMPS)/routed_repair: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(RESULTS)/5_route.odb flow/routed_repair.tcl $(ROUTED_REPAIR_TCL),true)
 $(RESULTS)/5_4_repair.odb: $(STAMPS)/routed_repair
@@ -202,6 +202,26 @@ $(RESULTS)/5_4_repair.odb: $(STAMPS)/routed_repair
 	@grep -q "^routed_repair: wrote " $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/5_4_repair.log \
 		|| { tail -30 $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/5_4_repair.log; exit 1; }
 	@grep -E "^routed_repair: " $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/5_4_repair.log
+
+# SRAM clock leads trimmed on the routed layout
+# A grade revision has each gated SRAM clock pin measured again on extracted wires after routing and brought to its
+# chosen lead, by a scripted stage that routes its own changes. Where the tree chose the leads (SRAM_CLOCK_LEADS), the
+# stage reads that choice. Where the tree gave every pin the common lead, the stage chooses on the routed layout and
+# writes the choice where the tree would have.
+SRAM_LEADS_TRIM_REVS = base-fast ph-fast
+SRAM_CLOCK_LEADS_OF_REV = $(shell sed -n 's/^SRAM_CLOCK_LEADS\.$(REV) *= *//p' flow/config.mk)
+TREE_CHOSEN = $(if $(filter 1,$(SRAM_CLOCK_LEADS_OF_REV)),$(REPORTS)/sram_clock_leads.txt)
+ROUTED_DB = $(if $(filter $(REV),$(SRAM_LEADS_TRIM_REVS)),$(RESULTS)/5_5_leads.odb,$(REPAIRED_DB))
+LEADS_LOG = $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/5_5_leads.log
+$(STAMPS)/leads_trim: $(REPAIRED_DB) FORCE
+	$(call stamp,$(REPAIRED_DB) $(TREE_CHOSEN) flow/sram_leads_trim.tcl flow/sram_leads_common.tcl $(ROUTE_CHECK_TCL), \
+		grep -E '^export (SRAM_CLOCK_[A-Z_]+|ROW_FILL_CELLS) ' flow/config.mk)
+$(RESULTS)/5_5_leads.odb: $(STAMPS)/leads_trim
+	LEADS_START=$(basename $(notdir $(REPAIRED_DB))) SRAM_CLOCK_CHOSEN=$(if $(TREE_CHOSEN),$(abspath $(TREE_CHOSEN))) \
+		ROUTE_CHECK_TCL=$(ROUTE_CHECK_TCL) $(LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/sram_leads_trim.tcl \
+		RUN_LOG_NAME_STEM=5_5_leads > /dev/null
+	@grep -q "^leads: wrote " $(LEADS_LOG) || { tail -30 $(LEADS_LOG); exit 1; }
+	@grep -E "^leads: (round [0-9]+,|[0-9]+ pins|.* reaches )" $(LEADS_LOG)
 
 # Spare stage of a power revision
 # A power revision is a fresh layout, and the spare stage of ECO 2 adds its clusters to the routed layout, with the same

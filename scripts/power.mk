@@ -27,11 +27,10 @@ SRAM_CLOCK_CORNERS = ss ff
 sram-clock: $(foreach corner,$(SRAM_CLOCK_CORNERS),$(REPORTS)/sram_clock_routed_$(corner).rpt)
 	@for report in $^; do echo "sram-clock: $$report"; cat $$report; done
 
-# A revision whose tree chose a lead for each gated pin is held to it within SRAM_CLOCK_LEAD_LIMIT ps at the slow corner.
+# A revision with a lead chosen for each gated pin is held to it within SRAM_CLOCK_LEAD_LIMIT ps at the slow corner.
 SRAM_CLOCK_LEAD_LIMIT = 5
-# The setting is read from the layout settings, where the tree hook takes it.
-SRAM_CLOCK_LEADS_OF_REV = $(shell sed -n 's/^SRAM_CLOCK_LEADS\.$(REV) *= *//p' flow/config.mk)
-SRAM_CLOCK_CHOSEN = $(if $(filter 1,$(SRAM_CLOCK_LEADS_OF_REV)),$(REPORTS)/sram_clock_leads.txt)
+# The choice is the tree's or that of the trim on the routed layout (scripts/eco.mk).
+SRAM_CLOCK_CHOSEN = $(if $(filter $(REV),$(SRAM_LEADS_TRIM_REVS)),$(REPORTS)/sram_clock_leads.txt)
 $(REPORTS)/sram_clock_routed_%.rpt: $(RESULTS)/6_final.gds flow/sram_clock_report.tcl $(FUNC_SDC)
 	@mkdir -p $(REPORTS)
 	@SRAM_CLOCK_DB=$(RESULTS)/6_final.odb SRAM_CLOCK_CORNER=$* SRAM_CLOCK_REPORT=$@ \
