@@ -239,17 +239,17 @@ for {set round 1} {1} {incr round} {
 
 # Write the leads chosen here in the clock tree's form, for the routed SRAM clock report
 if {$::choosing} {
-    set out [open $::env(REPORTS_DIR)/sram_clock_leads.txt w]
-    puts $out "# chosen lead of each gated SRAM clock pin at the slow corner, ps, with its window and the slacks it was chosen"
-    puts $out "# from (written by flow/sram_leads_trim.tcl on the routed layout)"
-    puts $out [format "%-40s %-5s %8s %-8s %8s %8s %8s %8s %8s %8s %8s %s %s" macro pin chosen reason low high setup_in \
+    set leads_file [open $::env(REPORTS_DIR)/sram_clock_leads.txt w]
+    puts $leads_file "# chosen lead of each gated SRAM clock pin at the slow corner, ps, with its window and the slacks it was chosen"
+    puts $leads_file "# from (written by flow/sram_leads_trim.tcl on the routed layout)"
+    puts $leads_file [format "%-40s %-5s %8s %-8s %8s %8s %8s %8s %8s %8s %8s %s %s" macro pin chosen reason low high setup_in \
         enable out hold_ff common gate buffer]
     foreach entry $::chosen {
         lassign $entry name pin lead gate_name buffer_name reason low high into enable out hold lead_now
-        puts $out [format "%-40s %-5s %8.1f %-8s %8.1f %8.1f %8.1f %8.1f %8s %8.1f %8.1f %s %s" $name $pin $lead $reason \
+        puts $leads_file [format "%-40s %-5s %8.1f %-8s %8.1f %8.1f %8.1f %8.1f %8s %8.1f %8.1f %s %s" $name $pin $lead $reason \
             $low $high $into $enable [expr {$out eq "" ? "-" : [format %.1f $out]}] $hold $lead_now $gate_name $buffer_name]
     }
-    close $out
+    close $leads_file
 }
 
 # Write each pin's lead after the trim with its cells, and the layout
