@@ -42,19 +42,19 @@ proc cells_in_vts {cells} {
 set ::delay_cells [cells_in_vts {BUFx2 BUFx3 BUFx4 BUFx4f}]
 set ::macro_buffer_cells [cells_in_vts {BUFx12f BUFx10 BUFx8 BUFx6f BUFx16f BUFx24}]
 
-# Read the leads that the clock tree chose
+# Read the leads that the clock tree chose, with their windows and the slacks they were chosen from
+# A pin that the tree chose by reach is aimed again at its window's lower bound, which the trim may come nearer to.
 proc read_chosen {path} {
     set found {}
     set file [open $path]
     while {[gets $file line] >= 0} {
         if {[string match #* $line] || [string match "macro *" $line] || [string trim $line] eq ""} continue
-        lassign $line name pin lead reason
-        set gate_name [lindex $line end-1]
-        set buffer_name [lindex $line end]
+        lassign $line name pin lead reason low high into enable out hold lead_now gate_name buffer_name
         if {[$::block findInst $gate_name] eq "NULL" || [$::block findInst $buffer_name] eq "NULL"} {
             error "leads: $gate_name or $buffer_name of $name/$pin is not in the layout"
         }
-        lappend found [list $name $pin $lead $gate_name $buffer_name $reason]
+        if {$reason eq "reach"} { set lead $low }
+        lappend found [list $name $pin $lead $gate_name $buffer_name $reason $low $high $into $enable $out $hold $lead_now]
     }
     close $file
     return $found
@@ -162,17 +162,21 @@ proc lead_offsets {round} {
 for {set round 1} {1} {incr round} {
     set offsets [lead_offsets $round]
 
-    # A pin chosen here that still leads too little after its first trim has the longest lead that its tree net gives,
-    # and is chosen by reach
-    if {$::choosing && $round == 2} {
+    # A pin that must lead more than it did and still leads too little after its first trim is chosen by reach, the
+    # longest lead that the trim gives it without a change to its gate or tree net
+    if {$round == 2} {
         set ::chosen [lmap entry $::chosen {
             lassign $entry name pin lead
             set off [dict get $offsets $name/$pin]
-            if {$off < -$::tolerance && $lead > [lindex $entry end]} {
+            set earlier [expr {[lindex $entry 5] eq "reach" || ($::choosing && $lead > [lindex $entry end])}]
+            if {$off < -$::tolerance && $earlier} {
                 lset entry 2 [expr {$lead + $off}]
                 lset entry 5 reach
                 dict set offsets $name/$pin 0.0
                 puts [format "leads: %s/%s reaches a lead of %.1f ps at most, chosen" $name $pin [expr {$lead + $off}]]
+            } elseif {[lindex $entry 5] eq "reach"} {
+                # The tree's reach choice now reaches its window
+                lset entry 5 low
             }
             set entry
         }]
@@ -237,20 +241,18 @@ for {set round 1} {1} {incr round} {
     puts "leads: round $round routed [llength $::touched_nets] nets again"
 }
 
-# Write the leads chosen here in the clock tree's form, for the routed SRAM clock report
-if {$::choosing} {
-    set leads_file [open $::env(REPORTS_DIR)/sram_clock_leads.txt w]
-    puts $leads_file "# chosen lead of each gated SRAM clock pin at the slow corner, ps, with its window and the slacks it was chosen"
-    puts $leads_file "# from (written by flow/sram_leads_trim.tcl on the routed layout)"
-    puts $leads_file [format "%-40s %-5s %8s %-8s %8s %8s %8s %8s %8s %8s %8s %s %s" macro pin chosen reason low high setup_in \
-        enable out hold_ff common gate buffer]
-    foreach entry $::chosen {
-        lassign $entry name pin lead gate_name buffer_name reason low high into enable out hold lead_now
-        puts $leads_file [format "%-40s %-5s %8.1f %-8s %8.1f %8.1f %8.1f %8.1f %8s %8.1f %8.1f %s %s" $name $pin $lead $reason \
-            $low $high $into $enable [expr {$out eq "" ? "-" : [format %.1f $out]}] $hold $lead_now $gate_name $buffer_name]
-    }
-    close $leads_file
+# Write the chosen leads in the clock tree's form, for the routed SRAM clock report
+set leads_file [open $::env(REPORTS_DIR)/sram_clock_leads_routed.txt w]
+puts $leads_file "# chosen lead of each gated SRAM clock pin at the slow corner, ps, with its window and the slacks it was chosen"
+puts $leads_file "# from [expr {$::choosing ? "on the routed layout" : "at the clock tree"}], reach choices made on the routed layout (written by flow/sram_leads_trim.tcl)"
+puts $leads_file [format "%-40s %-5s %8s %-8s %8s %8s %8s %8s %8s %8s %8s %s %s" macro pin chosen reason low high setup_in \
+    enable out hold_ff common gate buffer]
+foreach entry $::chosen {
+    lassign $entry name pin lead gate_name buffer_name reason low high into enable out hold lead_now
+    puts $leads_file [format "%-40s %-5s %8.1f %-8s %8.1f %8.1f %8.1f %8.1f %8s %8.1f %8.1f %s %s" $name $pin $lead $reason \
+        $low $high $into $enable [expr {$out in {"" -} ? "-" : [format %.1f $out]}] $hold $lead_now $gate_name $buffer_name]
 }
+close $leads_file
 
 # Write each pin's lead after the trim with its cells, and the layout
 set out [open $::env(REPORTS_DIR)/sram_clock_leads_trim.txt w]

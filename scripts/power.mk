@@ -30,7 +30,7 @@ sram-clock: $(foreach corner,$(SRAM_CLOCK_CORNERS),$(REPORTS)/sram_clock_routed_
 # A revision with a lead chosen for each gated pin is held to it within SRAM_CLOCK_LEAD_LIMIT ps at the slow corner.
 SRAM_CLOCK_LEAD_LIMIT = 5
 # The choice is the tree's or that of the trim on the routed layout (scripts/eco.mk).
-SRAM_CLOCK_CHOSEN = $(if $(filter $(REV),$(SRAM_LEADS_TRIM_REVS)),$(REPORTS)/sram_clock_leads.txt)
+SRAM_CLOCK_CHOSEN = $(if $(filter $(REV),$(SRAM_LEADS_TRIM_REVS)),$(REPORTS)/sram_clock_leads_routed.txt)
 $(REPORTS)/sram_clock_routed_%.rpt: $(RESULTS)/6_final.gds flow/sram_clock_report.tcl $(FUNC_SDC)
 	@mkdir -p $(REPORTS)
 	@SRAM_CLOCK_DB=$(RESULTS)/6_final.odb SRAM_CLOCK_CORNER=$* SRAM_CLOCK_REPORT=$@ \
