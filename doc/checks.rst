@@ -252,9 +252,9 @@ In the power revisions ``base-lp`` and ``ph-lp`` each SRAM clock pin must be dri
 SRAM clock leads of the speed grade
 -----------------------------------
 
-In ``base-fast`` the clock tree stage chooses a lead for each gated SRAM clock pin and writes it to ``sram_clock_leads.txt`` in the revision's reports (specification, section Speed grade). ``make sram-clock`` then reads the routed layout on extracted wires at SS and FF, one corner to a session, and at SS compares each gated pin's lead with its chosen one. The lead is the mean clock arrival at the flops that launch the pin's own inputs, less the pin's arrival, in both places. Every gated pin must have a chosen lead and every chosen lead a gated pin, and the check fails on any pin more than 5 ps (``SRAM_CLOCK_LEAD_LIMIT``) from its choice, or on a line of the list that it cannot read. It prints one line for each pin with its lead, its choice and the difference.
+In ``base-fast`` the clock tree stage chooses a lead for each gated SRAM clock pin and writes it to ``sram_clock_leads.txt`` in the revision's reports, and in ``ph-fast`` the trim on the routed layout chooses them. The trim writes the choice of every pin, with the reach choices that it made, to ``sram_clock_leads_routed.txt`` (specification, section SRAM clock leads). ``make sram-clock`` then reads the final layout on extracted wires at SS and FF, one corner to a session, and at SS compares each gated pin's lead with that choice. The lead is the mean clock arrival at the flops that launch the pin's own inputs, less the pin's arrival, in both places. Every gated pin must have a chosen lead and every chosen lead a gated pin, and the check fails on any pin more than 5 ps (``SRAM_CLOCK_LEAD_LIMIT``) from its choice, or on a line of the list that it cannot read. It prints one line for each pin with its lead, its choice and the difference. A pin chosen by reach is held to the lead that the trim gave it, so for such a pin the check shows that the spare stage after the trim left it there, and the specification gives how far it stays below its window.
 
-``make check-leads-bad REV=base-fast`` adds 30 ps to the first chosen lead of a copy of the list and passes only when the check then names that pin, with its new choice, as over the limit and fails. The check fails on the routed ``base-fast`` layout itself, with 10 pins over the limit (specification, section SRAM clock leads).
+``make check-leads-bad REV=base-fast`` (or ``ph-fast``) adds 30 ps to the first chosen lead of a copy of the list and passes only when the check then names that pin, with its new choice, as over the limit and fails. Before the trim on the routed layout, the check failed on the routed ``base-fast`` layout itself with 10 pins over the limit.
 
 Switchover at the grade's period
 --------------------------------

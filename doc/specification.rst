@@ -891,15 +891,17 @@ SLVT is spent where synthesis and repair put it, on the paths that the classes n
 SRAM clock leads
 ~~~~~~~~~~~~~~~~
 
-Release 2.0 hangs each of the 25 gated SRAM clock pins for one common lead of 35 ps at SS, which came out at 29.7 to 57.4 ps because the gates hang on tree nets about 40 ps apart. In ``base-fast`` each pin takes a lead of its own (``flow/clock_tree_leads.tcl``). With the common lead in place, the clock tree stage times each pin's paths: the worst setup slack into the pin's own inputs and into its gate's enable, and out of its outputs, at SS, and the worst hold slack into its inputs at FF. The leads that keep every setup slack at 100 ps or more and the hold slack at 10 ps or more form the pin's window. A pin whose common lead lies in its window keeps it. Any other pin is chosen the nearer bound, or, where its window is empty, the lead that balances the setup slacks of both sides above its hold bound. A pin that no tree net near its gate can bring early enough is chosen the longest lead that one gives. The lead is counted, as in the routed SRAM clock report, against the mean clock of the flops that launch the pin's own inputs.
+Release 2.0 hangs each of the 25 gated SRAM clock pins for one common lead of 35 ps at SS, which came out at 29.7 to 57.4 ps because the gates hang on tree nets about 40 ps apart. In ``base-fast`` each pin takes a lead of its own at the clock tree (``flow/clock_tree_leads.tcl``). With the common lead in place, the clock tree stage times each pin's paths: the worst setup slack into the pin's own inputs and into its gate's enable, and out of its outputs, at SS, and the worst hold slack into its inputs at FF. The leads that keep every setup slack at 100 ps or more and the hold slack at 10 ps or more form the pin's window. A pin whose common lead lies in its window keeps it. Any other pin is chosen the nearer bound, or, where its window is empty, the lead that balances the setup slacks of both sides above its hold bound. A pin that no tree net near its gate can bring early enough is chosen the longest lead that one gives. The lead is counted, as in the routed SRAM clock report, against the mean clock of the flops that launch the pin's own inputs.
 
 A pin that must lead more has its gate hung on each nearby tree net in turn, and keeps the latest net that does not leave it late. Delay buffers between the gate and its macro buffer, and the sizes of both, then bring it to within 3 ps. These buffers load no tree net, so trimming one pin moves no other. Gates stay off the root and first level of the tree (nets reached in the first 60 ps), since their wire there would move every register.
 
 In ``base-fast`` 15 pins keep their lead: the 12 frame-store pins, the time-interleaver's and the write ports of parity macros 2 and 3, which all have over 100 ps of setup on both sides. The other 10 are chosen by reach. The six parity read ports would need 73 to 83 ps of lead for 100 ps of slack on their reads, and four parity write ports 30 to 45 ps for 10 ps of hold at FF, but the tree nets near their gates give only 21 to 29 ps, and the first level of the tree is kept free of gates. Repair's hold buffers cover the write ports' hold. On the clock tree's estimates every pin is within 3 ps of its choice.
 
-On the routed layout with extracted wires, 15 of the 25 pins are within 5 ps of their chosen lead and 10 are not, from -14.0 ps (parity macro 0's read port) to +9.3 ps (frame store bank 4's write port) (``make sram-clock``, which fails on this). The frame store's six write pins lead 6.5 to 9.3 ps more than chosen, two of its read pins are 5.6 and 5.7 ps off, and parity macro 0's pins lead 10.6 and 14.0 ps less. The kept pins stay inside their windows but one, parity macro 2's write port, 2 ps below its hold bound, and every macro path meets setup and hold at sign-off. The 5 ps target is not held after routing, because the placement estimates of the tree and of the gates' wires differ from the extracted wires by that much. Trimming the pins again on the global routes was tried, and moved the routed leads as far the other way, because the global-route estimate differs from the extraction too. The next step would be an ECO on the routed database that trims each pin's delay cells on extracted wires.
+The extracted wires of the routed layout move the pins from the estimates that the tree set them on. In ``base-fast`` 10 of the 25 pins came out of detailed routing more than 5 ps from their choice, from -14.0 ps (parity macro 0's read port) to +9.3 ps (frame store bank 4's write port): the frame store's six write pins led 6.5 to 9.3 ps more than chosen and parity macro 0's pins 10.5 and 14.0 ps less. Trimming the pins again on the global routes had moved the routed leads as far the other way. A stage after detailed routing (``flow/sram_leads_trim.tcl``) therefore measures each pin on extracted wires at SS and trims every pin more than 2 ps off. It takes out the pin's delay cells, adds delay cells between the gate and the macro buffer where the pin leads too much, and chooses the size and Vt of the last delay cell and of the macro buffer, so that steps finer than one cell's delay are available. Each change is sized on estimates by the difference that it makes there, and the changed nets are routed before the pin is measured again. Gates and tree nets are left alone. A first version that also resized gates and hung them on earlier tree nets rerouted those nets, which moved other pins by up to 10 ps and left parity macro 0 21.5 ps late.
 
-``ph-fast`` keeps release 2.0's common lead. With a lead of its own for each pin, three of its layouts missed 833 ps by 26 to 41 ps, against 7.6 ps with the common lead, and its routed leads strayed up to 16 ps from their choice; the cause of the larger misses was not isolated.
+A pin that the tree chose by reach is aimed again at its window's lower bound, and one that stays more than 3 ps short after the first round is chosen at the lead that the trim gave it, which is then its reach on the routed layout. In ``base-fast`` an SLVT or LVT macro buffer gives the six parity read ports 37.0 to 42.3 ps of lead (21 to 29 ps at the tree) and the write ports of parity macros 1, 4 and 5 their hold bound of 30.0 to 40.0 ps. Parity macro 0 reaches 27.1 and 27.5 ps. The trim placed 8 delay cells and changed 15 macro buffers. All 25 pins are within -2.0 to +1.7 ps of their choice after the trim and after the spare stage that follows it (``make sram-clock``), and sign-off's setup and hold are as before the trim. The choice of every pin goes to ``sram_clock_leads_routed.txt`` in the revision's reports, beside the tree's ``sram_clock_leads.txt``.
+
+``ph-fast`` keeps release 2.0's common lead at the clock tree, because a lead of its own for each pin set there made three of its layouts miss 833 ps by 26 to 41 ps, a cause that was not isolated. Its leads are chosen instead on the routed layout, after the repair on extracted wires, by the same rule on extracted wires, and set by the same trim. 18 pins keep their lead. Parity macro 2's write port, with 78 ps of setup into its inputs, is chosen 14.1 ps (its upper bound). The six parity read ports would need 77 to 103 ps of lead for 100 ps of setup slack on their reads, and an SLVT macro buffer brings them from 25 to 54 ps to 42.0 to 70.7 ps, where they are chosen by reach. All 25 pins are within -0.5 to +0.4 ps of their choice after routing, and sign-off's setup slack at SS rose from +1.6 to +3.6 ps.
 
 Scan
 ----

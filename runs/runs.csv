@@ -85,3 +85,7 @@ signoff-ph-fast,0114bcd,signoff,1.6,0,9.4,,0,8365,56998,make signoff REV=ph-fast
 check-release-fast,51e7d81,check-release,,,,,,,,make check-release in clean clones: base-lp; ph-lp; base-eco3 and ph-eco3 equal their releases in all 13 files
 ci-ca67851,ca67851,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 16 min 31 s beside two make signoff runs
 ci-d390ea0,d390ea0,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 14 min 59 s with no other run beside it
+lead-trim-1,3ee78c3,route,,,,,,,,a first version of the lead trim on top of this commit (not committed): base-fast SRAM clock leads trimmed on the routed layout with gates resized and hung on earlier tree nets: 5 of 25 pins still more than 3 ps off (parity macro 0 at -12.7 and -21.5 ps)
+lead-trim-2,50f6cf5,route,36.0,0,2.0,,,,,base-fast leads trimmed by delay cells and macro buffers alone: all 25 pins within -2.0 to +0.9 ps; sign-off slack unchanged
+lead-trim-3,c4ea618,route,36.0,0,2.0,,,,,base-fast as lead-trim-2 with the tree's reach choices aimed at their windows: parity read ports 37.0 to 42.3 ps; all 25 within -2.0 to +1.7 ps
+lead-trim-ph,c4ea618,route,3.6,0,9.4,,,,,ph-fast leads chosen on the routed layout and trimmed: 18 kept; one write port 14.1 ps; six read ports by reach 42.0 to 70.7 ps; all within -0.5 to +0.4 ps; sign-off setup +3.6 ps

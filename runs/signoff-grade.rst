@@ -116,6 +116,40 @@ Attempts on ph-fast
 
 The cause of the larger misses with per-pin leads was not isolated. Those layouts differ from a0 in where nine SRAM gates hang on the tree, and in every later step of placement and repair that follows from it; their failing paths are the same classes with 15 to 35 ps more negative skew. Barring full adders closed the BCH class, whose XOR trees then used two-input XORs, but the multipliers and the mapper's look-ahead lost more than the XOR trees gained, and synthesis gave 46,018 cells against about 44,000. The routed repair (``flow/routed_repair.tcl``) ran one round on 57,476 extracted nets and kept it, with setup at +2.7 ps and hold at +9.6 ps by its own extraction; the spare stage followed.
 
+SRAM clock leads after routing
+------------------------------
+
+The clean run at ``c57a371`` (signoff-base-fast) found 10 of the 25 gated SRAM clock pins of ``base-fast`` more than 5 ps from the leads that the clock tree chose, on the routed layout's extracted wires at SS (``make sram-clock``):
+
+.. code-block:: text
+
+  sram_clock: lead u_bil.store[4].u_bank.u_macro/wclk 61.2 ps, chosen 51.9 ps, off +9.3 ps (over 5 ps)
+  sram_clock: lead u_ldpc.g_macro[0].u_parity.u_macro/rclk 11.8 ps, chosen 25.8 ps, off -14.0 ps (over 5 ps)
+  sram_clock: lead u_ldpc.g_macro[0].u_parity.u_macro/wclk 10.6 ps, chosen 21.1 ps, off -10.5 ps (over 5 ps)
+  sram_clock: FAIL 10 gated pins more than 5 ps from their chosen leads
+
+The tree sets the pins on placement estimates, and the routed wires of the tree nets, the gates' clock inputs and the macro buffers' outputs differ from them by that much. A stage on the routed layout (``flow/sram_leads_trim.tcl``, development builds of the same layouts) was added, and three versions were run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Pins more than 3 ps off after it
+   * - lead-trim-1
+     - delay cells for pins that lead too much; for pins that lead too little, the macro buffer's size, then the gate's, then an earlier tree net
+     - 5, with parity macro 0 at -12.7 and -21.5 ps, after four rounds
+   * - lead-trim-2
+     - delay cells and the size and Vt of the last delay cell and the macro buffer only; gates and tree nets untouched
+     - none, -2.0 to +0.9 ps, after two rounds
+   * - lead-trim-3 (kept)
+     - as lead-trim-2, and the tree's reach choices aimed again at their windows
+     - none, -2.0 to +1.7 ps, after one round
+
+In lead-trim-1 a resized gate, or one moved to another tree net, had its tree net routed again, which moved the registers and other gates on that net: frame store bank 3's read port, 2.6 ps off and untouched, went to -12.3 ps in the next round, and parity macro 0 moved away from its choice in every round. The trials of earlier tree nets for parity macro 0 were all 8 to 44 ps late on estimates, since the earlier nets lie far from its gates. lead-trim-2 left every gate and tree net as it was and met every choice, parity macro 0 with an LVT ``BUFx10`` and an SLVT ``BUFx8``. Its sign-off slack was unchanged (``signoff run --only slack,electrical``: setup +36.0 ps at SS, hold +2.0 ps at FF). In lead-trim-3 an SLVT ``BUFx10`` gives the six parity read ports 37.0 to 42.3 ps (chosen by reach on the routed layout; the tree gave 21 to 29 ps) and the write ports of parity macros 1, 4 and 5 their hold bounds of 30.0, 40.0 and 30.6 ps. The trim placed 8 delay cells and changed 15 macro buffers, and sign-off's setup and hold stayed +36.0 and +2.0 ps.
+
+In ``ph-fast`` the clock tree gives the common lead, and the trim chooses the leads on the routed layout after the repair, by the tree's rule on extracted wires (run lead-trim-ph). 18 pins keep their lead; parity macro 2's write port, with 78.4 ps of setup into its inputs, takes a ``BUFx2`` delay cell and a ``BUFx6f`` for 14.1 ps; the six parity read ports, which would need 77 to 103 ps, reach 42.0 to 70.7 ps with an SLVT ``BUFx10``. All 25 are within -0.5 to +0.4 ps of their choice, and sign-off's setup at SS rose from +1.6 to +3.6 ps, hold at FF +9.4 ps as before.
+
 SLVT share by unit
 ------------------
 
