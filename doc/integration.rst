@@ -303,7 +303,7 @@ Speed grade at the top level
      - 27.4 ps
    * - Worst setup at SS, hold at FF
      - +36.0 ps, +2.0 ps
-     - +1.6 ps, +9.4 ps
+     - +3.6 ps, +9.4 ps
    * - Power at the workload at 833 ps, 3 mW a SRAM included
      - 59.39 mW (``base-lp`` at 943 ps: 57.92 mW)
      - 60.93 mW (``ph-lp``: 58.35 mW)
@@ -311,4 +311,4 @@ Speed grade at the top level
      - 0.94%
      - 0.47%
 
-The figures come from the clean sign-off runs signoff-base-fast and signoff-ph-fast. The slack at the pass-through inputs is small in both (hold +2.0 ps at FF in ``base-fast``, setup +1.6 ps at SS in ``ph-fast``), so leave the top's wires to ``pt_in_data`` no longer than the 520 ps budget, and time the block with its views rather than with a flat netlist of different extraction. The clock latency differs between the two revisions by about 95 ps at SS, so balance the top's tree for the revision that you place.
+The figures come from the clean sign-off runs signoff-base-fast-2 and signoff-ph-fast-2. The slack at the pass-through inputs is small in both (hold +2.0 ps at FF in ``base-fast``, setup +3.6 ps at SS in ``ph-fast``), so leave the top's wires to ``pt_in_data`` no longer than the 520 ps budget, and time the block with its views rather than with a flat netlist of different extraction. The clock latency differs between the two revisions by about 95 ps at SS, so balance the top's tree for the revision that you place.

@@ -6,7 +6,7 @@ Release 3.0
 
 Release 3.0 is the speed grade: ``base-fast`` and ``ph-fast`` run the function of release 2.0 at a core clock of 833 ps (1.2 GHz), in fresh layouts with the outline, pins, pin order and macro places of release 1.0 and the spare clusters of ECO 2 (specification, section Speed grade). The RTL, ``ID`` (0x42490031 and 0x42490032), the latency of 10 cycles and the 2,025 cycles a block are those of release 2.0, and the outside delays at the ports stay as at 943 ps. Releases 1.0 to 2.0 stay as they are and build to their released checksums.
 
-Release 3.0 is built from commit ``0114bcd``. ``make signoff REV=base-fast`` ran in a clean clone of commit ``c57a371`` and ``make signoff REV=ph-fast`` in one of ``0114bcd``, each with ``--record`` and 4 threads (runs signoff-base-fast and signoff-ph-fast, 43 and 49 minutes). Between the two commits the phase-hopping grade's settings, the routed repair stage and the tool layer changed. No command or setting that the ``base-fast`` build runs changed, but some of its input files did (comments of the layout settings, the tool layer's make include), and its build was not repeated at ``0114bcd``. Each run built ``base`` (and ``ph``) first, which equal their release in all 13 files, then the grade from synthesis, its views, which equal those committed under ``views/``, the whole sign-off and the project's checks. ``make check-release`` on clean clones of commit ``51e7d81``, which uses every file of those builds as ``0114bcd`` does, found ``base-lp``, ``ph-lp``, ``base-eco3`` and ``ph-eco3`` equal to their releases in all 13 files. ``signoff run ... --release`` was not run on the grade's builds, because items are open and the release bars allow none.
+Release 3.0 is built from commit ``c4ea618``. ``make signoff REV=base-fast`` ran in a clean clone of that commit and ``make signoff REV=ph-fast`` in one of ``2444d14``, each with ``--record`` and 8 threads (runs signoff-base-fast-2 and signoff-ph-fast-2). The commits between them change documents, run records and the tool notes only, no file that a build reads. Each run built ``base`` (and ``ph``) first, which equal their release in all 13 files, then the grade from synthesis, its views, which equal those committed under ``views/`` in all 13 files, the whole sign-off and the project's checks. ``make check-release`` on clean clones of commit ``ee980c8``, which builds as ``c4ea618`` does, found ``base-lp``, ``ph-lp``, ``base-eco3`` and ``ph-eco3`` equal to their releases in all 13 files (the make includes and a comment of a hook that their builds read had changed). ``signoff run ... --release`` was not run on the grade's builds, because items are open and the release bars allow none. The earlier runs signoff-base-fast and signoff-ph-fast, of commits ``c57a371`` and ``0114bcd`` before the SRAM clock leads were trimmed on the routed layout, are kept in the run table.
 
 The four verdicts:
 
@@ -15,10 +15,10 @@ The four verdicts:
 
    * - Run
      - Verdict
-   * - ``make signoff REV=base-fast``, with ``--record`` (signoff-base-fast)
-     - SIGNOFF OPEN bicm-base-fast: 25 passed, open bench, coverage, mutants and gate-level simulation (the switchover run); the project's SRAM lead check failed (10 of 25 pins over 5 ps), and the make run stopped there before its switchover stand-in, which passed on the development build of the same layout
-   * - ``make signoff REV=ph-fast``, with ``--record`` (signoff-ph-fast)
-     - SIGNOFF FAIL bicm-ph-fast: 24 passed, failed goals (placed cells and utilization, now on the open-item list), open bench, coverage, mutants and gate-level simulation; the project's floorplan check failed on utilization (52.0% against 52%); every other project check passed, the switchover stand-in and its bad case included
+   * - ``make signoff REV=base-fast``, with ``--record`` (signoff-base-fast-2)
+     - SIGNOFF OPEN bicm-base-fast: 25 passed, open bench, coverage, mutants and gate-level simulation (the switchover run); every project check passed, the SRAM lead check, its bad case and the switchover stand-in included
+   * - ``make signoff REV=ph-fast``, with ``--record`` (signoff-ph-fast-2)
+     - SIGNOFF OPEN bicm-ph-fast: 24 passed, open goals (placed cells and utilization, on the open-item list), bench, coverage, mutants and gate-level simulation; the project's floorplan check failed on utilization (52.0% against 52%, on the open-item list); every other project check passed, the SRAM lead check, its bad case and the switchover stand-in included
    * - ``--release`` on the ``base-fast`` build
      - not run: items are open
    * - ``--release`` on the ``ph-fast`` build
@@ -33,8 +33,8 @@ Sign-off's timing passed in both modes and at every corner, with the locked limi
      - ``base-fast``
      - ``ph-fast``
    * - Setup at SS, TT, FF (``func``)
-     - +36.0, +138.1, +174.5 ps
-     - +1.6, +98.4, +145.7 ps
+     - +36.0, +138.0, +174.5 ps
+     - +3.6, +98.4, +145.5 ps
    * - Hold at SS, TT, FF (``func``)
      - +5.1, +8.1, +2.0 ps
      - +24.7, +15.6, +9.4 ps
@@ -51,11 +51,11 @@ Sign-off's timing passed in both modes and at every corner, with the locked limi
      - 0.94%
      - 0.47%
    * - Placed cells, utilization by sign-off's count
-     - 54,093, 54.5%
-     - 56,998, 55.9% (goals 55,500 and 55.5%)
+     - 54,101, 54.5%
+     - 56,999, 55.9% (goals 55,500 and 55.5%)
    * - SLVT share (project's check, limit 32%)
-     - 17.8%
-     - 14.2%
+     - 17.9%
+     - 14.3%
 
 Hand-off files
 ~~~~~~~~~~~~~~
@@ -72,41 +72,41 @@ The LEF abstract of each grade revision is the same as that of release 2.0 apart
      - ``ec77486d27fa45bb``
      - ``3542b0f31f95fbe4``
    * - ``bicm_ss.lib``
-     - ``d10c6302706365b7``
-     - ``a1e81a7768a9e920``
+     - ``dae9136b01e9c479``
+     - ``b0f616cbd7f277b8``
    * - ``bicm_tt.lib``
-     - ``5a32a9f1efca5ecc``
-     - ``952cf4c9ff940f43``
+     - ``56290a040fe1444b``
+     - ``6db321f65a081a98``
    * - ``bicm_ff.lib``
-     - ``f6a1fd68b93c5f15``
-     - ``1d0a309255292397``
+     - ``47f6e14088add7ca``
+     - ``a00c2ab1478a8eec``
    * - ``bicm_func.sdc``
-     - ``1ee4ec0e86ced233``
-     - ``3794d093e954a3e0``
+     - ``d5e2b75705fa6fd5``
+     - ``2d509d975ea901ca``
    * - ``bicm_shift.sdc``
-     - ``bcfe9d89c29ec6a0``
-     - ``a53b6b2b8f45e631``
+     - ``22a4b75ddda69eaa``
+     - ``cbdef0c7478ddab8``
    * - ``bicm.v``
-     - ``57159014b1463f7a``
-     - ``5bbea019776d4c6b``
+     - ``80e435fe8e450de4``
+     - ``29187c987b3b31c5``
    * - ``bicm_pg.v``
-     - ``cf94d31e53bcc59f``
-     - ``e876b4d411019763``
+     - ``db05d68c0e20dcf0``
+     - ``8f0d803f3eb29815``
    * - ``bicm.def``
-     - ``4a8247121a821171``
-     - ``c59608f538f171f1``
+     - ``dc2eb9e1023e260e``
+     - ``ef7e6733a469ca87``
    * - ``bicm.gds``
-     - ``692367a2cfaf2e79``
-     - ``b0ace64ab63d9fd3``
+     - ``6ce13b2de4588f0a``
+     - ``051907f604076386``
    * - ``bicm_ss.spef``
-     - ``ae522f2474f75c5e``
-     - ``dba8ef27df3d9863``
+     - ``4a5f44c2b53e0ed6``
+     - ``a5119a2103061804``
    * - ``bicm_tt.spef``
-     - ``2f068c1682faeb22``
-     - ``aacb0163ad8357bd``
+     - ``4fff151434aaaabe``
+     - ``7bfa49f4b50067ab``
    * - ``bicm_ff.spef``
-     - ``f5133bc989a46ee9``
-     - ``d86cdfb5cb5b208d``
+     - ``73a9976373486457``
+     - ``7d6c29eef6124784``
 
 Open items
 ~~~~~~~~~~
@@ -114,9 +114,9 @@ Open items
 Every open item of release 2.0 stands for 3.0 as well. The grade adds these:
 
 * The testbench's ``switchover`` run fails at 833 ps on its own edge test: it places the second ``COMMIT`` 215 core cycles before a block, which puts its status byte, carried at the ring clock, 1.5 ns after the block start instead of before it. The testbench is held fixed, so sign-off's bench, coverage, mutant and gate-level switchover items stay on the open-item list in both revisions, and coverage and mutants were not measured at 833 ps. The limits ask for the testbench to run unchanged at 833 ps, which this run cannot do. ``make bench-switchover-grade`` passes with only that count scaled to the period, as a stand-in (verification, section Speed grade).
-* SRAM clock leads: each pin's lead is chosen from its paths and set within 3 ps at the clock tree, but after routing 10 of the 25 pins of ``base-fast`` are 5.6 to 14.0 ps from their choice (``make sram-clock`` fails), and ten pins are chosen by reach, below their windows. ``ph-fast`` keeps release 2.0's common lead, because the per-pin leads made its timing worse in three layouts (specification, section SRAM clock leads).
-* ``ph-fast`` exceeds the drop's size goals of 943 ps, 56,998 placed cells against 55,500 and 55.9% against 55.5%, and the project's floorplan check reads 52.0% on its placement against 52%. The cell ceiling of 92,000 holds.
-* Hold at FF is +2.0 ps in ``base-fast`` (a pass-through input) and setup at SS is +1.6 ps in ``ph-fast`` (a pass-through input). A top level that times the block flat may see hold a few ps worse than the block alone.
+* SRAM clock leads: every pin is within 5 ps of its chosen lead after routing, but seven pins of ``base-fast`` and six of ``ph-fast`` are chosen by reach, below the windows that their paths give. The parity read ports would need 73 to 103 ps of lead for 100 ps of setup slack on their reads and reach 27.5 to 42.3 ps (``base-fast``) and 42.0 to 70.7 ps (``ph-fast``), and parity macro 0's write port in ``base-fast`` reaches 27.1 ps of the 45 ps that its hold floor wants. Their paths meet timing. ``ph-fast`` chooses its leads on the routed layout, because leads set per pin at its clock tree made its timing worse in three layouts (specification, section SRAM clock leads).
+* ``ph-fast`` exceeds the drop's size goals of 943 ps, 56,999 placed cells against 55,500 and 55.9% against 55.5%, and the project's floorplan check reads 52.0% on its placement against 52%. The cell ceiling of 92,000 holds.
+* Hold at FF is +2.0 ps in ``base-fast`` (a pass-through input) and setup at SS is +3.6 ps in ``ph-fast`` (a pass-through input). A top level that times the block flat may see hold a few ps worse than the block alone.
 * ``ph-fast`` needs a repair on its routed layout (``flow/routed_repair.tcl``) to meet 833 ps; without it the layout misses by 7.6 ps.
 
 Release 2.0

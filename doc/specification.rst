@@ -884,9 +884,9 @@ No class needed the RTL. Each was judged on a fresh layout at 833 ps and closed 
 * Ports: the hold buffers of the pass-through inputs are repair's. With 313 ps left of the cycle after the 520 ps outside delay, a path of six buffers at SS does not fit, so the layout must meet hold there with fewer buffers.
 * What is left after routing: a repair of setup on extracted wires, which routes its own changes (``flow/routed_repair.tcl``, in revisions that list it).
 
-In ``base-fast`` every class closed. At SS with extracted wires, 17 endpoints lie within 50 ps of failing: the time-interleaver adder at +32.0 ps, 12 precoder multiplier endpoints from +44.7 ps, 3 column-carry endpoints from +49.1 ps and one LDPC control endpoint at +49.7 ps (``make timing-classes ENDPOINTS_SLACK_MAX=50``). ``ph-fast`` came out of detailed routing with 21 endpoints short: 6 column-carry endpoints down to -7.6 ps, 14 pass-through inputs down to -5.7 ps and one BCH endpoint at -3.5 ps (total -78 ps). Three changes were tried on top of that layout and each made it worse: a lead of its own for each SRAM pin (-26.1 ps), the same with more repair effort and area (-27.1 ps), and synthesis without full adders (-35.9 ps, with the BCH class closed but the multipliers and the mapper 34 to 36 ps short). A repair of setup on the extracted wires of the routed layout then closed it: sign-off's timing at SS gives +1.6 ps of setup and +9.4 ps of hold at FF, and the project's endpoint report, which reads 2 to 4 ps more pessimistic than sign-off's, one pass-through input at -0.5 ps.
+In ``base-fast`` every class closed. At SS with extracted wires, 17 endpoints lie within 50 ps of failing: the time-interleaver adder at +32.0 ps, 12 precoder multiplier endpoints from +44.7 ps, 3 column-carry endpoints from +49.1 ps and one LDPC control endpoint at +49.7 ps (``make timing-classes ENDPOINTS_SLACK_MAX=50``). ``ph-fast`` came out of detailed routing with 21 endpoints short: 6 column-carry endpoints down to -7.6 ps, 14 pass-through inputs down to -5.7 ps and one BCH endpoint at -3.5 ps (total -78 ps). Three changes were tried on top of that layout and each made it worse: a lead of its own for each SRAM pin (-26.1 ps), the same with more repair effort and area (-27.1 ps), and synthesis without full adders (-35.9 ps, with the BCH class closed but the multipliers and the mapper 34 to 36 ps short). A repair of setup on the extracted wires of the routed layout then closed it: sign-off's timing at SS gives +1.6 ps of setup and +9.4 ps of hold at FF, and the project's endpoint report, which reads 2 to 4 ps more pessimistic than sign-off's, one pass-through input at -0.5 ps. With the SRAM clock leads chosen and trimmed on that layout, sign-off gives +3.6 ps of setup at SS (run signoff-ph-fast-2).
 
-SLVT is spent where synthesis and repair put it, on the paths that the classes name: in ``base-fast`` 17.8% of all cells are SLVT, 42% of the repair buffers at the top level, 40% of the precoder's cells, 21% of the LDPC's and 15% of the BCH's, against 7.4% of all cells in ``base-lp`` (``scripts/vt_units.py`` on the routed netlist).
+SLVT is spent where synthesis and repair put it, on the paths that the classes name: in ``base-fast`` before the SRAM lead trim (run signoff-base-fast; the trim changed 23 cells and the share is 17.9% after it) 17.8% of all cells are SLVT, 42% of the repair buffers at the top level, 40% of the precoder's cells, 21% of the LDPC's and 15% of the BCH's, against 7.4% of all cells in ``base-lp`` (``scripts/vt_units.py`` on the routed netlist).
 
 SRAM clock leads
 ~~~~~~~~~~~~~~~~
@@ -899,7 +899,7 @@ In ``base-fast`` 15 pins keep their lead: the 12 frame-store pins, the time-inte
 
 The extracted wires of the routed layout move the pins from the estimates that the tree set them on. In ``base-fast`` 10 of the 25 pins came out of detailed routing more than 5 ps from their choice, from -14.0 ps (parity macro 0's read port) to +9.3 ps (frame store bank 4's write port): the frame store's six write pins led 6.5 to 9.3 ps more than chosen and parity macro 0's pins 10.5 and 14.0 ps less. Trimming the pins again on the global routes had moved the routed leads as far the other way. A stage after detailed routing (``flow/sram_leads_trim.tcl``) therefore measures each pin on extracted wires at SS and trims every pin more than 2 ps off. It takes out the pin's delay cells, adds delay cells between the gate and the macro buffer where the pin leads too much, and chooses the size and Vt of the last delay cell and of the macro buffer, so that steps finer than one cell's delay are available. Each change is sized on estimates by the difference that it makes there, and the changed nets are routed before the pin is measured again. Gates and tree nets are left alone. A first version that also resized gates and hung them on earlier tree nets rerouted those nets, which moved other pins by up to 10 ps and left parity macro 0 21.5 ps late.
 
-A pin that the tree chose by reach is aimed again at its window's lower bound, and one that stays more than 3 ps short after the first round is chosen at the lead that the trim gave it, which is then its reach on the routed layout. In ``base-fast`` an SLVT or LVT macro buffer gives the six parity read ports 37.0 to 42.3 ps of lead (21 to 29 ps at the tree) and the write ports of parity macros 1, 4 and 5 their hold bound of 30.0 to 40.0 ps. Parity macro 0 reaches 27.1 and 27.5 ps. The trim placed 8 delay cells and changed 15 macro buffers. All 25 pins are within -2.0 to +1.7 ps of their choice after the trim and after the spare stage that follows it (``make sram-clock``), and sign-off's setup and hold are as before the trim. The choice of every pin goes to ``sram_clock_leads_routed.txt`` in the revision's reports, beside the tree's ``sram_clock_leads.txt``.
+A pin that the tree chose by reach is aimed again at its window's lower bound, and one that stays more than 3 ps short after the first round is chosen at the lead that the trim gave it, which is then its reach on the routed layout. In ``base-fast`` an SLVT or LVT macro buffer gives the read ports of parity macros 1 to 5 37.0 to 42.3 ps of lead (21 to 29 ps at the tree) and the write ports of parity macros 1, 4 and 5 their hold bounds of 30.0 to 40.0 ps. Parity macro 0 reaches 27.1 ps on its write port (45 ps wanted) and 27.5 ps on its read port (79 ps wanted). The trim placed 8 delay cells and changed 15 macro buffers. All 25 pins are within -2.0 to +1.7 ps of their choice after the trim and after the spare stage that follows it (``make sram-clock``), and sign-off's setup and hold are as before the trim. The choice of every pin goes to ``sram_clock_leads_routed.txt`` in the revision's reports, beside the tree's ``sram_clock_leads.txt``.
 
 ``ph-fast`` keeps release 2.0's common lead at the clock tree, because a lead of its own for each pin set there made three of its layouts miss 833 ps by 26 to 41 ps, a cause that was not isolated. Its leads are chosen instead on the routed layout, after the repair on extracted wires, by the same rule on extracted wires, and set by the same trim. 18 pins keep their lead. Parity macro 2's write port, with 78 ps of setup into its inputs, is chosen 14.1 ps (its upper bound). The six parity read ports would need 77 to 103 ps of lead for 100 ps of setup slack on their reads, and an SLVT macro buffer brings them from 25 to 54 ps to 42.0 to 70.7 ps, where they are chosen by reach. All 25 pins are within -0.5 to +0.4 ps of their choice after routing, and sign-off's setup slack at SS rose from +1.6 to +3.6 ps.
 

@@ -87,5 +87,9 @@ ci-ca67851,ca67851,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed
 ci-d390ea0,d390ea0,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 14 min 59 s with no other run beside it
 lead-trim-1,3ee78c3,route,,,,,,,,a first version of the lead trim on top of this commit (not committed): base-fast SRAM clock leads trimmed on the routed layout with gates resized and hung on earlier tree nets: 5 of 25 pins still more than 3 ps off (parity macro 0 at -12.7 and -21.5 ps)
 lead-trim-2,50f6cf5,route,36.0,0,2.0,,,,,base-fast leads trimmed by delay cells and macro buffers alone: all 25 pins within -2.0 to +0.9 ps; sign-off slack unchanged
-lead-trim-3,c4ea618,route,36.0,0,2.0,,,,,base-fast as lead-trim-2 with the tree's reach choices aimed at their windows: parity read ports 37.0 to 42.3 ps; all 25 within -2.0 to +1.7 ps
+lead-trim-3,c4ea618,route,36.0,0,2.0,,,,,base-fast as lead-trim-2 with the tree's reach choices aimed at their windows: parity read ports 27.5 to 42.3 ps; all 25 within -2.0 to +1.7 ps
 lead-trim-ph,c4ea618,route,3.6,0,9.4,,,,,ph-fast leads chosen on the routed layout and trimmed: 18 kept; one write port 14.1 ps; six read ports by reach 42.0 to 70.7 ps; all within -0.5 to +0.4 ps; sign-off setup +3.6 ps
+check-release-fast-2,ee980c8,check-release,,,,,,,,make check-release in clean clones: base-lp; ph-lp; base-eco3 and ph-eco3 equal their releases in all 13 files
+ci-2444d14,2444d14,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 19 min 15 s beside two make signoff runs and two check-release runs
+signoff-base-fast-2,c4ea618,signoff,36.0,0,2.0,,0,8061,54101,make signoff REV=base-fast from a clean clone with --record in 36 min: SIGNOFF OPEN (25 passed; switchover run open in bench; coverage; mutants; gatesim); base equals its release; every project check passed with the SRAM leads within -2.0 to +1.7 ps
+signoff-ph-fast-2,2444d14,signoff,3.6,0,9.4,,0,8365,56999,make signoff REV=ph-fast from a clean clone with --record in 34 min: SIGNOFF OPEN (24 passed; goals placed_cells and utilisation open; switchover run open); base and ph equal their release; SRAM leads within -0.5 to +0.4 ps; floorplan check failed at 52.0% (open)

@@ -1,7 +1,7 @@
 Speed grade at 833 ps: base-fast and ph-fast
 ============================================
 
-Release 2.0's function was laid out afresh at a core clock of 833 ps in the outline of release 1.0 (specification, section Speed grade). This record gives the timing classes before and after, the attempts on ``ph-fast``, the SLVT share by unit, the clock tree and SRAM leads, the spares, the power beside release 2.0's and the lines of sign-off's report. The clean sign-off runs are signoff-base-fast and signoff-ph-fast (section Sign-off below).
+Release 2.0's function was laid out afresh at a core clock of 833 ps in the outline of release 1.0 (specification, section Speed grade). This record gives the timing classes before and after, the attempts on ``ph-fast``, the SLVT share by unit, the clock tree and SRAM leads, the spares, the power beside release 2.0's and the lines of sign-off's report. The clean sign-off runs are signoff-base-fast-2 and signoff-ph-fast-2, and before the SRAM lead trim signoff-base-fast and signoff-ph-fast (section Sign-off below).
 
 Timing classes before and after
 -------------------------------
@@ -146,7 +146,7 @@ The tree sets the pins on placement estimates, and the routed wires of the tree 
      - as lead-trim-2, and the tree's reach choices aimed again at their windows
      - none, -2.0 to +1.7 ps, after one round
 
-In lead-trim-1 a resized gate, or one moved to another tree net, had its tree net routed again, which moved the registers and other gates on that net: frame store bank 3's read port, 2.6 ps off and untouched, went to -12.3 ps in the next round, and parity macro 0 moved away from its choice in every round. The trials of earlier tree nets for parity macro 0 were all 8 to 44 ps late on estimates, since the earlier nets lie far from its gates. lead-trim-2 left every gate and tree net as it was and met every choice, parity macro 0 with an LVT ``BUFx10`` and an SLVT ``BUFx8``. Its sign-off slack was unchanged (``signoff run --only slack,electrical``: setup +36.0 ps at SS, hold +2.0 ps at FF). In lead-trim-3 an SLVT ``BUFx10`` gives the six parity read ports 37.0 to 42.3 ps (chosen by reach on the routed layout; the tree gave 21 to 29 ps) and the write ports of parity macros 1, 4 and 5 their hold bounds of 30.0, 40.0 and 30.6 ps. The trim placed 8 delay cells and changed 15 macro buffers, and sign-off's setup and hold stayed +36.0 and +2.0 ps.
+In lead-trim-1 a resized gate, or one moved to another tree net, had its tree net routed again, which moved the registers and other gates on that net: frame store bank 3's read port, 2.6 ps off and untouched, went to -12.3 ps in the next round, and parity macro 0 moved away from its choice in every round. The trials of earlier tree nets for parity macro 0 were all 8 to 44 ps late on estimates, since the earlier nets lie far from its gates. lead-trim-2 left every gate and tree net as it was and met every choice, parity macro 0 with an LVT ``BUFx10`` and an SLVT ``BUFx8``. Its sign-off slack was unchanged (``signoff run --only slack,electrical``: setup +36.0 ps at SS, hold +2.0 ps at FF). In lead-trim-3 an SLVT ``BUFx10`` gives the read ports of parity macros 1 to 5 37.0 to 42.3 ps (chosen by reach on the routed layout; the tree gave 21 to 29 ps), parity macro 0 reaches 27.1 and 27.5 ps, and the write ports of parity macros 1, 4 and 5 their hold bounds of 30.0, 40.0 and 30.6 ps. The trim placed 8 delay cells and changed 15 macro buffers, and sign-off's setup and hold stayed +36.0 and +2.0 ps.
 
 In ``ph-fast`` the clock tree gives the common lead, and the trim chooses the leads on the routed layout after the repair, by the tree's rule on extracted wires (run lead-trim-ph). 18 pins keep their lead; parity macro 2's write port, with 78.4 ps of setup into its inputs, takes a ``BUFx2`` delay cell and a ``BUFx6f`` for 14.1 ps; the six parity read ports, which would need 77 to 103 ps, reach 42.0 to 70.7 ps with an SLVT ``BUFx10``. All 25 are within -0.5 to +0.4 ps of their choice, and sign-off's setup at SS rose from +1.6 to +3.6 ps, hold at FF +9.4 ps as before.
 
@@ -217,21 +217,24 @@ SLVT share by unit
 Sign-off
 --------
 
-Lines of ``report.json`` of the clean runs (signoff-base-fast, then signoff-ph-fast where it differs)::
+Lines of ``report.json`` of the clean runs (signoff-base-fast-2, then signoff-ph-fast-2 where it differs)::
 
   sdc target/clk_core: 0.833 ns (at most 0.833), the shortest period of any mode, against the design's target_ns
   sdc period/func, input_delay/func, output_delay/func: holds at 3 corners
   slack setup/func/SS: 0.036047 ns (at least 0), u_ti_addr.active_base[0]$_DFFE_PP_/QN to u_ti_addr.ta_addr[27]$_DFF_P_/D
-  slack hold/func/FF: 0.002002 ns (at least 0), pt_in_data[131] to pt_data1[131]$_DFF_P_/D
-  slack setup/shift/SS: 0.43564 ns (at least 0)
-  clocks port_skew/func/SS/clk_core: 0.024962 ns (at most 0.04165), 0 of 715 port registers over
+  slack hold/func/FF: 0.002011 ns (at least 0), pt_in_data[131] to pt_data1[131]$_DFF_P_/D
+  slack setup/shift/SS: 0.43564 ns (at least 0), u_ring.cfg_we$_DFFE_PP_/QN to u_cfg.access_wdata[27]$_DFFE_PP_/D
+  clocks port_skew/func/SS/clk_core: 0.024955 ns (at most 0.04165), u_link.cl_valid$_DFF_P_/CLK at 0.2104, mean 0.2354; 0 of 715 port registers over
   power total: 59.39 mW on the run test=workload, mode func, corner TT
   power period/clk_core: the workload test=workload runs clk_core at 0.833 ns, and the mode func signs it off at 0.833 ns
-  goals power_mw: 59.388 (at most 70)
+  goals power_mw: 59.391 (at most 70)
   SIGNOFF OPEN bicm-base-fast (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
-  slack setup/func/SS: 0.001592 ns (at least 0), pt_in_data[99] to pt_data1[99]$_DFF_P_/D
+  slack setup/func/SS: 0.003567 ns (at least 0), pt_in_data[99] to pt_data1[99]$_DFF_P_/D
   slack hold/func/FF: 0.00935 ns (at least 0), pt_out_data[146]$_DFF_P_/QN to pt_out_data[148]$_DFF_P_/SI
-  goals placed_cells/max: 56998 (at most 55500); utilisation_pct: 55.877 (at most 55.5); power_mw: 60.931 (at most 70)
-  SIGNOFF FAIL bicm-ph-fast (not signed off): 24 passed; failed: goals; open: bench, coverage, mutants, gatesim
+  clocks port_skew/func/SS/clk_core: 0.027424 ns (at most 0.04165), u_intake.capture_user[1]$_DFF_P_/CLK at 0.3038, mean 0.3312; 0 of 715 port registers over
+  goals placed_cells/max: 56999 (at most 55500); utilisation_pct: 55.875 (at most 55.5); power_mw: 60.93 (at most 70)
+  SIGNOFF OPEN bicm-ph-fast (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
+
+Both make runs also passed the project's SRAM lead check (``sram_clock: 25 gated pins within -2.0 to +1.7 ps of their chosen leads, limit 5 ps``, and ``-0.5 to +0.4 ps`` in ``ph-fast``) and its bad case. ``ph-fast``'s floorplan check failed as before (``check_floorplan: FAIL utilization 52.0% is over 52%``), now on the open-item list. The earlier runs signoff-base-fast (commit ``c57a371``) and signoff-ph-fast (``0114bcd``), before the trim, gave the same figures but for ``ph-fast``'s setup at SS (+1.6 ps), a placed-cell count of 54,093 and 56,998, and the failed lead check of ``base-fast``; the SLVT table above and the power by part below come from them, and the power of the new runs is within 0.01 mW of theirs.
 
 The clock gates' enables are timed as clock gating checks within ``slack`` and are met at every corner; ``report.json`` gives no line of their own for them. Power by part, in mW (``scripts/power_table.py``), beside release 2.0 at 943 ps: clock tree 3.55 and 4.07 (3.98 and 3.60), flops 5.71 and 5.95 (5.00 and 5.16), combinational cells 5.48 and 6.25 (4.73 and 5.38), SRAMs' Liberty power 5.65 and 5.66 (5.22 and 5.21), leakage 1.81 and 1.79, with 39 mW for the 13 SRAMs in all four. The clock tree's insertion delay at the port registers is 235 and 331 ps at SS (release 2.0 about 324 and 320 ps by the port clock report), and sign-off's clock skew 54.2 and 48.6 ps.

@@ -61,19 +61,19 @@ bicm-base-eco3,timed_endpoints,39260
 bicm-base-eco3,wire_length_um,435779
 bicm-base-fast,bench_frame_cycles,2025
 bicm-base-fast,bench_latency_cycles,10
-bicm-base-fast,cell_area_um2,8059.81
+bicm-base-fast,cell_area_um2,8061.11
 bicm-base-fast,core_area_um2,21949.3
 bicm-base-fast,die_area_um2,23325.7
 bicm-base-fast,excepted_endpoints,344
 bicm-base-fast,exceptions,14
-bicm-base-fast,hold_slack_ns,0.002002
+bicm-base-fast,hold_slack_ns,0.002011
 bicm-base-fast,max_delays_ns,0.833
 bicm-base-fast,period_ns,0.833
-bicm-base-fast,power_mw,59.3877
+bicm-base-fast,power_mw,59.3905
 bicm-base-fast,setup_slack_ns,0.036047
 bicm-base-fast,synth_cells,42570
 bicm-base-fast,timed_endpoints,39310
-bicm-base-fast,wire_length_um,433454
+bicm-base-fast,wire_length_um,433461
 bicm-base-lp,bench_frame_cycles,2025
 bicm-base-lp,bench_latency_cycles,10
 bicm-base-lp,cell_area_um2,7955.08
@@ -149,6 +149,21 @@ bicm-ph-eco3,setup_slack_ns,0.019234
 bicm-ph-eco3,synth_cells,43871
 bicm-ph-eco3,timed_endpoints,39604
 bicm-ph-eco3,wire_length_um,446090
+bicm-ph-fast,bench_frame_cycles,2025
+bicm-ph-fast,bench_latency_cycles,10
+bicm-ph-fast,cell_area_um2,8364.66
+bicm-ph-fast,core_area_um2,21949.3
+bicm-ph-fast,die_area_um2,23325.7
+bicm-ph-fast,excepted_endpoints,344
+bicm-ph-fast,exceptions,14
+bicm-ph-fast,hold_slack_ns,0.00935
+bicm-ph-fast,max_delays_ns,0.833
+bicm-ph-fast,period_ns,0.833
+bicm-ph-fast,power_mw,60.9304
+bicm-ph-fast,setup_slack_ns,0.003567
+bicm-ph-fast,synth_cells,44255
+bicm-ph-fast,timed_endpoints,39654
+bicm-ph-fast,wire_length_um,446674
 bicm-ph-lp,bench_frame_cycles,2025
 bicm-ph-lp,bench_latency_cycles,10
 bicm-ph-lp,cell_area_um2,8132.99
@@ -164,18 +179,3 @@ bicm-ph-lp,setup_slack_ns,0.029349
 bicm-ph-lp,synth_cells,43215
 bicm-ph-lp,timed_endpoints,39654
 bicm-ph-lp,wire_length_um,440021
-bicm-ph-fast,bench_frame_cycles,2025
-bicm-ph-fast,bench_latency_cycles,10
-bicm-ph-fast,cell_area_um2,8365.06
-bicm-ph-fast,core_area_um2,21949.3
-bicm-ph-fast,die_area_um2,23325.7
-bicm-ph-fast,excepted_endpoints,344
-bicm-ph-fast,exceptions,14
-bicm-ph-fast,hold_slack_ns,0.00935
-bicm-ph-fast,max_delays_ns,0.833
-bicm-ph-fast,period_ns,0.833
-bicm-ph-fast,power_mw,60.9305
-bicm-ph-fast,setup_slack_ns,0.001592
-bicm-ph-fast,synth_cells,44255
-bicm-ph-fast,timed_endpoints,39654
-bicm-ph-fast,wire_length_um,446674
