@@ -98,7 +98,7 @@ The speed grade runs the function of the power revisions at a core clock of 833 
 | Macro placement, gated clocks, wrong gating designs | unchanged, all 25, both fail | 13 of 13, 25 of 25, both fail | 13 of 13, 25 of 25, both fail |
 | Equivalence, crossings, LVS, DRC, frozen outline, views rebuilt | pass | pass | pass |
 
-![base-fast with its 9,649 SLVT cells highlighted](doc/base-fast_slvt.png)
+![base-fast with its 9,658 SLVT cells highlighted (layout of run signoff-base-fast-2)](doc/base-fast_slvt.png)
 
 ![base-lp with its 25 SRAM clock gates and their buffers highlighted beside the macros' clock pins](doc/lp.png)
 
