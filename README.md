@@ -141,7 +141,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1, ECO 3 and power revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `d390ea0` it passed in a clean clone with an empty HOME in 14 min 59 s (run ci-d390ea0), and at `ca67851` in 16 min 31 s beside two make signoff runs (run ci-ca67851); the grade's revisions get the lock and design checks there, as the power revisions do, and their testbench runs in `make signoff`. At commit `abefefd` it had passed in 14 min 35 s, beside one sign-off run and one make signoff run (run ci-abefefd); at commit `4081432` it had taken 39 minutes beside two whole sign-off runs.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph` and the testbench of the ECO 1, ECO 3 and power revisions, with the model's self-tests of both ECOs, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. At commit `6ed6ef4` it passed in a clean clone with an empty HOME in 16 min 52 s (run ci-6ed6ef4; the later commits change the README and a picture only), and at `2444d14` in 19 min 15 s beside two make signoff runs and two check-release runs (run ci-2444d14); the grade's revisions get the lock and design checks there, as the power revisions do, and their testbench runs in `make signoff`. At commit `abefefd` it had passed in 14 min 35 s, beside one sign-off run and one make signoff run (run ci-abefefd); at commit `4081432` it had taken 39 minutes beside two whole sign-off runs.
 
 Other targets:
 
