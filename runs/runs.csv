@@ -93,4 +93,4 @@ check-release-fast-2,ee980c8,check-release,,,,,,,,make check-release in clean cl
 ci-2444d14,2444d14,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 19 min 15 s beside two make signoff runs and two check-release runs
 signoff-base-fast-2,c4ea618,signoff,36.0,0,2.0,,0,8061,54101,make signoff REV=base-fast from a clean clone with --record in 36 min: SIGNOFF OPEN (25 passed; switchover run open in bench; coverage; mutants; gatesim); base equals its release; every project check passed with the SRAM leads within -2.0 to +1.7 ps
 signoff-ph-fast-2,2444d14,signoff,3.6,0,9.4,,0,8365,56999,make signoff REV=ph-fast from a clean clone with --record in 34 min: SIGNOFF OPEN (24 passed; goals placed_cells and utilisation open; switchover run open); base and ph equal their release; SRAM leads within -0.5 to +0.4 ps; floorplan check failed at 52.0% (open)
-ci-6ed6ef4,6ed6ef4,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 16 min 52 s with no other run beside it
+ci-6ed6ef4,6ed6ef4,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 16 min 52 s with only a picture run beside it
