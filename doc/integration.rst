@@ -40,7 +40,7 @@ Each clock port drives a tree of its own inside the block. The uncertainty that 
 
 ``rst_core_n`` is asynchronous. You can assert and release it at any time, because it enters a two-flop synchronizer on ``clk_core``. Its path from the pin to the synchronizer is bounded to one core period (943 ps), so the top must deliver it within that. ``rst_ring_n`` belongs to the ring master and must change on ``clk_ring`` edges within the ring's 4 ns budget, because the ring node uses it after one register stage to take a start byte in the first ring cycle after the reset ends.
 
-Either reset can be applied alone while the other domain runs. The configuration is kept through a reset of one domain and cleared only while both are in reset. No port accepts a transfer while its domain is in reset, and each works from its first cycle after its reset ends. The interface description gives the full behaviour (Interface of bicm, section Resets).
+Either reset can be applied alone while the other domain runs. The configuration is kept through a reset of one domain and cleared only while both are in reset. A core reset that ends less than 20 ns after ``rst_ring_n`` falls may leave the configuration as it was. No port accepts a transfer while its domain is in reset, and each works from its first cycle after its reset ends. The interface description gives the full behaviour (Interface of bicm, section Resets).
 
 Timing at the top
 -----------------

@@ -3,6 +3,8 @@ Interface of bicm
 
 This page gives what is seen at the ports and registers of ``bicm``. It is written so that you can verify the block from it alone. Timing budgets are in the specification's limits and are repeated only where the behaviour depends on them.
 
+The description holds for every revision unless it names one. ``base`` and ``ph`` (phase hopping) are the first release. The ECO revisions are all later ones: ``base-eco1``, ``ph-eco1``, ``base-eco2``, ``ph-eco2``, ``base-eco3`` and ``ph-eco3``, the power revisions ``base-lp`` and ``ph-lp``, the repair revisions ``base-fix`` and ``ph-fix``, and the speed grade ``base-fast`` and ``ph-fast``. The revisions from ECO 3 on are the ECO revisions other than ``base-eco1``, ``ph-eco1``, ``base-eco2`` and ``ph-eco2``.
+
 Ports
 -----
 
@@ -186,7 +188,7 @@ Each channel ``c`` has a setup word ``CH_SETUP[c]`` with a base address ``BASE``
 
   cl_addr = (BASE + (((j + k) mod D) << 12) + k) mod 2^28
 
-The block phase of the channel then advances to ``(j + 1) mod D`` for the next block of that channel. A channel starts at ``j = 0`` after a core reset and after its ``CH_EN`` bit is written from 0 to 1. ``CH_SETUP`` is undefined until the host writes it, so the host must write it before it enables the channel. A setup write takes effect at a block boundary of the channel, by the rule for configuration changes below. To be safe, change a channel's setup only while the channel is disabled.
+The block phase of the channel then advances to ``(j + 1) mod D`` for the next block of that channel. A channel starts at ``j = 0`` after a core reset and after its ``CH_EN`` bit is written from 0 to 1. Then the first block of the channel that starts after the write's status byte has left takes ``j = 0``, a block that starts after byte 1 arrived may, and each later block continues from the one before it. ``CH_SETUP`` is undefined until the host writes it, so the host must write it before it enables the channel, and the channel's first block then uses it. A setup write takes effect at a block boundary of the channel, by the rule for configuration changes below. To be safe, change a channel's setup only while the channel is disabled.
 
 Pass-through
 ------------
@@ -198,7 +200,7 @@ Register ring
 
 The ring is a daisy chain of nodes clocked by ``clk_ring``. It has no flow control. Every node forwards every byte, with its ``valid`` and ``start`` bits, exactly 8 ring cycles after it received it (a byte on ``ring_rx_*`` in cycle ``n`` is on ``ring_tx_*`` in cycle ``n + 8``), and changes only the bytes listed below. While the ring is in reset, ``ring_tx_valid`` and ``ring_tx_start`` are low and received bytes are neither taken nor forwarded.
 
-A packet is 9 bytes. The first has ``ring_rx_start`` high. Cycles with ``ring_rx_valid`` low may separate its bytes and are forwarded as they are. A packet cut short by a new start byte is not executed. Its bytes that are still in the node when the cut is seen are forwarded unchanged, and those already sent keep their changed hop count and ``TAKEN`` bit.
+A packet is 9 bytes. The first has ``ring_rx_start`` high. Cycles with ``ring_rx_valid`` low may separate its bytes and are forwarded as they are. A packet cut short by a new start byte is not executed. Its bytes that leave the node from the second ring cycle after the new start byte arrived are forwarded unchanged, and those that left earlier keep their changes, read data included.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -241,11 +243,11 @@ Addresses are in 32-bit words. Unlisted addresses read as 0, and writes to them 
    * - 0x0000
      - ``ID``
      - R
-     - 0x42490001 in ``base``, 0x42490002 in ``ph``, 0x42490011 in ``base-eco1`` and ``base-eco2``, 0x42490012 in ``ph-eco1`` and ``ph-eco2``, 0x42490031 in ``base-eco3`` and 0x42490032 in ``ph-eco3``. Bit 4 is set by ECO 1 and bit 5 by ECO 3.
+     - 0x42490001 in ``base``, 0x42490002 in ``ph``, 0x42490011 in ``base-eco1`` and ``base-eco2``, 0x42490012 in ``ph-eco1`` and ``ph-eco2``, 0x42490031 in ``base-eco3``, ``base-lp``, ``base-fix`` and ``base-fast``, and 0x42490032 in ``ph-eco3``, ``ph-lp``, ``ph-fix`` and ``ph-fast``. Bit 4 is set by ECO 1 and bit 5 by ECO 3.
    * - 0x0002
      - ``DROPPED``
      - R
-     - Rejected frames in bits 15:0, saturating. Counted since the last core reset in ``base`` and ``ph``, and since the last read or core reset in the ECO revisions. Bit 16 (``OVERFLOW``), in ``base-eco3`` and ``ph-eco3`` only, reads 1 when a frame was rejected while the count held 65,535. The other bits read 0 (see Reading ``DROPPED``).
+     - Rejected frames in bits 15:0, saturating. Counted since the last core reset in ``base`` and ``ph``, and since the last read or core reset in the ECO revisions. Bit 16 (``OVERFLOW``), in the revisions from ECO 3 on, reads 1 when a frame was rejected while the count held 65,535. The other bits read 0 (see Reading ``DROPPED``).
    * - 0x0010 + 2m
      - ``ROT_C[m]``
      - RW
@@ -312,9 +314,9 @@ The rotation values are ``round(2^14 cos(phi) / sqrt(E))`` and ``round(2^14 sin(
 Reading ``DROPPED``
 ~~~~~~~~~~~~~~~~~~~
 
-``DROPPED`` rises by one for each rejected frame and holds at 65,535. In ``base`` and ``ph`` only a core reset clears it.
+``DROPPED`` rises by one for each rejected frame and holds at 65,535. A frame counts as rejected in the second core cycle after the beat that rejects it is taken: its first beat for a reserved bit, an unknown code or a disabled channel, and otherwise the beat that carries an early ``bb_tlast`` or the last beat without one. In ``base`` and ``ph`` only a core reset clears the count.
 
-In the ECO revisions (``base-eco1``, ``ph-eco1`` and the revisions built on them, ``base-eco2``, ``ph-eco2``, ``base-eco3`` and ``ph-eco3``) a read also restarts the count. The core fetches a read's value in one core cycle, the cycle in which it acknowledges the read to the ring node. In that cycle ``DROPPED`` returns the count as it stands and restarts from 0, or from 1 if a frame is rejected in that same cycle. The values of successive accepted reads therefore add up exactly to the frames rejected between them, and no frame is counted twice. A saturated count holds 65,535 until the next read.
+In the ECO revisions a read also restarts the count. The core fetches a read's value in one core cycle, the cycle in which it acknowledges the read to the ring node. In that cycle ``DROPPED`` returns the count as it stands and restarts from 0, or from 1 if a frame is rejected in that same cycle. The values of successive accepted reads therefore add up exactly to the frames rejected between them, and no frame is counted twice. A saturated count holds 65,535 until the next read.
 
 .. list-table:: A read of ``DROPPED`` in the ECO revisions
    :header-rows: 1
@@ -339,9 +341,9 @@ In the ECO revisions (``base-eco1``, ``ph-eco1`` and the revisions built on them
    * - Core reset while the read is in flight
      - The read ends ``ACCEPTED`` with the value fetched before the reset, or ``REFUSED``. The reset clears the count in either case, so frames rejected before the reset that no accepted read returned are not reported.
 
-In ``base-eco3`` and ``ph-eco3`` bit 16 (``OVERFLOW``) tells a saturated count from exactly 65,535 rejected frames. It is set by a frame rejected while the count holds 65,535, so 65,535 frames since the last restart read 65,535 with the flag clear and 65,536 or more read 65,535 with the flag set. The flag restarts with the count and in the same cycles. A read returns the flag as it stands in the fetch cycle, and a frame rejected in that cycle leaves the flag clear and restarts the count at 1, even with the count at 65,535. In every row of the table above the flag does what the count does.
+In the revisions from ECO 3 on, bit 16 (``OVERFLOW``) tells a saturated count from exactly 65,535 rejected frames. It is set by a frame rejected while the count holds 65,535, so 65,535 frames since the last restart read 65,535 with the flag clear and 65,536 or more read 65,535 with the flag set. The flag restarts with the count and in the same cycles. A read returns the flag as it stands in the fetch cycle, and a frame rejected in that cycle leaves the flag clear and restarts the count at 1, even with the count at 65,535. In every row of the table above the flag does what the count does.
 
-.. list-table:: ``OVERFLOW`` in ``base-eco3`` and ``ph-eco3``
+.. list-table:: ``OVERFLOW`` in the revisions from ECO 3 on
    :header-rows: 1
    :widths: 40 60
 
@@ -376,9 +378,9 @@ Core reset (``rst_core_n`` low):
 * Every channel restarts at block phase 0. ``DROPPED`` is cleared, its ``OVERFLOW`` flag included.
 * The pass-through keeps flowing.
 
-Ring reset (``rst_ring_n`` low): the ring node stops forwarding and drops any access in progress, whose packet is lost. The core keeps encoding with its configuration. ``DROPPED`` and its flag are kept, unless the core had already fetched a read of it (see Reading ``DROPPED``).
+Ring reset (``rst_ring_n`` low): the ring node stops forwarding and drops any access in progress, whose packet is lost. A write whose byte 8 had arrived may still complete. The core keeps encoding with its configuration. ``DROPPED`` and its flag are kept, unless the core had already fetched a read of it (see Reading ``DROPPED``).
 
-Both in reset together: in addition, the configuration registers take the values in the table above.
+Both in reset together: in addition, the configuration registers take the values in the table above. A core reset that ends less than 20 ns after ``rst_ring_n`` falls may leave the configuration as it was.
 
 After a reset ends, each port works from its first cycle: a beat offered in the first cycle in which ``bb_tready`` is high is taken, a credit sent in the first cycle in which ``cl_up`` is high is counted, and a ring start byte in the first cycle in which ``rst_ring_n`` is sampled high is taken.
 
