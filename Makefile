@@ -136,7 +136,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 # An ECO revision has its own final stage, on the routed database of its start revision, and a power revision adds its
 # spares to its own routed database.
 final: $(RESULTS)/6_final.gds
-ifeq ($(filter $(REV),$(ECO_REVS) $(POWER_REVS)),)
+ifeq ($(filter $(REV),$(POWER_REVS)),)
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(RESULTS)/5_route.odb flow/final_pre.tcl,$(call settings,Final,End))
 $(RESULTS)/6_final.gds: $(STAMPS)/final
@@ -209,41 +209,31 @@ views-commit: $(VIEWS_DIR)/MANIFEST.sha256
 
 # Whole sign-off on a layout built from a clean tree, then the project's own checks
 # The build is removed first, so every stage runs again from synthesis. The ph revision is built in the frozen outline,
-# so the routed base layout is built first as the start of its frozen check and macro comparison. An ECO revision
-# builds its start revision on the way, whose views, and those of the revision that first placed its cells, must equal
-# the released ones. Its resynthesised netlist is the reference of equivalence, and the floorplan and utilization
-# checks read the placement of that first revision, which the frozen checks hold every later one to. A power revision
-# is a fresh layout: its 1.0 start layouts are built first and compared with their release, and its macro placement is
-# compared with the routed base layout.
+# so the routed base layout is built first as the start of its frozen check and macro comparison. A power or repair
+# revision is a fresh layout: its 1.0 start layouts are built first and compared with their release, and its macro
+# placement is compared with the routed base layout.
 SIGNOFF_VARS = -D rev=$(REV) -D build=$(BUILD)
 SIGNOFF_CONFIG = $(call signoff_config,$(REV))
 SIGNOFF_ARGS ?=
-SIGNOFF_START = $(or $(ECO_START.$(REV)),$(REV))
-SIGNOFF_ROOT = $(call eco_root,$(REV))
-SIGNOFF_RELEASED = $(sort $(SIGNOFF_START) $(SIGNOFF_ROOT))
 SIGNOFF_BEFORE = $(if $(filter ph,$(REV) $(POWER_START.$(REV))),base) $(POWER_START.$(REV))
 signoff:
 	$(MAKE) --no-print-directory clean BUILD=$(BUILD)
 	for rev in $(SIGNOFF_BEFORE); do $(MAKE) --no-print-directory final BUILD=$(BUILD) REV=$$rev THREADS=$(THREADS) || exit 1; done
-	$(MAKE) --no-print-directory final views $(if $(ECO_START.$(REV)),synth) BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS)
+	$(MAKE) --no-print-directory final views BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS)
 	status=0; \
-	$(if $(ECO_START.$(REV)),$(foreach rev,$(SIGNOFF_RELEASED),$(MAKE) --no-print-directory check-release BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS) || status=1;)) \
 	$(if $(POWER_START.$(REV)),$(foreach rev,$(SIGNOFF_BEFORE),$(MAKE) --no-print-directory check-release BUILD=$(BUILD) REV=$(rev) THREADS=$(THREADS) || status=1;)) \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) REV=$(SIGNOFF_ROOT) THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1; \
 	$(if $(filter ph $(POWER_REVS),$(REV)),$(MAKE) --no-print-directory check-macros BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	$(MAKE) --no-print-directory checks BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) \
 		CHECK_STAGE=6_final CLOCK_STAGE=6_final || status=1; \
-	$(if $(filter $(REV),$(LOGIC_ECO_REVS)),$(MAKE) --no-print-directory eco-paths BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
-	$(if $(filter $(REV),$(ECO_REVS)),$(MAKE) --no-print-directory check-byte4-bad check-wait-reset-bad BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	$(if $(filter $(REV),$(SPARE_REVS)),$(MAKE) --no-print-directory spares check-spares-bad check-spares-used-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
-	$(if $(filter $(REV),$(METAL_ECO_REVS)),$(MAKE) --no-print-directory check-scan-joined-bad masks check-masks-bad check-overflow-bad \
-		BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) CHECK_STAGE=6_final || status=1;) \
 	$(if $(filter $(REV),$(POWER_REVS)),$(MAKE) --no-print-directory check-gated-clocks check-gated-clocks-bad \
 		check-gating-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	$(if $(filter $(REV),$(POWER_REVS)),$(MAKE) --no-print-directory sram-clock BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
 	$(if $(filter $(REV),$(GRADE_REVS)),$(MAKE) --no-print-directory $(if $(SRAM_CLOCK_CHOSEN),check-leads-bad) bench-switchover-grade \
 		check-switchover-grade-bad BUILD=$(BUILD) REV=$(REV) THREADS=$(THREADS) || status=1;) \
+	$(if $(filter $(REV),$(FIX_REVS)),$(MAKE) --no-print-directory check-fix-bad BUILD=$(BUILD) REV=$(REV) || status=1;) \
 	exit $$status
 
 # Released views of a revision
@@ -355,9 +345,9 @@ picture-routed: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=640 \
 		PICTURE_ROUTING=1 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl
 
-# Picture of an ECO revision around its new cells, which are highlighted
-ECO_CELLS = $(if $(filter $(REV),$(METAL_ECO_REVS)),$$(cat $(RESULTS)/6_0_eco_cells.txt),$(if $(filter $(REV),$(SPARE_REVS)),spare_*,$(lastword $(subst -, ,$(REV)))_*))
-ECO_NETS = $(if $(filter $(REV),$(METAL_ECO_REVS)),eco3_*)
+# Picture of a revision with its spare cells highlighted
+ECO_CELLS = spare_*
+ECO_NETS =
 picture-eco: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=doc/$(lastword $(subst -, ,$(REV))).png \
 		PICTURE_WIDTH=640 PICTURE_CELLS="$(ECO_CELLS)" PICTURE_NETS='$(ECO_NETS)' FLOW_HOME=$(FLOW_HOME) \
@@ -370,10 +360,9 @@ picture-eco: $(RESULTS)/6_final.gds
 include scripts/ci.mk
 include scripts/checks.mk
 include scripts/eco_bad.mk
-include scripts/masks.mk
 include scripts/power.mk
 include scripts/grade.mk
-ci: ci-tables ci-generated ci-model ci-model-eco1 ci-model-eco3 ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 ci-sources-base-eco3 ci-sources-ph-eco3 ci-sources-base-lp ci-sources-ph-lp ci-sources-base-fast ci-sources-ph-fast check-period-bad ci-layout
+ci: ci-tables ci-generated ci-model ci-model-eco1 ci-model-eco3 ci-sources ci-sources-ph ci-sources-base-lp ci-sources-ph-lp ci-sources-base-fast ci-sources-ph-fast ci-sources-base-fix ci-sources-ph-fix check-period-bad ci-layout
 ci-layout: globalplace check-place-bad equivalence check-reference-bad check-floorplan check-floorplan-bad early
 
 clean:

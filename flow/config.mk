@@ -69,6 +69,8 @@ PRECODER_DENSITY.base = 45
 PRECODER_DENSITY.ph = 80
 PRECODER_DENSITY.base-lp = 45
 PRECODER_DENSITY.ph-lp = 80
+PRECODER_DENSITY.base-fix = 45
+PRECODER_DENSITY.ph-fix = 80
 PRECODER_DENSITY.base-fast = 45
 PRECODER_DENSITY.ph-fast = 80
 export PRECODER_DENSITY = $(PRECODER_DENSITY.$(FLOW_VARIANT))
@@ -97,6 +99,8 @@ export SRAM_CLOCK_LEAD = 35
 # The power revisions gate each SRAM port's clock in the RTL, and the hooks hang each gate, not its macro, on the tree.
 SRAM_CLOCK_GATES.base-lp = 1
 SRAM_CLOCK_GATES.ph-lp = 1
+SRAM_CLOCK_GATES.base-fix = 1
+SRAM_CLOCK_GATES.ph-fix = 1
 SRAM_CLOCK_GATES.base-fast = 1
 SRAM_CLOCK_GATES.ph-fast = 1
 export SRAM_CLOCK_GATES = $(or $(SRAM_CLOCK_GATES.$(FLOW_VARIANT)),0)
@@ -129,3 +133,9 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_fill.tcl
 # The fake SRAMs have no layout, so the merge leaves them as empty cells.
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl
+# Spares added where the lattice leaves a cell out of reach may sit on runs of fill under up to this many used M2
+# tracks of the row's seven (three for the lattice). In the repair revisions some cells of the pass-through band have no
+# run under three or fewer within reach, and clusters built for them spread tens of microns away.
+SPARE_ADDED_CROWDED_TRACKS.base-fix = 7
+SPARE_ADDED_CROWDED_TRACKS.ph-fix = 7
+export SPARE_ADDED_CROWDED_TRACKS = $(or $(SPARE_ADDED_CROWDED_TRACKS.$(FLOW_VARIANT)),3)

@@ -250,6 +250,7 @@ proc avoided {y low high} {
 }
 set crowded [expr {round(6.0 * $dbu)}]
 set crowded_tracks 3
+set crowded_limit $crowded_tracks
 
 # Take the run of adjacent fill cells nearest to a place that is at least a width long and clear of wiring
 # A run under M2 wiring counts as a few microns further away, and serves only where most M2 tracks over it are free, so
@@ -286,7 +287,7 @@ proc take_fill {width pins target_x target_y} {
                         incr used
                     }
                 }
-                if {$used > $::crowded_tracks} continue
+                if {$used > $::crowded_limit} continue
                 set orient [[lindex $row $first 2] getOrient]
                 if {![pins_reachable $pins $orient $y $x]} continue
             }
@@ -538,6 +539,9 @@ puts $report "cluster       point x, y (um)     centre x, y (um)  spread  cells"
 set centres [lmap point $points {build_cluster $point}]
 
 # Add a cluster at the placed cell furthest from any cluster's centre until every cell is within the radius
+# An added cluster may take runs under more used M2 tracks (SPARE_ADDED_CROWDED_TRACKS), as long as each of its pins
+# still reaches a free track, because near some cells of the pass-through band no run under fewer lies within reach.
+set crowded_limit $::env(SPARE_ADDED_CROWDED_TRACKS)
 while {1} {
     set worst {-1 0}
     set index 0

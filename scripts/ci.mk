@@ -3,8 +3,8 @@
 CI_SIGNOFF_DIR ?= $(BUILD)/signoff-ci
 MODEL_DIR ?= $(BUILD)/model
 
-.PHONY: ci-sources ci-sources-ph ci-sources-base-eco1 ci-sources-ph-eco1 ci-sources-base-eco2 ci-sources-ph-eco2 \
-	ci-sources-base-eco3 ci-sources-ph-eco3 ci-sources-base-lp ci-sources-ph-lp ci-sources-base-fast ci-sources-ph-fast ci-tables ci-generated ci-model ci-model-eco1 check-model-eco1-bad ci-model-eco3 \
+.PHONY: ci-sources ci-sources-ph ci-sources-base-lp ci-sources-ph-lp ci-sources-base-fast ci-sources-ph-fast \
+	ci-sources-base-fix ci-sources-ph-fix ci-tables ci-generated ci-model ci-model-eco1 check-model-eco1-bad ci-model-eco3 \
 	check-model-eco3-bad
 
 # Sign-off's source checks: lock, design, bench, coverage and mutants
@@ -12,11 +12,12 @@ ci-sources:
 	signoff run signoff/bicm.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 
 # The same checks of each patched revision, on its copy of the sources
-# The ECO and power revisions run their testbench here, and their coverage and mutants in the whole sign-off, so that CI
-# stays near 20 minutes. The ECO 2 revisions have the sources and testbench of ECO 1, which CI has run already.
+# The repair revisions run their testbench here, and their coverage and mutants in the whole sign-off, so that CI
+# stays near 20 minutes. The power and grade revisions, whose testbench the repair revisions extend, are checked for
+# their design description alone.
 CI_SOURCE_CHECKS = lock,design,bench,coverage,mutants
-$(foreach rev,$(ECO_REVS) $(POWER_REVS),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design,bench
-$(foreach rev,$(filter-out $(METAL_ECO_REVS),$(SPARE_REVS)),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design
+$(foreach rev,$(POWER_REVS),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design
+$(foreach rev,$(FIX_REVS),ci-sources-$(rev)): CI_SOURCE_CHECKS = lock,design,bench
 $(foreach rev,$(PATCHED_REVS),ci-sources-$(rev)): ci-sources-%: $(BUILD)/rtl-%/design.json
 	signoff run $(call signoff_config,$*) -D rev=$* -D build=$(BUILD) --only $(CI_SOURCE_CHECKS) --out $(CI_SIGNOFF_DIR)-$*
 

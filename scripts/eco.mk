@@ -14,13 +14,20 @@ PATCHES.base-lp = $(PATCHES.base-eco3) eco/lp.patch
 PATCHES.ph-lp = $(PATCHES.ph-eco3) eco/lp.patch
 PATCHES.base-fast = $(PATCHES.base-lp)
 PATCHES.ph-fast = $(PATCHES.ph-lp)
-PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3 base-lp ph-lp base-fast ph-fast
+PATCHES.base-fix = $(PATCHES.base-lp) eco/fix.patch eco/fix_bench.patch
+PATCHES.ph-fix = $(PATCHES.ph-lp) eco/fix.patch eco/fix_bench.patch
+PATCHED_REVS = ph base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3 base-lp ph-lp base-fast ph-fast base-fix ph-fix
 
 # Power revisions: ECO 3's function with the SRAM clocks gated, each a fresh layout in the outline of its release 1.0
 # revision, whose routed layout is the start of its frozen check
-POWER_REVS = base-lp ph-lp $(GRADE_REVS)
+POWER_REVS = base-lp ph-lp base-fix ph-fix $(GRADE_REVS)
 POWER_START.base-lp = base
 POWER_START.ph-lp = ph
+
+# Repair revisions: the function of the power revisions with the mends of release 2.1, laid out afresh like them
+FIX_REVS = base-fix ph-fix
+POWER_START.base-fix = base
+POWER_START.ph-fix = ph
 
 # Speed grade: the function of the power revisions laid out afresh at a core period of its own, in the same outline
 # The period of a revision is chosen here and nowhere else. Its constraints are the released ones with that period
@@ -36,19 +43,16 @@ RELEASED_CORE_PERIOD = 943
 signoff_config = signoff/bicm$(if $(filter $(1),$(GRADE_REVS)),-fast).toml
 period_ns = $(shell awk 'BEGIN { print $(1) / 1000 }')
 
-# A revision whose layout is an ECO on the routed database of an earlier one
-ECO_START.base-eco1 = base
-ECO_START.ph-eco1 = ph
-ECO_START.base-eco2 = base-eco1
-ECO_START.ph-eco2 = ph-eco1
-ECO_START.base-eco3 = base-eco2
-ECO_START.ph-eco3 = ph-eco2
+# ECO revisions
+# The ECO 1, 2 and 3 revisions were made on the routed layouts of their start revisions. Their sources are still
+# patched here, because the later revisions build on their patches, but their layout stages are no longer part of the
+# build: flow/eco1.tcl, flow/eco3.tcl, flow/eco_paths.tcl and scripts/masks.mk run at commit 6427563.
 ECO_REVS = base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3
-
-# The revision whose flow placed every start cell, the ECO revisions that change the logic, and those made in metal
-eco_root = $(if $(ECO_START.$(1)),$(call eco_root,$(ECO_START.$(1))),$(1))
-LOGIC_ECO_REVS = base-eco1 ph-eco1 base-eco3 ph-eco3
-METAL_ECO_REVS = base-eco3 ph-eco3
+ifneq ($(filter $(REV),$(ECO_REVS)),)
+ifneq ($(filter-out rtl-% bench-% ci-% check-model-%,$(or $(MAKECMDGOALS),all)),)
+$(error $(REV) is an ECO on a routed layout, whose stages are built at commit 6427563)
+endif
+endif
 
 FROZEN_RTL_FILES := $(RTL_FILES)
 FROZEN_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -123,72 +127,6 @@ ECO_LOG = $(LAYOUT_DIR)/logs/asap7/bicm/$(REV)/6_0_eco.log
 ECO_AVOID = $(RESULTS)/6_0_eco_avoid.txt
 SPARE_KEEP_WIRING = $(if $(filter $(REV),$(POWER_REVS)),0,1)
 
-# ECO stage on the routed database of the start revision
-# The start revision is built by its own rules first. The script edits a copy of its routed database and writes the
-# ECO's fill stage, from which the flow's final report writes DEF, netlist and GDS. A script that asks for another
-# attempt has listed places to avoid, which the next attempt reads. The constraints stay those of the
-# start revision. The changed paths are then read at the slow and the fast corner, before and after routing, each in a
-# session of its own.
-ifneq ($(filter $(REV),$(ECO_REVS)),)
-ECO_START_REV = $(ECO_START.$(REV))
-ECO_START_RESULTS = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_START_REV)
-ECO_ROOT_REV = $(call eco_root,$(REV))
-UTILIZATION_DEF = $(LAYOUT_DIR)/results/asap7/bicm/$(ECO_ROOT_REV)/3_3_place_gp.def
-SCAN_REPORT = $(LAYOUT_DIR)/reports/asap7/bicm/$(ECO_ROOT_REV)/scan_chains.txt
-ECO_NAME = $(lastword $(subst -, ,$(REV)))
-
-# Reference of a change in metal
-# Its synthesis is guided by that of the root revision, whose netlist the layout still holds, so that the operators
-# are built alike and the proof against the layout stays within reach.
-ifneq ($(filter $(REV),$(METAL_ECO_REVS)),)
-SYNTH_GUIDE = $(BUILD)/synth$(if $(filter-out base,$(ECO_ROOT_REV)),-$(ECO_ROOT_REV))
-$(SYNTH_GUIDE)/bicm.v: FORCE
-	@$(MAKE) --no-print-directory synth REV=$(ECO_ROOT_REV) BUILD=$(BUILD) THREADS=$(THREADS)
-$(STAMPS)/synth: $(SYNTH_GUIDE)/bicm.v
-endif
-
-# Spare flops that a change in metal stitched into a chain, from the list of spares that its stage took
-SCAN_JOINED = $(if $(filter $(REV),$(METAL_ECO_REVS)),$(shell grep -h _sdfhx1_ $(RESULTS)/6_0_eco_cells.txt))
-ECO_SCRIPT = flow/$(ECO_NAME).tcl
-
-$(ECO_START_RESULTS)/6_final.odb: FORCE
-	@$(MAKE) --no-print-directory final REV=$(ECO_START_REV) BUILD=$(BUILD) THREADS=$(THREADS)
-
-$(STAMPS)/final: $(ECO_START_RESULTS)/6_final.odb FORCE
-	$(call stamp,$(ECO_START_RESULTS)/6_final.odb $(ECO_SCRIPT) flow/final_pre.tcl constraints/bicm_func.sdc,$(call settings,Final,End))
-
-$(RESULTS)/6_final.gds: $(STAMPS)/final
-	$(call eco_stage,$(ECO_START_RESULTS)/6_final.odb)
-	cp $(ECO_START_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
-	cp $(ECO_START_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
-	$(LAYOUT) do-6_final.sdc do-6_report do-gds
-	@ls -l $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds
-
-# Changed paths at both corners, before and after routing
-.PHONY: eco-paths
-eco-paths: $(foreach stage,placed routed,$(foreach corner,ss ff,$(REPORTS)/eco_paths_$(stage)_$(corner).rpt))
-	@paste $(REPORTS)/eco_paths_placed_ss.rpt $(REPORTS)/eco_paths_routed_ss.rpt \
-		$(REPORTS)/eco_paths_placed_ff.rpt $(REPORTS)/eco_paths_routed_ff.rpt \
-		| awk 'NR > 1 { printf "%-22s %9s %9s %9s %9s %9s %9s %9s %9s\n", $$1, $$2, $$3, $$5, $$6, $$8, $$9, $$11, $$12 }' \
-		> $(REPORTS)/eco_paths.rpt
-	@echo "eco-paths: setup and hold in ps, SS placed, SS routed, FF placed, FF routed"
-	@cat $(REPORTS)/eco_paths.rpt
-	$(if $(filter $(REV),$(METAL_ECO_REVS)),@cat $(foreach corner,ss ff,$(REPORTS)/eco_paths_routed_$(corner).clock))
-
-# The change in metal uses spares, which its stage lists
-PATHS_CELLS = $(if $(filter $(REV),$(METAL_ECO_REVS)),$$(cat $(RESULTS)/6_0_eco_cells.txt),$(ECO_NAME)_*)
-eco_paths_db.placed = $(RESULTS)/6_0_eco_placed.odb
-eco_paths_db.routed = $(RESULTS)/6_1_fill.odb
-$(REPORTS)/eco_paths_%.rpt: $(RESULTS)/6_final.gds flow/eco_paths.tcl
-	@PATHS_DB=$(eco_paths_db.$(word 1,$(subst _, ,$*))) PATHS_STAGE=$(word 1,$(subst _, ,$*)) \
-		PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_REPORT=$@ PATHS_CELLS="$(PATHS_CELLS)" \
-		PATHS_CLOCK_COMPARE='u_cfg.dropped_count*' \
-		PATHS_LIBS="$(call corner_libs,$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z))" \
-		PATHS_SDC=constraints/bicm_func.sdc PATHS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-		FLOW_HOME=$(FLOW_HOME) $(LAYOUT_SCRIPT) flow/eco_paths.tcl > $(REPORTS)/eco_paths_$*.log 2>&1 \
-		|| { tail -20 $(REPORTS)/eco_paths_$*.log; exit 1; }
-endif
-
 # Repair on the routed layout
 # A revision listed here has its setup repaired once more on extracted wires after detailed routing, by a scripted
 # stage that routes its own changes, and its spare stage starts from that layout.
@@ -242,12 +180,10 @@ endif
 # Spare cells of a revision that adds or uses them
 # The report lists every cluster and fails when a placed cell lies further than the radius from the nearest cluster.
 # It gives the reach of each kind of spare, lists the free spares of each cluster and the nets of the used ones, and
-# fails on a spare input that is on no net or a tie net with another driver. In the ECO revisions the gates of ECO 1 are
-# mapped onto the free spares as a trial of the mix and the lattice; a power revision synthesizes ECO 1 with the rest.
-SPARE_REVS = base-eco2 ph-eco2 base-eco3 ph-eco3 base-lp ph-lp $(GRADE_REVS)
+# fails on a spare input that is on no net or a tie net with another driver.
+SPARE_REVS = $(POWER_REVS)
 SPARE_RADIUS = 20
-SPARE_CHECK = python3 scripts/spare_report.py $(addprefix --lef ,$(CHECK_LEFS)) --radius $(SPARE_RADIUS) \
-	$(if $(filter $(REV),$(POWER_REVS)),,--trial eco1_)
+SPARE_CHECK = python3 scripts/spare_report.py $(addprefix --lef ,$(CHECK_LEFS)) --radius $(SPARE_RADIUS)
 .PHONY: spares check-spares-bad check-spares-used-bad
 spares: $(REPORTS)/spares.ok
 $(REPORTS)/spares.ok: $(RESULTS)/6_final.def scripts/spare_report.py

@@ -8,8 +8,8 @@ check-gated-clocks: $(RESULTS)/6_final.def
 	$(GATED_CLOCK_CHECK) --def $<
 
 # The check must fail on a layout whose macro clocks come from the tree without a gate
-# ECO 3 is the last revision with ungated macro clocks. Its layout is built first, or found up to date.
-GATED_CLOCK_BAD_REV = base-eco3
+# The base layout has ungated macro clocks. It is built first, or found up to date.
+GATED_CLOCK_BAD_REV = base
 GATED_CLOCK_BAD_DEF = $(LAYOUT_DIR)/results/asap7/bicm/$(GATED_CLOCK_BAD_REV)/6_final.def
 GATED_CLOCK_BAD_LOG = $(BUILD)/gated_clocks_bad.log
 check-gated-clocks-bad:
