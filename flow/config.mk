@@ -134,8 +134,8 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_fill.tcl
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl
 # Spares added where the lattice leaves a cell out of reach may sit on runs of fill under up to this many used M2
-# tracks of the row's seven (three for the lattice). In the repair revisions some cells of the pass-through band have no
-# run under three or fewer within reach, and clusters built for them spread tens of microns away.
+# tracks of the row's seven (three for the lattice). In base-fix some cells of the pass-through band have no run under
+# three or fewer within reach, and clusters built for them spread tens of microns away. ph-fix reaches every cell
+# without it, with two clusters fewer.
 SPARE_ADDED_CROWDED_TRACKS.base-fix = 7
-SPARE_ADDED_CROWDED_TRACKS.ph-fix = 7
 export SPARE_ADDED_CROWDED_TRACKS = $(or $(SPARE_ADDED_CROWDED_TRACKS.$(FLOW_VARIANT)),3)

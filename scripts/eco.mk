@@ -49,7 +49,7 @@ period_ns = $(shell awk 'BEGIN { print $(1) / 1000 }')
 # build: flow/eco1.tcl, flow/eco3.tcl, flow/eco_paths.tcl and scripts/masks.mk run at commit 6427563.
 ECO_REVS = base-eco1 ph-eco1 base-eco2 ph-eco2 base-eco3 ph-eco3
 ifneq ($(filter $(REV),$(ECO_REVS)),)
-ifneq ($(filter-out rtl-% bench-% ci-% check-model-%,$(or $(MAKECMDGOALS),all)),)
+ifneq ($(filter-out rtl-% bench-% ci-% check-model-% check-byte4-bad check-wait-reset-bad check-overflow-bad bad-%,$(or $(MAKECMDGOALS),all)),)
 $(error $(REV) is an ECO on a routed layout, whose stages are built at commit 6427563)
 endif
 endif
