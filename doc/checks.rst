@@ -80,12 +80,12 @@ Run it on the routed layouts of both revisions::
 Released views of the frozen revisions
 --------------------------------------
 
-The ECO revisions start from the routed ``base`` and ``ph`` layouts, which must stay those of release 1.0. ``make check-release REV=base`` (or ``ph``) builds the revision's views and compares the checksum list of all 13 files (LEF, Liberty, constraints, both netlists, DEF, GDS and the three SPEF files) with ``views/REV/MANIFEST.sha256``, which holds the released checksums. Any difference fails it. ``make signoff`` of an ECO revision runs it on the start revision. ``make check-release-bad`` changes one checksum in a copy of the list and passes only when the comparison then fails.
+The power and repair revisions take their outline from the routed ``base`` and ``ph`` layouts, which must stay those of release 1.0. ``make check-release REV=base`` (or ``ph``) builds the revision's views and compares the checksum list of all 13 files (LEF, Liberty, constraints, both netlists, DEF, GDS and the three SPEF files) with ``views/REV/MANIFEST.sha256``, which holds the released checksums. Any difference fails it. ``make signoff`` of a power or repair revision runs it on the 1.0 layouts that it starts from. ``make check-release-bad`` changes one checksum in a copy of the list and passes only when the comparison then fails.
 
 ECO revisions
 -------------
 
-For ``base-eco1`` and ``ph-eco1``, ``make checks CHECK_STAGE=6_final CLOCK_STAGE=6_final`` reads the ECO layout for the scan shift, the four-state reset (on the patched RTL and the ECO netlist), the SLVT share and the port clock report. The scan shift traces the ECO netlist against the start revision's stitch report, since the ECO adds no flop. The utilization check and the floorplan check read the start revision's placement, because the ECO keeps every cell of it in place and adds only the cells that sign-off's frozen check counts. ``make eco-paths REV=base-eco1`` reports the worst setup and hold path through each new cell at SS and FF, before and after routing, one corner to a session. It is a report and has no limit. Sign-off's timing judges the same paths.
+The layout stages of the ECO revisions, with ``make eco-paths``, the changed-mask comparison below and the checks of a metal-only change, run at commit ``6427563``. They are kept in the tree, but the build no longer reaches them. There, for ``base-eco1`` and ``ph-eco1``, ``make checks CHECK_STAGE=6_final CLOCK_STAGE=6_final`` reads the ECO layout for the scan shift, the four-state reset (on the patched RTL and the ECO netlist), the SLVT share and the port clock report. The scan shift traces the ECO netlist against the start revision's stitch report, since the ECO adds no flop. The utilization check and the floorplan check read the start revision's placement, because the ECO keeps every cell of it in place and adds only the cells that sign-off's frozen check counts. ``make eco-paths REV=base-eco1`` reports the worst setup and hold path through each new cell at SS and FF, before and after routing, one corner to a session. It is a report and has no limit. Sign-off's timing judges the same paths.
 
 Spare cells
 -----------
@@ -229,17 +229,17 @@ The report lists every layer with its name, its class (metal, base, or other for
 
 The spare stage of ECO 2 placed cells where fill and decap stood, so its base layers differ, as the first two rows show. The shifted cell is the ``AO32x1`` at (106.812, 54.540) um, and ``make check-masks-bad REV=base-eco2`` took 18 s with the copy written. With ``--full``, the two ECO 2 comparisons and the shifted cell gave the same layers and figures in 167 s, 169 s and 136 s. The comparisons of ``base-eco3`` and ``ph-eco3`` will be the first on a metal-only change.
 
-``make signoff`` of ``base-eco3`` and ``ph-eco3`` runs ``masks`` and ``check-masks-bad``.
+At commit ``6427563``, ``make signoff`` of ``base-eco3`` and ``ph-eco3`` runs ``masks`` and ``check-masks-bad``.
 
 Gated SRAM clocks
 -----------------
 
-In the power revisions ``base-lp`` and ``ph-lp`` each SRAM clock pin must be driven through its own port's clock gate, which the clock-tree stage keeps between the tree and the macro (specification, section Power). ``scripts/check_gated_clocks.py`` reads the routed DEF and, for each of the 25 clock pins (``rclk`` and ``wclk`` of the twelve register files, ``clk`` of the state memory), follows the pin's net back through buffers alone. The driver it reaches must be the ``GCLK`` pin of that port's gate in the macro's wrapper (``u_read_gate``, ``u_write_gate`` or ``u_gate``). The gate's clock input must be on a net of the tree of ``clk_core``, neither the port itself nor a tie, floating net, its own output or another gate's output, and its enable must be on a net that no tie cell drives. The check prints one line for each pin with its buffers, gate and the gate's clock net, and fails on any pin that misses, or when it finds no macro::
+In the power revisions, and in the repair and grade revisions built on them, each SRAM clock pin must be driven through its own port's clock gate, which the clock-tree stage keeps between the tree and the macro (specification, section Power). ``scripts/check_gated_clocks.py`` reads the routed DEF and, for each of the 25 clock pins (``rclk`` and ``wclk`` of the twelve register files, ``clk`` of the state memory), follows the pin's net back through buffers alone. The driver it reaches must be the ``GCLK`` pin of that port's gate in the macro's wrapper (``u_read_gate``, ``u_write_gate`` or ``u_gate``). The gate's clock input must be on a net of the tree of ``clk_core``, neither the port itself nor a tie, floating net, its own output or another gate's output, and its enable must be on a net that no tie cell drives. The check prints one line for each pin with its buffers, gate and the gate's clock net, and fails on any pin that misses, or when it finds no macro::
 
   make check-gated-clocks REV=base-lp
   make check-gated-clocks-bad
 
-``check-gated-clocks-bad`` builds the routed ``base-eco3`` layout, whose macro clocks come from the tree through buffers alone, and passes only when the check fails there on all 25 pins, with the line that names the state memory's clock.
+``check-gated-clocks-bad`` builds the routed ``base`` layout, or finds it up to date, whose macro clocks come from the tree through buffers alone, and passes only when the check fails there on all 25 pins, with the line that names the state memory's clock.
 
 ``make sram-clock REV=...`` reports, on the routed layout of any revision, each macro clock pin's arrival, the mean arrival at the registers that launch its inputs and at those that capture its outputs, its lead, the delay of its gate and buffer, its transition, the worst setup and hold slack into its inputs and out of its outputs, and the setup and hold slack of its gate's enable. Each corner is read in a session of its own, with parasitics extracted at that corner, into ``sram_clock_routed_ss.rpt`` and ``sram_clock_routed_ff.rpt`` of the revision's reports folder. A value that cannot be found stops the report with a failure. On a database with one macro clock pin disconnected it failed with ``no rising clk_core arrival``.
 
@@ -247,7 +247,7 @@ In the power revisions ``base-lp`` and ``ph-lp`` each SRAM clock pin must be dri
 
 ``make duty`` counts the cycles in which each SRAM port is enabled in the ``workload`` run, with a probe bound into the macro wrappers of the locked testbench (``scripts/duty_probe.sv``), and ``scripts/power_table.py`` gives sign-off's power of a run by part, kind, unit and macro beside that duty. The table fails when its instances do not add up to the run's ``power_mw``, and the duty run fails unless the workload ends with ``BENCH PASS`` and all 13 macros report.
 
-``make signoff`` of a power revision runs ``check-gated-clocks``, ``check-gated-clocks-bad``, ``sram-clock`` and ``check-gating-bad``, with the spare report and its bad inputs, ``check-macros`` against ``base``, and ``check-release`` of the 1.0 layouts it starts from.
+``make signoff`` of a power or repair revision runs ``check-gated-clocks``, ``check-gated-clocks-bad``, ``sram-clock`` and ``check-gating-bad``, with the spare report and its bad inputs, ``check-macros`` against ``base``, and ``check-release`` of the 1.0 layouts it starts from.
 
 SRAM clock leads of the speed grade
 -----------------------------------
@@ -260,6 +260,11 @@ Switchover at the grade's period
 --------------------------------
 
 The testbench's ``switchover`` run cannot serve at 833 ps: it issues its second ``COMMIT`` 215 core cycles before a block starts, so that the status byte, which the ring carries at its own clock, leaves just before the block, and at 833 ps the byte leaves 1.5 ns after the block has started, which the run reports as a failure of its own timing before it checks a configuration version. ``make bench-switchover-grade REV=base-fast`` (or ``ph-fast``) stands in. It copies the testbench, changes that count alone to the same time at the revision's period (243 cycles at 833 ps), checks that exactly one line changed, and runs ``switchover`` on the revision's sources at 833 ps, which must pass with every version check. ``make check-switchover-grade-bad`` runs the unchanged testbench's ``switchover`` at 833 ps and passes only when it fails with the edge message.
+
+Repairs taken out
+-----------------
+
+``make check-fix-bad REV=base-fix`` (or ``ph-fix``) runs the ``resets``, ``credits``, ``ring`` and ``dropped`` runs on the repair revision, which must pass, and then each on a copy of its sources with one repair taken out by an edit of ``tests/cases/``: ``bb_tready`` raised in the first cycle after a core reset (``fix_ready_hold_lost.sed``), the credit input kept through a reset cycle (``fix_credit_kept.sed``), a block's first phase left unreduced (``fix_phase_unreduced.sed``) and the acknowledge cleared by the core reset (``fix_ack_reset.sed``). Each wrong run must fail with the line that names its fault (verification, section Repair revisions), and the target fails when a wrong run passes, its line is missing or its edit matches nothing. ``make signoff`` of a repair revision runs it.
 
 Running the checks
 ------------------

@@ -135,7 +135,7 @@ Each committed view starts with a line that names its generator. The GDS is copi
 Revisions
 ---------
 
-Everything at the block's boundary is the same in all eight revisions. The differences are inside. ``base`` and ``ph`` are release 1.0. ``base-eco1`` and ``ph-eco1`` are ECO 1 on their routed layouts, ``base-eco2`` and ``ph-eco2`` add spare cells to those, and ``base-eco3`` and ``ph-eco3`` are ECO 3, made in metal from the spares.
+Everything at the block's boundary is the same in every revision. The differences are inside. ``base`` and ``ph`` are release 1.0. ``base-eco1`` and ``ph-eco1`` are ECO 1 on their routed layouts, ``base-eco2`` and ``ph-eco2`` add spare cells to those, and ``base-eco3`` and ``ph-eco3`` are ECO 3, made in metal from the spares. ``base-lp`` and ``ph-lp`` gate the SRAM clocks, ``base-fix`` and ``ph-fix`` repair four faults at the resets and the addresses, and ``base-fast`` and ``ph-fast`` are the speed grade, each in a fresh layout (sections below).
 
 .. list-table::
    :header-rows: 1
@@ -284,10 +284,48 @@ The workload power falls from 125.7 mW and 126.9 mW in release 1.3 to the figure
 
 The figures come from the clean sign-off runs signoff-base-lp and signoff-ph-lp. The port budgets and the clock arrival at the port registers are those of every other revision (16.8 ps and 16.7 ps from their mean, against a window of 30 ps).
 
+Repair revisions at the top level
+---------------------------------
+
+``base-fix`` and ``ph-fix`` are the revisions to integrate. They have the function of the power revisions with four faults repaired, and nothing else changes at the block's boundary: the outline, pins and pin order, power pins and grid, the 13 macros at their places, the port budgets, the latency of 10 cycles and the throughput of 2,025 cycles a 16QAM block. ``ID`` reads as in the power revisions (0x42490031 and 0x42490032), so software cannot tell a repaired block by ``ID``. What a host or a receiver sees differently:
+
+* After a core reset ``bb_tready`` first rises one cycle later than before, in the cycle after ``cl_up`` rises. A ``CH_EN`` write held through the reset is then in place before the first beat is judged, as the rule for ``CH_EN`` asks.
+* The credit count is 0 after every core reset that ``cl_up`` shows, however short. Before, a credit sent in the last cycle before ``cl_up`` fell could survive a one-cycle reset, and a receiver that returned 255 credits after it wrapped the count to 0 and stalled the link.
+* A ``CH_SETUP`` write that lowers ``D`` below a channel's block phase keeps every pair of that channel inside its ``D`` x 4,096 area. Before, the addresses ran past the area into another channel's part of the time-interleaver store.
+* A ring access that the core has answered is not run again after a core reset shorter than about one ring cycle. Before, a read of ``DROPPED`` could then return 0 instead of its count, and a ``COMMIT`` could move the set a second time.
+
+A read of ``DROPPED`` that such a short core reset cuts before its fetch still ends ``ACCEPTED`` with 0 in every revision, because the ring node does not see so short a reset.
+
+Each layout is new, in the outline of its 1.0 revision, with the spare clusters of ECO 2. The LEF abstract equals that of release 2.0 apart from its first line, so the top level can keep its abstract. Time each repair revision with its own timing models and mode constraints from ``views/base-fix/`` or ``views/ph-fix/``, and generate scan patterns from its own netlist, because the chains are stitched afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base-fix``
+     - ``ph-fix``
+   * - Power at the workload, 3 mW a SRAM included
+     - 57.40 mW (``base-lp``: 57.92 mW)
+     - 58.32 mW (``ph-lp``: 58.35 mW)
+   * - Static drop, worst rail
+     - 0.67%
+     - 0.44%
+   * - Worst setup at SS, hold at FF
+     - +25.1 ps, +7.9 ps
+     - +21.8 ps, +8.7 ps
+   * - Mean ``clk_core`` arrival at the port registers, SS
+     - 327 ps
+     - 323 ps
+   * - Port registers around that mean, SS (sign-off's window 47.15 ps; earlier releases held 30 ps)
+     - 43.0 ps
+     - 23.3 ps
+
+The figures come from the clean sign-off runs signoff-base-fix and signoff-ph-fix. In ``base-fix`` one register of the LDPC's operand path arrives 43.0 ps after that mean at SS, more than the 30 ps of the earlier releases. Sign-off's timing of the port budgets passes with it, and the block's timing models carry each register's own arrival, so time the block with its views.
+
 Speed grade at the top level
 ----------------------------
 
-``base-fast`` and ``ph-fast`` run at a core clock of 833 ps (1.2 GHz) with the function, ``ID``, latency and throughput of the power revisions. Nothing changes at the block's boundary: the outline, pins and pin order, power pins and grid, the 13 macros at their places, and the LEF abstract, which equals that of release 2.0 apart from its first line. The outside delays that the block was signed off with stay those of 943 ps, because the chip's wires stay: ``bb_*`` and the other ports 380 ps, ``pt_*`` 520 ps and ``cl_*`` 470 ps of the 833 ps cycle, ``ring_*`` 4 ns, and 3 ns for every port in shift. The reset and the ring crossings are bounded at one core cycle, 833 ps, in both modes. Time each grade revision with its own timing models and mode constraints from ``views/base-fast/`` or ``views/ph-fast/``, which are written at 833 ps.
+``base-fast`` and ``ph-fast`` run at a core clock of 833 ps (1.2 GHz) with the function, ``ID``, latency and throughput of the power revisions. They carry the four faults that the repair revisions mend. Nothing changes at the block's boundary: the outline, pins and pin order, power pins and grid, the 13 macros at their places, and the LEF abstract, which equals that of release 2.0 apart from its first line. The outside delays that the block was signed off with stay those of 943 ps, because the chip's wires stay: ``bb_*`` and the other ports 380 ps, ``pt_*`` 520 ps and ``cl_*`` 470 ps of the 833 ps cycle, ``ring_*`` 4 ns, and 3 ns for every port in shift. The reset and the ring crossings are bounded at one core cycle, 833 ps, in both modes. Time each grade revision with its own timing models and mode constraints from ``views/base-fast/`` or ``views/ph-fast/``, which are written at 833 ps.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,100 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 repairs four faults that the ports of release 2.0 show, in both revisions: ``base-fix`` and ``ph-fix`` keep the function of ``base-lp`` and ``ph-lp`` with these changes, and are the revisions to integrate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault in release 2.0
+     - Repair
+   * - A ``CH_EN`` write held through a core reset lands one cycle after the first beat that the intake can take, so that frame is judged by the old value.
+     - ``bb_tready`` stays low for one more cycle after the reset (``bicm_intake``).
+   * - A core reset of one cycle keeps a credit sent in the cycle before ``cl_up`` fell, so the link sends one pair more than the receiver has room for, or stalls when the count wraps.
+     - The credit input is cleared with the count (``bicm_link``).
+   * - A ring access that the core has answered is run again after a core reset of one or two cycles that ends before the ring node drops its request: a read of ``DROPPED`` returns 0, and a ``COMMIT`` moves the set twice.
+     - The acknowledge is kept through a core reset, and no access finishes in a reset cycle (``bicm_cfg``).
+   * - After a ``CH_SETUP`` write lowers ``D`` below a channel's block phase, the addresses leave the channel's ``D`` x 4,096 area.
+     - The first phase of a block is reduced modulo its own ``D`` (``bicm_ti_addr``).
+
+The RTL is release 2.0's with ``eco/fix.patch``, and the testbench gains one case for each repair (``eco/fix_bench.patch``, verification, section Repair revisions). ``ID``, the latency of 10 cycles, the 2,025 cycles a block and the port budgets are those of release 2.0. ``bb_tready`` now first rises one cycle later after a core reset (integration notes, Repair revisions at the top level). Each revision is a new layout in the outline of ``base`` and ``ph``, with the same pins, pin order and macro places, and carries the spare clusters of ECO 2. Releases 1.0 to 2.0 stay as they are. ``base`` and ``ph`` build to their released checksums from this commit, and so do ``base-lp`` and ``ph-lp`` (``make check-release`` on a development build of the same flow). The layouts of the ECO 1, 2 and 3 revisions build at commit ``6427563``, because their stages have left the build. The speed grade of release 3.0 carries the four faults and was not rebuilt.
+
+Release 2.1 is built from commit ``19b8fcd``. ``make signoff REV=base-fix`` and ``REV=ph-fix`` in clean clones of that commit, with ``--record`` and 8 threads, gave SIGNOFF PASS with 30 checks in both modes, the frozen check of the outline, the power goal of 70 mW and every other goal included, and the project's own checks passed in the same make runs (runs signoff-base-fix and signoff-ph-fix). ``signoff run ... --release`` on the same builds gave SIGNOFF PASS with 31 checks, the lock and the record compared (runs release-base-fix and release-ph-fix). Each make run first built the 1.0 layouts that it starts from, which equal their released checksums in all 13 files, then the repair revision as a fresh layout from synthesis. Its views equal those committed under ``views/`` in all 13 files. ``make check-fix-bad`` showed each of the four runs failing with one repair taken out.
+
+The four verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff REV=base-fix``, with ``--record`` (signoff-base-fix)
+     - SIGNOFF PASS bicm-base-fix, 30 checks; the project's checks passed
+   * - ``make signoff REV=ph-fix``, with ``--record`` (signoff-ph-fix)
+     - SIGNOFF PASS bicm-ph-fix, 30 checks; the project's checks passed
+   * - ``signoff run ... --release`` on the ``base-fix`` build (release-base-fix)
+     - SIGNOFF PASS bicm-base-fix, 31 checks
+   * - ``signoff run ... --release`` on the ``ph-fix`` build (release-ph-fix)
+     - SIGNOFF PASS bicm-ph-fix, 31 checks
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The LEF abstract of each repair revision is the same as that of release 2.0 apart from its first line, which names the generator, so the top level can keep its abstract. The timing models and mode constraints are written anew from the new layouts; time each revision with its own views. The scan chains are stitched afresh, so patterns of release 2.0 do not apply.
+
+``base-fix``::
+
+  977b53b3ba9619cbaa4e891e05131b40ad45bb3603e0165f0ee8e2c05bc40364  bicm.lef
+  82d38bfd196a54e110999a67b3ba8833c6b866c392e9432b61ce0feeb6941210  bicm_ss.lib
+  0d0af9ad375d4c1cc4b7393c7596a384b62c99cfcb984eb011fd12e5c81804b8  bicm_tt.lib
+  c50450dba443c445e11c06bdec7427a9b48a175f7a3f980dd3100716aea987d5  bicm_ff.lib
+  aa7af4ad7b407cfe95493186291bedd6f48987a4b8d9fa309b9da5cc98db746d  bicm_func.sdc
+  29f76c2d2e5975bf00b6c983009daea7beded397c24b22949e2a88bed87e792c  bicm_shift.sdc
+  f586fa0d8ba7e0b811edcc0949bf0f65964e3f7a405b1be3835642306cb6d480  bicm.v
+  33c39a224df56c47243df023c538a71a11797e8dc5a54cfa0d49d3488b392a04  bicm_pg.v
+  0237a82f712dbd0c93a894bbdad060df920ab63fc9226a1a8352e9dcd8b40c25  bicm.def
+  c305092e88368d10fe763a0819bfa7fea25f231362c0164c374229ef6ecaa206  bicm.gds
+  62252712f2bafbbd047765b7bdea56bf033a839a13367d2d84ac5e1e6971e043  bicm_ss.spef
+  52d46218c6e6a94ddd118fa08438dd9764e5cd1daa9dd195f83e3385a29c059f  bicm_tt.spef
+  e0f2a48020f692f3dbfb5be35c2cb31156e5b26e4956f214a295501b854a8568  bicm_ff.spef
+
+``ph-fix``::
+
+  af1eac30e7efae04a5646be161c3f5458db07a4d69b05d47fec4728a4a30bbce  bicm.lef
+  6275e9cc1c6494d6a018597bb43ff963465f68509410efa8a9db7842e39849df  bicm_ss.lib
+  1d56255ace5199cf6b9e591a0734d7ac50b58db2b42b7e2728636b26087ed7c7  bicm_tt.lib
+  2fba4c48b5ed3516286edcefb3d8c8727c2d92615c1313eaf545cdbd1766b1c5  bicm_ff.lib
+  cce82ce5d2564f70751913b0618eb47073343769f07f19bea02192fcd5b9d474  bicm_func.sdc
+  935503faca4f20c7b48a5abec4216efa66a48976dfe0d6c25cd6bcff77ed02e7  bicm_shift.sdc
+  fd8dfba6e82c6fb66a85cc7a178ed6fda65d287bf2a49dcdd590adb137d3be0f  bicm.v
+  4ba0436dfa92440b7880079e54fe63a7d7dea6939c0b18248863cd57664e76cb  bicm_pg.v
+  4cb465e863a1bd232e9826576dbe7a19b13f1f56042daefe9bf22076f9e073af  bicm.def
+  3a5b7ceb35c258abc5b38fb2a0934fddf1dadffd61bb5684c18ee1c7f7241a4e  bicm.gds
+  643384e24a1f13c9ba7129035838e6ccef53fd5502c1641eb28860a3912cb267  bicm_ss.spef
+  79c53c8b65422ea26e8ecfd81f093d1de524b02f659e48eed3618b0ede0c9324  bicm_tt.spef
+  a008d9904d6a74599222d42d96de53be79ac811cf9140ffdb189e1e044e0b61a  bicm_ff.spef
+
+Open items
+~~~~~~~~~~
+
+Every open item of release 2.0 stands for 2.1 as well. The repairs leave these:
+
+* A read of ``DROPPED`` that a core reset shorter than about one ring cycle cuts before its fetch is fetched again when the reset ends, because the ring node does not see so short a reset, and ends ``ACCEPTED`` with 0. The interface description allows only the value fetched before the reset, or ``REFUSED``. This holds in every revision and is not repaired (verification, Known gaps and misses).
+* The ``COMMIT`` consequence of the repeated access is repaired with the read's, but no testbench case shows it at the ports.
+* The cases of the credit and ``DROPPED`` repairs depend on pulses sampled at one clock edge without delay and on the period of 943 ps. Each checks through ``cl_up`` that its reset was as short as intended.
+* The SRAM clock leads spread wider in ``base-fix`` than in release 2.0: 16.5 to 64.5 ps at SS, against 29.7 to 57.4 ps in ``base-lp`` (``ph-fix``: 32.7 to 48.0 ps). Every path into and out of the macros meets timing at every corner.
+* The port registers of ``base-fix`` reach 43.0 ps from their mean clock arrival at SS (``u_ldpc.operand_q[107]``), within sign-off's window of 47.15 ps (5% of the period) but over the 30 ps that the design plan names and that releases 1.0 to 2.0 kept (``ph-fix``: 23.3 ps). Sign-off's timing of the port budgets passes with it. The project's port clock report, which reads its own register set without extracted wires, gives 20.2 ps and 34.0 ps.
+* The spare stage lets a cluster added for a far cell sit under more taken M2 tracks in ``base-fix``, because a first layout of it found no room within reach of some cells of the pass-through band (specification, ECO 2). ``ph-fix`` keeps the limit of the other revisions and has 71 clusters, which leaves it 34 placed cells under its size goal of 55,500.
+
+
 Release 3.0
 -----------
 
-Release 3.0 is the speed grade: ``base-fast`` and ``ph-fast`` run the function of release 2.0 at a core clock of 833 ps (1.2 GHz), in fresh layouts with the outline, pins, pin order and macro places of release 1.0 and the spare clusters of ECO 2 (specification, section Speed grade). The RTL, ``ID`` (0x42490031 and 0x42490032), the latency of 10 cycles and the 2,025 cycles a block are those of release 2.0, and the outside delays at the ports stay as at 943 ps. Releases 1.0 to 2.0 stay as they are and build to their released checksums.
+Release 3.0 is the speed grade: ``base-fast`` and ``ph-fast`` run the function of release 2.0 at a core clock of 833 ps (1.2 GHz), in fresh layouts with the outline, pins, pin order and macro places of release 1.0 and the spare clusters of ECO 2 (specification, section Speed grade). The RTL, ``ID`` (0x42490031 and 0x42490032), the latency of 10 cycles and the 2,025 cycles a block are those of release 2.0, and the outside delays at the ports stay as at 943 ps. Releases 1.0 to 2.0 stay as they are.
 
 Release 3.0 is built from commit ``c4ea618``. ``make signoff REV=base-fast`` ran in a clean clone of that commit and ``make signoff REV=ph-fast`` in one of ``2444d14``, each with ``--record`` and 8 threads (runs signoff-base-fast-2 and signoff-ph-fast-2). The commits between them change documents, run records and the tool notes only, no file that a build reads. Each run built ``base`` (and ``ph``) first, which equal their release in all 13 files, then the grade from synthesis, its views, which equal those committed under ``views/`` in all 13 files, the whole sign-off and the project's checks. ``make check-release`` on clean clones of commit ``ee980c8``, which builds as ``c4ea618`` does, found ``base-lp``, ``ph-lp``, ``base-eco3`` and ``ph-eco3`` equal to their releases in all 13 files (the make includes and a comment of a hook that their builds read had changed). ``signoff run ... --release`` was not run on the grade's builds, because items are open and the release bars allow none. The earlier runs signoff-base-fast and signoff-ph-fast, of commits ``c57a371`` and ``0114bcd`` before the SRAM clock leads were trimmed on the routed layout, are kept in the run table.
 
@@ -118,6 +208,7 @@ Every open item of release 2.0 stands for 3.0 as well. The grade adds these:
 * ``ph-fast`` exceeds the drop's size goals of 943 ps, 56,999 placed cells against 55,500 and 55.9% against 55.5%, and the project's floorplan check reads 52.0% on its placement against 52%. The cell ceiling of 92,000 holds.
 * Hold at FF is +2.0 ps in ``base-fast`` (a pass-through input) and setup at SS is +3.6 ps in ``ph-fast`` (a pass-through input). A top level that times the block flat may see hold a few ps worse than the block alone.
 * ``ph-fast`` needs a repair on its routed layout (``flow/routed_repair.tcl``) to meet 833 ps; without it the layout misses by 7.6 ps.
+* The grade carries the four faults that release 2.1 repairs. Its revisions were not rebuilt with the repairs.
 
 Release 2.0
 -----------

@@ -272,7 +272,7 @@ Every placed standard cell lies within 20 um (Manhattan) of a cluster of spares,
 * 7 rows of 7 and 6 points, 46 points, of which 16 lie on a macro or its halo and move just beside it;
 * a point that is the nearest to no placed cell is dropped (one in both revisions).
 
-Where fill is scarce or crowded by wiring, as in the pass-through band and beside the macros, a cluster spreads and its centre moves off its point. The stage therefore measures every placed cell against the clusters' centres once they are built, and adds a cluster at the furthest cell until every cell is within the radius. This gave 56 clusters in ``base-eco2`` (11 added) and 64 in ``ph-eco2`` (19 added).
+Where fill is scarce or crowded by wiring, as in the pass-through band and beside the macros, a cluster spreads and its centre moves off its point. The stage therefore measures every placed cell against the clusters' centres once they are built, and adds a cluster at the furthest cell until every cell is within the radius. This gave 56 clusters in ``base-eco2`` (11 added) and 64 in ``ph-eco2`` (19 added). In a first layout of ``base-fix`` some cells in the middle of the pass-through band had no run of fill within reach under three or fewer taken M2 tracks, and the clusters added for them spread 50 to 75 um, so the stage reached its limit of twice the lattice's 45 clusters and stopped. In ``base-fix`` an added cluster may therefore take runs under any number of taken M2 tracks, as long as every pin that its tie net reaches still has a free track (``SPARE_ADDED_CROWDED_TRACKS`` in the layout settings), which gave 52 clusters. The lattice and every other revision keep the limit of three. In ``ph-fix`` the higher limit gave 73 clusters against 71 without it, which put the layout 30 placed cells over its size goal.
 
 Each cluster holds the same 25 spares in groups of up to four, with a tie cell in the middle of each group, 32 cells in all. This gives 1,792 cells in ``base-eco2`` and 2,048 in ``ph-eco2``, 3.5% and 3.9% of the placed cells of their start layouts. That is more than the 1% first planned, for two reasons. A cluster must hold at least 18 kinds of cell, and this core with its 13 macros needs at least 45 clusters for the radius, which is already 1.6% of the placed cells. And the mapping of ECO 1 onto the spares (below) asked for more of the gates that a change of a whole register takes.
 
@@ -601,7 +601,7 @@ Clocks and resets
      - 10 ns, asynchronous to ``clk_core``
      - 10 ns
 
-``rst_core_n`` is synchronized by a two-flop synchronizer and then registered once in each unit, so that the core reset is a timed path. ``rst_ring_n`` is synchronous to ``clk_ring``, registered once and used by the ring node directly, and it reaches ``clk_core`` through a synchronizer. Every flip-flop that needs a reset has a synchronous one.
+``rst_core_n`` is synchronized by a two-flop synchronizer and then registered once in each unit, so that the core reset is a timed path. A pulse on ``rst_core_n`` shorter than about two core periods can give a reset of a single cycle at the units. A register that takes a port or the other domain in a reset cycle is therefore cleared by the reset, like the credit input of the cell link, or kept through it together with what it answers: the acknowledge of a configuration access stays up through a core reset as the synchronized request does, so an access that the core has answered is not run again when a short reset ends before the ring node drops its request, and no access finishes in a reset cycle. ``bb_tready`` rises one cycle later than the other ports after a core reset, because a ring write held through the reset reaches ``CH_EN`` only in the second cycle after it, and the first beat taken must already be judged by the new enables. ``rst_ring_n`` is synchronous to ``clk_ring``, registered once and used by the ring node directly, and it reaches ``clk_core`` through a synchronizer. Every flip-flop that needs a reset has a synchronous one.
 
 The configuration registers are cleared only while both domains are in reset. The ring-to-core handshake and the interface description's reset rules follow from that:
 
@@ -983,7 +983,7 @@ One cycle after ``set_latch``, ``bicm_cfg`` gives ``coef_valid`` for one cycle w
 Address generator
 ~~~~~~~~~~~~~~~~~
 
-``bicm_ti_addr`` takes ``blk_next_*`` to read the next block's setup and state words ahead, and ``pr_valid``, ``pr_first``, ``pr_last`` and ``pr_chan`` to count pairs. It gives ``ta_addr[27:0]`` in cycle ``t + 9``, beside the precoder's output. It serves ``bicm_cfg``'s setup accesses on the state memory port: ``st_req``, ``st_we``, ``st_chan[6:0]``, ``st_wdata[31:0]`` held until ``st_ack``, which comes with ``st_rdata[31:0]`` for a read. ``chan_restart[127:0]`` from ``bicm_cfg`` pulses the channels whose ``CH_EN`` bit was just set.
+``bicm_ti_addr`` takes ``blk_next_*`` to read the next block's setup and state words ahead, and ``pr_valid``, ``pr_first``, ``pr_last`` and ``pr_chan`` to count pairs. It gives ``ta_addr[27:0]`` in cycle ``t + 9``, beside the precoder's output. It serves ``bicm_cfg``'s setup accesses on the state memory port: ``st_req``, ``st_we``, ``st_chan[6:0]``, ``st_wdata[31:0]`` held until ``st_ack``, which comes with ``st_rdata[31:0]`` for a read. ``chan_restart[127:0]`` from ``bicm_cfg`` pulses the channels whose ``CH_EN`` bit was just set. The first phase of a block is the phase that the channel's last block left, reduced modulo the block's own ``D``, so a setup write that lowers ``D`` below that phase keeps every pair inside the channel's ``D`` x 4,096 area.
 
 Precoder to link
 ~~~~~~~~~~~~~~~~

@@ -801,6 +801,47 @@ Every frame store and parity store mutant fails at the first pair of block 0 wit
 
 A gate stuck at 1 passes every edge, which is the ungated macro of ECO 3, and the macro still acts only on its own port enable. These five mutants cannot change the function, so no functional run can catch them. They waste power only, and the sign-off goal of 70 mW and the table of each macro's power beside its duty in the run records are what catch them: a whole store left that way would draw about 75 mW (one side of the frame store) to 89 mW (the parity store). Sign-off's own draws on the power revisions (runs signoff-base-lp and signoff-ph-lp) hold no mutant of the gate enables. They caught 28 of 30 mutants in all and 17 of 20 (``base-lp``, 85%) and 18 of 20 (``ph-lp``, 90%) control mutants, with number 98 set aside in both. The survivors are those of ECO 3, 91, 97 and 108 in ``base-lp`` and 91 and 97 in ``ph-lp``, with the reasons given above. Coverage is 99.3% of lines and 99.5% of branches in both, and gate-level simulation passed every run on the synthesized and the routed netlists from three random starts and from all ones.
 
+Repair revisions
+----------------
+
+``base-fix`` and ``ph-fix`` run the testbench of the power revisions with four cases added by ``eco/fix_bench.patch``, each at the end of an existing run, after everything that run checked before, so the twelve runs stay twelve. The model already followed the interface description for these rules and is unchanged. Each case samples the ports on the falling clock edge, so that its own message is the run's first error ahead of the scoreboard's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Added case
+   * - ``resets``
+     - A ``CH_EN[1]`` write, with ``rst_core_n`` falling two ring cycles after its byte 1 reaches the node, so that its status byte leaves during the reset. A 256QAM frame of channel 49 is offered from the reset on, or from one cycle after ``bb_tready`` rises, with the write enabling or disabling the channel (four cases). Its first beat must be taken in the first cycle of ``bb_tready`` (or one cycle later), and the new value must decide it: an enabled frame is encoded and checked by the scoreboard, and a disabled one puts no pair on the link, which a frame of channel 0 behind it proves by order.
+   * - ``credits``
+     - In the middle of a block ``rst_core_n`` falls 100 ps before a rising clock edge and rises 150 ps after it, so that the synchronizer takes it at that edge only. The receiver holds 64 entries for this case. The case checks by the ports that ``cl_up`` is low for exactly one cycle and that a credit was sent in the cycle before it fell, then that the pairs after ``cl_up`` rises never outnumber the credits sent while it is high, and with the credits held back that both are equal.
+   * - ``ring``
+     - Channels 118 and 119 run five blocks each at ``D`` = 8, which leaves both at phase 5. On an idle link, with both still enabled, ``CH_SETUP`` lowers ``D`` to 1 and to 3, and two more blocks of each follow. Every pair must lie inside the ``D`` x 4,096 area of the old or the new setup, and the scoreboard holds each block to one setup as a whole.
+   * - ``dropped``
+     - Five reads of ``DROPPED``, each after five rejected frames, with a pulse of one or two core cycles on ``rst_core_n`` 16, 19, 22, 25 or 28 core cycles after byte 3 of the read reaches the node. At 943 ps these land after the core acknowledges the read and before the node drops its request (a window from about 12 to 34 cycles, found by a sweep in steps of two). ``cl_up`` must be low for exactly the pulse's length, byte 4 must leave after the reset, and each read must end ``ACCEPTED`` with 5 or ``REFUSED``, at least one of them accepted. Three more frames must then read 3.
+
+On the RTL of release 2.0 each case fails with the line below. ``make check-fix-bad`` holds this for the repaired RTL: it runs the four runs on ``base-fix``, which must pass, and on four copies with one repair taken out each (edits of ``tests/cases/fix_*.sed``), which must fail with these lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Repair taken out
+     - Failing line
+   * - ``bb_tready`` held low one more cycle
+     - ``resets: first frame after a core reset was rejected (frame 16, channel 49, first beat in the first cycle of bb_tready), but CH_EN[1] = 00020000, written before the reset with its status byte leaving during it, enables channel 49``
+   * - credit input cleared by the reset
+     - ``credits: pair 166 since cl_up rose in cycle 24540 left in cycle 25098 with only 165 credits sent while cl_up was high, so the credit count kept a credit through the core reset``
+   * - first phase reduced modulo ``D``
+     - ``ring: pair 0 of channel 118 in cycle 42285 at address 195825a lies outside the channel's area (BASE 195325a, D 1, so 195325a to 1954259)``
+   * - acknowledge kept through a core reset
+     - ``dropped: read of DROPPED across a short core reset 16 cycles after byte 3 ended ACCEPTED with 0, expected 5 fetched before the reset or REFUSED``
+
+Verilator stops a run at its first error, so each run shows only its first failing case. In the simulator that goes on after an error, the disabling ``CH_EN`` case and the ``D`` = 3 case fail on the RTL of release 2.0 as well. The cases that offer the first beat one cycle later pass there too, and only guard the rule.
+
+The added cases lengthen ``resets`` from 24,229 to 31,419 core cycles, ``credits`` from 24,060 to 29,182, ``ring`` from 30,157 to 46,477 and ``dropped`` by about 3,200. In a build with the compiler's default optimization all twelve runs took about 20 s together on the repaired RTL, against 19 s before the cases, and in the make build at ``-O0`` about 124 s against 113 s, each on a machine shared with other jobs. Sign-off's own build ran all twelve in 15.4 s on ``base-fix`` and 12.7 s on ``ph-fix`` (its figure ``rtl_simulation_s``, runs signoff-base-fix and signoff-ph-fix), against the 40 s that it allows.
+
 Speed grade
 -----------
 
@@ -815,6 +856,9 @@ Known gaps and misses
 
 The following are not covered by any run:
 
-* A ring read in flight at a core reset has only been seen to end ``REFUSED``. The check of the read data that an accepted read would return has not been reached.
+* Apart from the short resets of the repair revisions' ``dropped`` case, a ring read in flight at a core reset has only been seen to end ``REFUSED``.
+* A read of ``DROPPED`` that a core reset shorter than about one ring cycle cuts before its fetch (0 to 10 core cycles after its byte 3 at 943 ps) is fetched again once the reset ends, because the ring node does not see so short a reset, and ends ``ACCEPTED`` with the count since the reset, 0. The table of reads of ``DROPPED`` in the interface description allows only the value fetched before the reset or ``REFUSED``. This holds in every revision and is not repaired. It was found by a sweep of pulse positions, and the ``dropped`` case keeps its pulses clear of it.
+* A ``COMMIT`` write answered just before a short core reset is no longer run again in the repair revisions, but no run shows this at the ports, because a block would have to take its set between the acknowledge and the reset.
+* The short-reset cases of ``credits`` and ``dropped`` rely on the pulse being sampled at one edge without delay and on the 943 ps period. Each checks by ``cl_up`` that its reset was as short as intended, and fails when it was not.
 * The ``COMMIT`` write rule leaves the first block after the status byte free to take either set, and the ``CH_EN`` rule leaves a window of either outcome. The runs check both edges of each and record the outcome inside, but cannot pin the choice there.
 * A ``ROT``, ``PRE`` or ``COMMIT`` write that completes in the core cycle of a pending commit's move. The interface states the outcome, but the crossing into the core domain does not let a run place a write on one chosen core cycle, so no run reaches it.

@@ -94,3 +94,14 @@ ci-2444d14,2444d14,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed
 signoff-base-fast-2,c4ea618,signoff,36.0,0,2.0,,0,8061,54101,make signoff REV=base-fast from a clean clone with --record in 36 min: SIGNOFF OPEN (25 passed; switchover run open in bench; coverage; mutants; gatesim); base equals its release; every project check passed with the SRAM leads within -2.0 to +1.7 ps
 signoff-ph-fast-2,2444d14,signoff,3.6,0,9.4,,0,8365,56999,make signoff REV=ph-fast from a clean clone with --record in 34 min: SIGNOFF OPEN (24 passed; goals placed_cells and utilisation open; switchover run open); base and ph equal their release; SRAM leads within -0.5 to +0.4 ps; floorplan check failed at 52.0% (open)
 ci-6ed6ef4,6ed6ef4,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 16 min 52 s with only a picture run beside it
+fix-dev-1,,final,,,,,,,,development layout of base-fix with three repairs: the spare stage stopped at its limit of 90 clusters; clusters added near (93.5; 62.5) um in the pass-through band spread 50 to 75 um
+fix-dev-2,,final,21.7,0,7.3,,,,,development layouts with three repairs and added clusters under up to seven taken M2 tracks: base-fix 61 clusters (setup +21.7 ps SS; hold +7.3 ps FF); ph-fix 55 clusters (+31.4; +6.9)
+check-release-lp-fix,,check-release,,,,,,,,make check-release on development builds with the changed spare stage: base-lp and ph-lp equal their releases in all 13 files
+ci-3923b6c,3923b6c,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 15 min 22 s beside a make signoff run
+signoff-base-fix-1,3923b6c,signoff,25.1,0,7.9,,0,7900,52566,make signoff REV=base-fix from a clean clone with --record in 41 min 28 s: SIGNOFF PASS (30 passed); base equals its release; every project check passed; build equal to signoff-base-fix
+signoff-ph-fix-1,3923b6c,signoff,21.8,0,8.7,,0,8160,55530,make signoff REV=ph-fix from a clean clone with --record: SIGNOFF FAIL on goals placed_cells 55530 over 55500 (73 spare clusters; 2336 spares); every other check passed
+signoff-base-fix,19b8fcd,signoff,25.1,0,7.9,,0,7900,52566,make signoff REV=base-fix from a clean clone with --record in 39 min 3 s beside ph-fix: SIGNOFF PASS (30 passed); base equals its release; views equal the committed ones; every project check passed; check-fix-bad fails each run on its repair taken out
+signoff-ph-fix,19b8fcd,signoff,21.8,0,8.7,,0,8153,55466,make signoff REV=ph-fix from a clean clone with --record in 41 min 6 s beside base-fix: SIGNOFF PASS (30 passed); base and ph equal their release; views equal the committed ones; 71 spare clusters; every project check passed; check-fix-bad fails each run on its repair taken out
+ci-19b8fcd,19b8fcd,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 11 min 38 s beside the project checks of two make signoff runs
+release-base-fix,19b8fcd,release,25.1,0,7.9,,0,7900,52566,signoff run --release on the build of signoff-base-fix: SIGNOFF PASS (31 passed; the lock and the record compared)
+release-ph-fix,19b8fcd,release,21.8,0,8.7,,0,8153,55466,signoff run --release on the build of signoff-ph-fix: SIGNOFF PASS (31 passed; the lock and the record compared)
