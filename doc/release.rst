@@ -21,9 +21,9 @@ Release 2.1 repairs four faults that the ports of release 2.0 show, in both revi
    * - After a ``CH_SETUP`` write lowers ``D`` below a channel's block phase, the addresses leave the channel's ``D`` x 4,096 area.
      - The first phase of a block is reduced modulo its own ``D`` (``bicm_ti_addr``).
 
-The RTL is release 2.0's with ``eco/fix.patch``, and the testbench gains one case for each repair (``eco/fix_bench.patch``, verification, section Repair revisions). ``ID``, the latency of 10 cycles, the 2,025 cycles a block and the port budgets are those of release 2.0. ``bb_tready`` now first rises one cycle later after a core reset (integration notes, Repair revisions at the top level). Each revision is a new layout in the outline of ``base`` and ``ph``, with the same pins, pin order and macro places, and carries the spare clusters of ECO 2. Releases 1.0 to 2.0 stay as they are. ``base`` and ``ph`` build to their released checksums from this commit, and so do ``base-lp`` and ``ph-lp`` (``make check-release`` on a development build of the same flow). The layouts of the ECO 1, 2 and 3 revisions build at commit ``6427563``, because their stages have left the build. The speed grade of release 3.0 carries the four faults and was not rebuilt.
+The RTL is release 2.0's with ``eco/fix.patch``, and the testbench gains one case for each repair (``eco/fix_bench.patch``, verification, section Repair revisions). ``ID``, the latency of 10 cycles, the 2,025 cycles a block and the port budgets are those of release 2.0. ``bb_tready`` now first rises one cycle later after a core reset (integration notes, Repair revisions at the top level). Each revision is a new layout in the outline of ``base`` and ``ph``, with the same pins, pin order and macro places, and carries the spare clusters of ECO 2. Releases 1.0 to 2.0 stay as they are. ``base`` and ``ph`` build to their released checksums from commit ``19b8fcd``, and so do ``base-lp`` and ``ph-lp`` (``make check-release`` on a development build of the same flow). The layouts of the ECO 1, 2 and 3 revisions build at commit ``6427563``, because their stages have left the build. The speed grade of release 3.0 carries the four faults and was not rebuilt.
 
-Release 2.1 is built from commit ``19b8fcd``. ``make signoff REV=base-fix`` and ``REV=ph-fix`` in clean clones of that commit, with ``--record`` and 8 threads, gave SIGNOFF PASS with 30 checks in both modes, the frozen check of the outline, the power goal of 70 mW and every other goal included, and the project's own checks passed in the same make runs (runs signoff-base-fix and signoff-ph-fix). ``signoff run ... --release`` on the same builds gave SIGNOFF PASS with 31 checks, the lock and the record compared (runs release-base-fix and release-ph-fix). Each make run first built the 1.0 layouts that it starts from, which equal their released checksums in all 13 files, then the repair revision as a fresh layout from synthesis. Its views equal those committed under ``views/`` in all 13 files. ``make check-fix-bad`` showed each of the four runs failing with one repair taken out.
+Release 2.1 is built from commit ``19b8fcd``. ``make signoff REV=base-fix`` and ``REV=ph-fix`` in clean clones of that commit, side by side with ``--record`` and 7 threads each, gave SIGNOFF PASS with 30 checks in both modes, the frozen check of the outline, the power goal of 70 mW and every other goal included, and the project's own checks passed in the same make runs (runs signoff-base-fix and signoff-ph-fix). ``signoff run ... --release`` on the same builds gave SIGNOFF PASS with 31 checks, the lock and the record compared (runs release-base-fix and release-ph-fix). Each make run first built the 1.0 layouts that it starts from, which equal their released checksums in all 13 files, then the repair revision as a fresh layout from synthesis. Its views equal those committed under ``views/`` in all 13 files. ``make check-fix-bad`` showed each of the four runs failing with one repair taken out. The commits after ``19b8fcd`` change documents and run records only.
 
 The four verdicts:
 
