@@ -105,3 +105,4 @@ signoff-ph-fix,19b8fcd,signoff,21.8,0,8.7,,0,8153,55466,make signoff REV=ph-fix 
 ci-19b8fcd,19b8fcd,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 11 min 38 s beside the project checks of two make signoff runs
 release-base-fix,19b8fcd,release,25.1,0,7.9,,0,7900,52566,signoff run --release on the build of signoff-base-fix: SIGNOFF PASS (31 passed; the lock and the record compared)
 release-ph-fix,19b8fcd,release,21.8,0,8.7,,0,8153,55466,signoff run --release on the build of signoff-ph-fix: SIGNOFF PASS (31 passed; the lock and the record compared)
+ci-fa85f2f,fa85f2f,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 13 min 33 s with nothing beside it

@@ -168,7 +168,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph`, the testbench of the repair revisions and the lock and design checks of the power and grade revisions, with the model's self-tests of ECO 1 and ECO 3, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. The ECO 1, 2 and 3 revisions are no longer checked there. At commit `19b8fcd` it passed in a clean clone with an empty HOME in 11 min 38 s, beside the project checks of two make signoff runs (run ci-19b8fcd; the later commits change documents and run records only), and at `3923b6c` in 15 min 22 s beside a make signoff run (run ci-3923b6c). The repair revisions' coverage, mutants, wrong designs and layout run in `make signoff`.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph`, the testbench of the repair revisions and the lock and design checks of the power and grade revisions, with the model's self-tests of ECO 1 and ECO 3, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. The ECO 1, 2 and 3 revisions are no longer checked there. At commit `fa85f2f` it passed in a clean clone with an empty HOME in 13 min 33 s (run ci-fa85f2f), and at `19b8fcd` in 11 min 38 s, beside the project checks of two make signoff runs (run ci-19b8fcd; the later commits change documents and run records only), and at `3923b6c` in 15 min 22 s beside a make signoff run (run ci-3923b6c). The repair revisions' coverage, mutants, wrong designs and layout run in `make signoff`.
 
 Other targets:
 
