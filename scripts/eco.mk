@@ -39,8 +39,9 @@ POWER_START.ph-fast = ph
 CORE_PERIOD.base-fast = 833
 CORE_PERIOD.ph-fast = 833
 RELEASED_CORE_PERIOD = 943
-# The grade's sign-off configuration is named after its limits, which hold the core clock at its period.
-signoff_config = signoff/bicm$(if $(filter $(1),$(GRADE_REVS)),-fast).toml
+# The grade's sign-off configuration is named after its limits, which hold the core clock at its period. The repair
+# revisions have one of their own for their crossings.
+signoff_config = signoff/bicm$(if $(filter $(1),$(GRADE_REVS)),-fast)$(if $(filter $(1),$(FIX_REVS)),-fix).toml
 period_ns = $(shell awk 'BEGIN { print $(1) / 1000 }')
 
 # ECO revisions
