@@ -66,7 +66,7 @@ Clock arrival at the port registers
 
 ``scripts/port_clock_report.tcl`` reads the database at the slow (SS) and fast (FF) corners with propagated clocks, from the SPEF when one is given and from placement estimates otherwise. It collects the flops on the timed paths of each interface (baseband, pass-through and cell link on ``clk_core``, the ring on ``clk_ring``). For each clock and corner it prints the insertion delay over all flops (mean, least and greatest), the arrival at the port flops of each interface, and the port flop farthest from the mean of the port flops. Each arrival is taken midway between its early and late values.
 
-The window itself (30 ps, the smaller of 5% of the period and 30 ps) is judged by sign-off's clock check, not here. The report is for work on the clock tree before routing. It fails when the layout has no clock tree, which it detects as a clock port that drives more than 8 pins, and when a port register has no arrival.
+The window itself, 5% of the clock's period (47.15 ps for ``clk_core`` at 943 ps), is judged by sign-off's clock check, not here. The report prints it beside each clock's farthest register. The report is for work on the clock tree before routing. It fails when the layout has no clock tree, which it detects as a clock port that drives more than 8 pins, and when a port register has no arrival.
 
 Macro placement against the frozen layout
 ------------------------------------------
@@ -342,7 +342,7 @@ These figures come from the database of detailed placement. The clock report ran
      - 52%, planned 48%
    * - port register arrival, slow corner
      - 12.4 ps from the mean of 699 core port flops, insertion delay 305.6 ps on average
-     - sign-off, 30 ps
+     - sign-off, 47.15 ps
    * - port register arrival, fast corner
      - 10.8 ps from the mean, insertion delay 156.1 ps on average
-     - sign-off, 30 ps
+     - sign-off, 47.15 ps

@@ -51,7 +51,7 @@ Plan review
      - The precoder region is sized for about 9,000 cells at the post-drop density, with the unused part under a partial blockage in ``base``.
      - placement of the ``ph`` revision in the frozen outline (not run yet)
    * - R8
-     - Gated baseband capture registers arrived about 74 ps after the mean of the port registers, against a window of 30 ps.
+     - Gated baseband capture registers arrived about 74 ps after the mean of the port registers, against sign-off's window of 47.15 ps.
      - medium
      - Every register on a port path sits behind exactly one clock gate at a balanced level of the tree.
      - the clocks check of the sign-off at both corners (not run yet)

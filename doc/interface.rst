@@ -188,7 +188,7 @@ Each channel ``c`` has a setup word ``CH_SETUP[c]`` with a base address ``BASE``
 
   cl_addr = (BASE + (((j + k) mod D) << 12) + k) mod 2^28
 
-The block phase of the channel then advances to ``(j + 1) mod D`` for the next block of that channel. A channel starts at ``j = 0`` after a core reset and after its ``CH_EN`` bit is written from 0 to 1. Then the first block of the channel that starts after the write's status byte has left takes ``j = 0``, a block that starts after byte 1 arrived may, and each later block continues from the one before it. ``CH_SETUP`` is undefined until the host writes it, so the host must write it before it enables the channel, and the channel's first block then uses it. A setup write takes effect at a block boundary of the channel, by the rule for configuration changes below. To be safe, change a channel's setup only while the channel is disabled.
+The block phase of the channel then advances to ``(j + 1) mod D`` for the next block of that channel. A channel starts at ``j = 0`` after a core reset and after its ``CH_EN`` bit is written from 0 to 1. Then exactly one block of the channel restarts at ``j = 0``: the first block that starts after the write's status byte has left, or an earlier one that starts after byte 1 arrived. Each later block continues from the one before it. ``CH_SETUP`` is undefined until the host writes it, so the host must write it before it enables the channel, and the channel's first block then uses it. A setup write takes effect at a block boundary of the channel, by the rule for configuration changes below. To be safe, change a channel's setup only while the channel is disabled.
 
 Pass-through
 ------------

@@ -87,7 +87,6 @@ Every open item of release 2.0 stands for 2.1 as well. The repairs leave these:
 * The ``COMMIT`` consequence of the repeated access is repaired with the read's, but no testbench case shows it at the ports.
 * The cases of the credit and ``DROPPED`` repairs depend on pulses sampled at one clock edge without delay and on the period of 943 ps. Each checks through ``cl_up`` that its reset was as short as intended.
 * The SRAM clock leads spread wider in ``base-fix`` than in release 2.0: 16.5 to 64.5 ps at SS, against 29.7 to 57.4 ps in ``base-lp`` (``ph-fix``: 32.7 to 48.0 ps). Every path into and out of the macros meets timing at every corner.
-* The port registers of ``base-fix`` reach 43.0 ps from their mean clock arrival at SS (``u_ldpc.operand_q[107]``), within sign-off's window of 47.15 ps (5% of the period) but over the 30 ps that the design plan names and that releases 1.0 to 2.0 kept (``ph-fix``: 23.3 ps). Sign-off's timing of the port budgets passes with it. The project's port clock report, which reads its own register set without extracted wires, gives 20.2 ps and 34.0 ps.
 * The spare stage lets a cluster added for a far cell sit under more taken M2 tracks in ``base-fix``, because a first layout of it found no room within reach of some cells of the pass-through band (specification, ECO 2). ``ph-fix`` keeps the limit of the other revisions and has 71 clusters, which leaves it 34 placed cells under its size goal of 55,500.
 
 

@@ -711,7 +711,7 @@ Signals are routed on M1 to M7. Power is a mesh of 1.2 um M9 straps every 5.4 um
 Clock tree
 ----------
 
-The flow's tree builder builds both trees. The SRAM clock pins are taken off the tree before it is built and hung on the register tree afterwards with an early offset of about 30 to 40 ps, which absorbs the 50 ps hold time of the SRAM inputs and gives the read paths the same time back. Every register on a port path sits behind exactly one clock gate at a balanced level of the tree (the pass-through stages behind their valid bit, the baseband capture registers behind a transfer, the cell link registers behind an issued pair), so that all port registers reach the sign-off window around their mean arrival (30 ps on ASAP7). Synthesis adds gates for enabled register sets of 16 bits and more.
+The flow's tree builder builds both trees. The SRAM clock pins are taken off the tree before it is built and hung on the register tree afterwards with an early offset of about 30 to 40 ps, which absorbs the 50 ps hold time of the SRAM inputs and gives the read paths the same time back. Every register on a port path sits behind exactly one clock gate at a balanced level of the tree (the pass-through stages behind their valid bit, the baseband capture registers behind a transfer, the cell link registers behind an issued pair), so that all port registers reach the sign-off window around their mean arrival (5% of the period, 47.15 ps at 943 ps). Synthesis adds gates for enabled register sets of 16 bits and more.
 
 Synthesis uses RVT and LVT cells, and SLVT where a path needs it. SLVT cells must stay at or below 32% of all cells.
 

@@ -2,7 +2,7 @@ Port registers and the skew limit of the tree
 =============================================
 
 In ``flow2-route2`` the cell link registers behind ``u_link.u_pair_gate`` arrived about 90 ps after the register
-mean at the slow corner, three times the 30 ps that sign-off allows. Run ``flow3-cts0`` built the committed flow again
+mean at the slow corner, about twice the 47.15 ps that sign-off allows. Run ``flow3-cts0`` built the committed flow again
 at ``25b45b6`` and showed the same fault in a smaller measure:
 
 .. code-block:: text

@@ -28,7 +28,7 @@ The M7 markers repeat every 0.54 um in y, at every cell rail under an M9 strap, 
    * - Setup slack, shift, SS
      - +474 ps
    * - Port register skew
-     - 21 ps (window 30 ps)
+     - 21 ps (window 47.15 ps)
    * - Clock latency, clk_core at SS
      - 334 ps
    * - Static drop

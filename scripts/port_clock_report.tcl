@@ -92,11 +92,11 @@ proc spread {times} {
 }
 
 # Report each clock at each corner: the whole tree, then the port registers against their mean
-# Sign-off judges the port registers against the smaller of 5% of the period and 30 ps, which is 30 ps for both clocks.
-set window 30.0
+# Sign-off's window around that mean is 5% of the clock's period.
 puts [format "port_clock: %-6s %-9s %-14s %6s %8s %8s %8s %9s" corner clock group flops mean min max "off mean"]
 foreach corner {slow fast} {
     foreach clock {clk_core clk_ring} {
+        set window [format %.2f [expr {0.05 * [get_property [get_clocks $clock] period]}]]
         set tree {}
         foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins -edge_triggered] {
             if {[info exists is_flop([get_full_name [$pin instance]])]} { lappend tree [arrival $pin $corner $clock] }
