@@ -382,7 +382,7 @@
    task automatic write_held_through_reset();
      logic [7:0]  status;
      logic [31:0] rdata;
-@@ -1768,6 +2113,95 @@
+@@ -1768,6 +2113,115 @@
      overflow_core_reset();
    endtask
  
@@ -475,14 +475,35 @@
 +    end
 +  endtask
 +
++  // Reset pulses from the arrival of byte 3 to a few cycles past the
++  // acknowledge, so that the reset also falls before and during the fetch.
++  task automatic dropped_early_short_reset();
++    bit accepted;
++    int accepted_count;
++    int refused_count;
++    accepted_count = 0;
++    refused_count = 0;
++    $display("[%0d] dropped: short core resets 0 to 15 cycles after byte 3 of a read", cycle);
++    for (int offset = 0; offset <= 15; offset++) begin
++      for (int cycles = 1; cycles <= 2; cycles++) begin
++        short_reset_read(offset, cycles, accepted);
++        accepted_count += int'(accepted);
++        refused_count += int'(!accepted);
++      end
++    end
++    $display("[%0d] dropped: read with a short core reset 0 to 15 cycles after byte 3 accepted %0d times, refused %0d times",
++             cycle, accepted_count, refused_count);
++  endtask
++
    task automatic test_dropped();
      watchdog_cycles = 400000;
      start();
-@@ -1799,6 +2233,7 @@
+@@ -1799,6 +2253,8 @@
      end else begin
        dropped_saturation();
      end
 +    dropped_short_reset();
++    dropped_early_short_reset();
      u_scoreboard.quiet_rejects = 0;
      finish();
    endtask

@@ -104,19 +104,22 @@ check-gating-bad: bad-gating_write_late bad-gating_parity_read_write
 # The repairs, each taken out on its own: the file that each edits, the run that must fail and the line that it fails with
 # Each runs on the copy of a repair revision (base-fix unless REV names ph-fix), whose runs must first pass.
 FIX_REV = $(if $(filter $(REV),$(FIX_REVS)),$(REV),base-fix)
-FIX_BAD_DESIGNS = fix_ready_hold_lost fix_credit_kept fix_phase_unreduced fix_ack_reset
+FIX_BAD_DESIGNS = fix_ready_hold_lost fix_credit_kept fix_phase_unreduced fix_ack_reset fix_read_unheld
 bad_file.fix_ready_hold_lost = rtl/bicm_intake.sv
 bad_file.fix_credit_kept = rtl/bicm_link.sv
 bad_file.fix_phase_unreduced = rtl/bicm_ti_addr.sv
 bad_file.fix_ack_reset = rtl/bicm_cfg.sv
+bad_file.fix_read_unheld = rtl/bicm_cfg.sv
 bad_run.fix_ready_hold_lost = resets
 bad_run.fix_credit_kept = credits
 bad_run.fix_phase_unreduced = ring
 bad_run.fix_ack_reset = dropped
+bad_run.fix_read_unheld = dropped
 bad_line.fix_ready_hold_lost = resets: first frame after a core reset was rejected .* enables channel 49$$
 bad_line.fix_credit_kept = credits: pair [0-9]+ since cl_up rose .* so the credit count kept a credit through the core reset$$
 bad_line.fix_phase_unreduced = ring: pair 0 of channel 118 .* lies outside the channel's area
 bad_line.fix_ack_reset = dropped: read of DROPPED across a short core reset [0-9]+ cycles after byte 3 ended ACCEPTED with 0, expected 5
+bad_line.fix_read_unheld = $(bad_line.fix_ack_reset)
 
 .PHONY: check-fix-bad $(addprefix bad-,$(FIX_BAD_DESIGNS)) $(addprefix bench-fix-real-,$(sort $(foreach design,$(FIX_BAD_DESIGNS),$(bad_run.$(design)))))
 $(addprefix bench-fix-real-,$(sort $(foreach design,$(FIX_BAD_DESIGNS),$(bad_run.$(design))))): bench-fix-real-%: \
@@ -127,6 +130,7 @@ $(addprefix bad-,$(FIX_BAD_DESIGNS)): bad-%:
 	$(call run_bad,$*,$(bad_line.$*),$(bad_file.$*),$(bad_run.$*),$(FIX_REV))
 
 # bb_tready raised in the first cycle after a core reset, a credit kept through a one-cycle reset, the first phase of a
-# block left above a lowered branch count, and an acknowledge cleared by the core reset
+# block left above a lowered branch count, an acknowledge cleared by the core reset, and a read fetched after a core reset
+# that the ring node has not yet seen
 check-fix-bad: $(addprefix bad-,$(FIX_BAD_DESIGNS))
 	@echo "$@: the runs fail on each repair taken out, as they must"
