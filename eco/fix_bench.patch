@@ -507,6 +507,182 @@
      u_scoreboard.quiet_rejects = 0;
      finish();
    endtask
+@@ -2090,6 +2546,165 @@
+     end
+   endfunction
+ 
++  // COMMIT answered just before a short core reset
++
++  // On an idle link a block takes its set some 20 cycles before its pair 0
++  // leaves, and the node drops a write's request about two ring cycles after
++  // the acknowledge. Each trial therefore places pair 0 a set time after byte
++  // 8 of a COMMIT reaches the node and resets the core for one or two cycles
++  // right behind it. The distances suit a core period of 0.943 ns.
++  localparam int  COMMIT_TRIALS = 7;
++  localparam real COMMIT_FIRST_DISTANCE = 35.0;
++
++  realtime idle_latency;
++
++  task automatic commit_reset_trial(realtime distance, int cycles, ref int reached);
++    int          write;
++    int          packet;
++    int          version;
++    int          id;
++    int          ring_cycles;
++    int          down_cycles;
++    int          pairs_out;
++    bit          zero_target;
++    bit          zero_seen;
++    realtime     ring_edge;
++    realtime     pair_due;
++    logic [7:0]  status;
++    logic [31:0] rdata;
++    logic [31:0] value;
++    string       outcome;
++
++    // Toggle P11 of 256QAM between 0 and 16000. With P12 at 0, antenna 1
++    // cells of the new set are zero or not, which tells the sets apart.
++    zero_target = shadow[3].pre[0] != 0;
++    shadow[3].pre[0] = zero_target ? 16'sd0 : 16'sd16000;
++    @(negedge clk_ring);
++    ring_edge = $realtime + 0.5 * RING_PERIOD;
++    write = u_ring.send_packet(1, REG_PRE + 16'd12, 32'(shadow[3].pre[0]));
++
++    // plan byte 8 of the COMMIT, leaving time to offer the frame
++    ring_cycles = int'($ceil((idle_latency + 2.0 * period_ns - distance) / RING_PERIOD)) - 9;
++    pair_due = ring_edge + (ring_cycles + 9) * RING_PERIOD + distance;
++
++    // offer the frame, whose first beat is taken 1.5 cycles later
++    while ($realtime + 1.5 * period_ns + idle_latency < pair_due - 0.5 * period_ns) begin
++      @(negedge clk_core);
++    end
++    id = next_frame;
++    send(0, MOD_256QAM, 0, 0);
++
++    // COMMIT
++    while ($realtime < ring_edge + (ring_cycles - 1) * RING_PERIOD) begin
++      @(negedge clk_ring);
++    end
++    next_tag++;
++    version = u_scoreboard.stage_version(next_tag);
++    for (int m = 0; m < 4; m++) begin
++      u_scoreboard.set_coefs(version, m, shadow[m]);
++    end
++    packet = u_ring.send_packet(1, REG_COMMIT, 32'h1, 0, 0, 0, 9, next_tag);
++    while (!u_scoreboard.frame_first_time.exists(id)) begin
++      @(posedge clk_core);
++    end
++    pair_due = u_scoreboard.frame_first_time[id] + idle_latency;
++
++    // reset the core so that pair 0 is the only pair out
++    pairs_out = 0;
++    zero_seen = 0;
++    fork
++      begin
++        while (cl_up === 1'b1) begin
++          @(negedge clk_core);
++          if (cl_valid === 1'b1 && cl_up === 1'b1) begin
++            if (pairs_out == 0) begin
++              zero_seen = cl_data[23:0] == 24'h0;
++            end
++            pairs_out++;
++          end
++        end
++      end
++      begin
++        while ($realtime < pair_due - 3.5 * period_ns) begin
++          @(negedge clk_core);
++        end
++        short_core_reset(cycles, down_cycles);
++      end
++    join
++    u_ring.wait_packet(write, status, rdata);
++    if (status != STATUS_ACCEPTED) begin
++      fail($sformatf("switchover: PRE write before a COMMIT gave status %h", status));
++    end
++    u_ring.wait_packet(packet, status, rdata);
++    if (status != STATUS_ACCEPTED) begin
++      fail($sformatf("switchover: COMMIT before a short core reset gave status %h", status));
++    end
++    last_version = version;
++    if (down_cycles != cycles) begin
++      fail($sformatf("switchover: cl_up low for %0d cycles after rst_core_n was low for %0d, so the reset was not short",
++                     down_cycles, cycles));
++    end
++    reg_read(REG_COMMIT, value);
++
++    // judge by the set of pair 0
++    if (pairs_out == 0) begin
++      outcome = "no pair before the reset";
++    end else if (zero_seen == zero_target) begin
++      outcome = "new set";
++    end else begin
++      outcome = "old set";
++    end
++    $display("[%0d] switchover: pair 0 %0.1f ns after byte 8 of COMMIT %0d, %0d pair(s) out (%s), %0d-cycle core reset, COMMIT reads %0d",
++             cycle, pair_due - u_ring.packet_in_time[packet][8], version, pairs_out, outcome, cycles, value[0]);
++    if (pairs_out > 0 && zero_seen == zero_target) begin
++      reached++;
++      if (value[0]) begin
++        fail("switchover: COMMIT reads 1 after a short core reset that followed its move");
++      end
++    end else begin
++      if (pairs_out > 0 && !value[0]) begin
++        fail("switchover: COMMIT reads 0 after a short core reset that came before its move");
++      end
++      send(0, MOD_256QAM, 0, 0);
++      wait_commit();
++    end
++    wait_drained();
++  endtask
++
++  task automatic commit_across_short_reset();
++    int reached;
++    int id;
++    $display("[%0d] switchover: COMMIT answered just before a short core reset", cycle);
++    shadow[3].pre[1] = 0;
++    reg_write(REG_PRE + 16'd13, 32'(shadow[3].pre[1]));
++    commit();
++    id = next_frame;
++    send(0, MOD_256QAM, 0, 0);
++    wait_commit();
++    wait_drained();
++    idle_latency = u_scoreboard.frame_start_time[id] - u_scoreboard.frame_first_time[id];
++    $display("[%0d] switchover: pair 0 %0.1f ns after the first beat on an idle link", cycle, idle_latency);
++
++    // sweep pair 0 in steps of one core cycle
++    reached = 0;
++    for (int trial = 0; trial < COMMIT_TRIALS; trial++) begin
++      commit_reset_trial(COMMIT_FIRST_DISTANCE + trial * period_ns, 1 + trial % 2, reached);
++    end
++    $display("[%0d] switchover: block took the new set before a short core reset in %0d of %0d trials", cycle,
++             reached, COMMIT_TRIALS);
++    if (reached == 0) begin
++      fail("switchover: no block took the new set before a short core reset, so the case was not reached");
++    end
++
++    // a shadow write after the reset waits for the next COMMIT
++    shadow[3].pre[0] = shadow[3].pre[0] != 0 ? 16'sd0 : 16'sd16000;
++    reg_write(REG_PRE + 16'd12, 32'(shadow[3].pre[0]));
++    id = next_frame;
++    send(0, MOD_256QAM, 0, 0);
++    wait_drained();
++    expect_version(id, last_version, "after a shadow write that followed the reset");
++  endtask
++
+   // the block at which a COMMIT applies, and frames next to a CH_EN write
+   task automatic test_switchover();
+     watchdog_cycles = 60000;
+@@ -2099,6 +2714,9 @@
+     commit_edges();
+     enable_edges();
+     commit_pending_write();
++
++    // COMMIT across a short core reset
++    commit_across_short_reset();
+     finish();
+   endtask
+ 
 --- a/tb/bicm_tb_scoreboard.sv
 +++ b/tb/bicm_tb_scoreboard.sv
 @@ -346,6 +346,23 @@

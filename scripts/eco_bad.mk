@@ -113,13 +113,13 @@ bad_file.fix_read_unheld = rtl/bicm_cfg.sv
 bad_run.fix_ready_hold_lost = resets
 bad_run.fix_credit_kept = credits
 bad_run.fix_phase_unreduced = ring
-bad_run.fix_ack_reset = dropped
+bad_run.fix_ack_reset = switchover
 bad_run.fix_read_unheld = dropped
 bad_line.fix_ready_hold_lost = resets: first frame after a core reset was rejected .* enables channel 49$$
 bad_line.fix_credit_kept = credits: pair [0-9]+ since cl_up rose .* so the credit count kept a credit through the core reset$$
 bad_line.fix_phase_unreduced = ring: pair 0 of channel 118 .* lies outside the channel's area
-bad_line.fix_ack_reset = dropped: read of DROPPED across a short core reset [0-9]+ cycles after byte 3 ended ACCEPTED with 0, expected 5
-bad_line.fix_read_unheld = $(bad_line.fix_ack_reset)
+bad_line.fix_ack_reset = switchover: COMMIT reads 1 after a short core reset that followed its move$$
+bad_line.fix_read_unheld = dropped: read of DROPPED across a short core reset [0-9]+ cycles after byte 3 ended ACCEPTED with 0, expected 5
 
 .PHONY: check-fix-bad $(addprefix bad-,$(FIX_BAD_DESIGNS)) $(addprefix bench-fix-real-,$(sort $(foreach design,$(FIX_BAD_DESIGNS),$(bad_run.$(design)))))
 $(addprefix bench-fix-real-,$(sort $(foreach design,$(FIX_BAD_DESIGNS),$(bad_run.$(design))))): bench-fix-real-%: \
