@@ -52,7 +52,13 @@ if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
     set like [list -like $::env(SYNTH_LIKE)]
     puts "synth: operators built like $::env(SYNTH_LIKE)"
 }
-synthesize -stages $out/stages {*}$like
+# Build several draws where the revision asks for them, and keep the best by the estimate
+set tries {}
+if {[info exists ::env(SYNTH_TRIES)] && $::env(SYNTH_TRIES) > 1} {
+    set tries [list -tries $::env(SYNTH_TRIES)]
+    puts "synth: $::env(SYNTH_TRIES) draws"
+}
+synthesize -stages $out/stages {*}$like {*}$tries
 report_results
 report_results > $out/results.rpt
 report_checks -path_count 20 > $out/paths.rpt

@@ -10,6 +10,7 @@ EQUIVALENCE_TOOL = eqcheck
 define synthesize
 	@SYNTH_TOP=bicm SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIKE=$(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/choices.txt) \
+	SYNTH_TRIES=$(or $(SYNTH_DRAWS.$(REV)),1) \
 	$(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|^synth:" $(SYNTH_DIR)/synth.log
