@@ -72,9 +72,13 @@ check-period-bad:
 	@echo "$@: the copy fails on a bound at another time than the core period, as it must"
 
 # Synthesis
+# The netlist hangs on the order in which synthesis meets the gates, by about 2% of the cells either way, and a small
+# change of the RTL draws it anew. The size goal of ph-fix lies within that spread, so its synthesis builds four draws
+# and keeps the one that its own estimate of timing and area rates best.
+SYNTH_DRAWS.ph-fix = 4
 synth: $(SYNTH_DIR)/bicm.v
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/bicm.v),true)
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(if $(SYNTH_GUIDE),$(SYNTH_GUIDE)/bicm.v),$(if $(SYNTH_DRAWS.$(REV)),echo draws $(SYNTH_DRAWS.$(REV)),true))
 $(SYNTH_DIR)/bicm.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(words $(RTL_FILES)) source files"
