@@ -264,7 +264,7 @@ The testbench's ``switchover`` run cannot serve at 833 ps: it issues its second 
 Repairs taken out
 -----------------
 
-``make check-fix-bad REV=base-fix`` (or ``ph-fix``) runs the ``resets``, ``credits``, ``ring`` and ``dropped`` runs on the repair revision, which must pass, and then each on a copy of its sources with one repair taken out by an edit of ``tests/cases/``: ``bb_tready`` raised in the first cycle after a core reset (``fix_ready_hold_lost.sed``), the credit input kept through a reset cycle (``fix_credit_kept.sed``), a block's first phase left unreduced (``fix_phase_unreduced.sed``) and the acknowledge cleared by the core reset (``fix_ack_reset.sed``). Each wrong run must fail with the line that names its fault (verification, section Repair revisions), and the target fails when a wrong run passes, its line is missing or its edit matches nothing. ``make signoff`` of a repair revision runs it.
+``make check-fix-bad REV=base-fix`` (or ``ph-fix``) runs the ``resets``, ``credits``, ``ring``, ``switchover`` and ``dropped`` runs on the repair revision, which must pass, and then each on a copy of its sources with one repair taken out by an edit of ``tests/cases/``: ``bb_tready`` raised in the first cycle after a core reset (``fix_ready_hold_lost.sed``, ``resets``), the credit input kept through a reset cycle (``fix_credit_kept.sed``, ``credits``), a block's first phase left unreduced (``fix_phase_unreduced.sed``, ``ring``), the acknowledge cleared by the core reset (``fix_ack_reset.sed``, ``switchover``) and reads fetched after a core reset that the ring node has not yet seen (``fix_read_unheld.sed``, ``dropped``). Each wrong run must fail with the line that names its fault (verification, section Repair revisions), and the target fails when a wrong run passes, its line is missing or its edit matches nothing. ``make signoff`` of a repair revision runs it.
 
 Running the checks
 ------------------

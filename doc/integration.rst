@@ -287,14 +287,13 @@ The figures come from the clean sign-off runs signoff-base-lp and signoff-ph-lp.
 Repair revisions at the top level
 ---------------------------------
 
-``base-fix`` and ``ph-fix`` are the revisions to integrate. They have the function of the power revisions with four faults repaired, and nothing else changes at the block's boundary: the outline, pins and pin order, power pins and grid, the 13 macros at their places, the port budgets, the latency of 10 cycles and the throughput of 2,025 cycles a 16QAM block. ``ID`` reads as in the power revisions (0x42490031 and 0x42490032), so software cannot tell a repaired block by ``ID``. What a host or a receiver sees differently:
+``base-fix`` and ``ph-fix`` are the revisions to integrate. They have the function of the power revisions with five faults repaired, and nothing else changes at the block's boundary: the outline, pins and pin order, power pins and grid, the 13 macros at their places, the port budgets, the latency of 10 cycles and the throughput of 2,025 cycles a 16QAM block. ``ID`` reads as in the power revisions (0x42490031 and 0x42490032), so software cannot tell a repaired block by ``ID``. What a host or a receiver sees differently:
 
 * After a core reset ``bb_tready`` first rises one cycle later than before, in the cycle after ``cl_up`` rises. A ``CH_EN`` write held through the reset is then in place before the first beat is judged, as the rule for ``CH_EN`` asks.
 * The credit count is 0 after every core reset that ``cl_up`` shows, however short. Before, a credit sent in the last cycle before ``cl_up`` fell could survive a one-cycle reset, and a receiver that returned 255 credits after it wrapped the count to 0 and stalled the link.
 * A ``CH_SETUP`` write that lowers ``D`` below a channel's block phase keeps every pair of that channel inside its ``D`` x 4,096 area. Before, the addresses ran past the area into another channel's part of the time-interleaver store.
 * A ring access that the core has answered is not run again after a core reset shorter than about one ring cycle. Before, a read of ``DROPPED`` could then return 0 instead of its count, and a ``COMMIT`` could move the set a second time.
-
-A read of ``DROPPED`` that such a short core reset cuts before its fetch still ends ``ACCEPTED`` with 0 in every revision, because the ring node does not see so short a reset.
+* A ring read that a core reset of any length cuts before its value is fetched ends ``REFUSED``. The ring node now sees every core reset for at least one ring cycle, and refuses accesses whose byte 1 arrives in that time. Before, a reset shorter than about one ring cycle went unseen by the node, the read was fetched after the reset, and a read of ``DROPPED`` ended ``ACCEPTED`` with 0.
 
 Each layout is new, in the outline of its 1.0 revision, with the spare clusters of ECO 2. The LEF abstract equals that of release 2.0 apart from its first line, so the top level can keep its abstract. Time each repair revision with its own timing models and mode constraints from ``views/base-fix/`` or ``views/ph-fix/``, and generate scan patterns from its own netlist, because the chains are stitched afresh.
 
@@ -305,27 +304,27 @@ Each layout is new, in the outline of its 1.0 revision, with the spare clusters 
      - ``base-fix``
      - ``ph-fix``
    * - Power at the workload, 3 mW a SRAM included
-     - 57.40 mW (``base-lp``: 57.92 mW)
-     - 58.32 mW (``ph-lp``: 58.35 mW)
+     - 57.21 mW (``base-lp``: 57.92 mW)
+     - 57.90 mW (``ph-lp``: 58.35 mW)
    * - Static drop, worst rail
-     - 0.67%
      - 0.44%
+     - 0.60%
    * - Worst setup at SS, hold at FF
-     - +25.1 ps, +7.9 ps
-     - +21.8 ps, +8.7 ps
+     - +28.6 ps, +9.3 ps
+     - +25.7 ps, +7.3 ps
    * - Mean ``clk_core`` arrival at the port registers, SS
-     - 327 ps
-     - 323 ps
+     - 338 ps
+     - 330 ps
    * - Port registers around that mean, SS (sign-off's window 47.15 ps)
-     - 43.0 ps
-     - 23.3 ps
+     - 27.8 ps
+     - 30.3 ps
 
-The figures come from the clean sign-off runs signoff-base-fix and signoff-ph-fix. The block's timing models carry each register's own arrival, so time the block with its views.
+The figures come from the clean sign-off runs signoff-base-fix-held and signoff-ph-fix-held. The block's timing models carry each register's own arrival, so time the block with its views.
 
 Speed grade at the top level
 ----------------------------
 
-``base-fast`` and ``ph-fast`` run at a core clock of 833 ps (1.2 GHz) with the function, ``ID``, latency and throughput of the power revisions. They carry the four faults that the repair revisions mend. Nothing changes at the block's boundary: the outline, pins and pin order, power pins and grid, the 13 macros at their places, and the LEF abstract, which equals that of release 2.0 apart from its first line. The outside delays that the block was signed off with stay those of 943 ps, because the chip's wires stay: ``bb_*`` and the other ports 380 ps, ``pt_*`` 520 ps and ``cl_*`` 470 ps of the 833 ps cycle, ``ring_*`` 4 ns, and 3 ns for every port in shift. The reset and the ring crossings are bounded at one core cycle, 833 ps, in both modes. Time each grade revision with its own timing models and mode constraints from ``views/base-fast/`` or ``views/ph-fast/``, which are written at 833 ps.
+``base-fast`` and ``ph-fast`` run at a core clock of 833 ps (1.2 GHz) with the function, ``ID``, latency and throughput of the power revisions. They carry the five faults that the repair revisions mend. Nothing changes at the block's boundary: the outline, pins and pin order, power pins and grid, the 13 macros at their places, and the LEF abstract, which equals that of release 2.0 apart from its first line. The outside delays that the block was signed off with stay those of 943 ps, because the chip's wires stay: ``bb_*`` and the other ports 380 ps, ``pt_*`` 520 ps and ``cl_*`` 470 ps of the 833 ps cycle, ``ring_*`` 4 ns, and 3 ns for every port in shift. The reset and the ring crossings are bounded at one core cycle, 833 ps, in both modes. Time each grade revision with its own timing models and mode constraints from ``views/base-fast/`` or ``views/ph-fast/``, which are written at 833 ps.
 
 .. list-table::
    :header-rows: 1

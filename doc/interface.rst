@@ -374,7 +374,7 @@ A reset of one domain alone leaves the other running.
 Core reset (``rst_core_n`` low):
 
 * ``bb_tready``, ``cl_valid`` and ``cl_up`` are low. The credit count is cleared. Frames being received and blocks in the encoder and frame store are dropped. A source that goes on sending the rest of a cut frame sees those beats taken as a new frame, which is then rejected.
-* The configuration registers and ``CH_SETUP`` keep their values. A ring write accepted before or during the reset completes after the reset ends. A ring access that arrives during the reset is refused.
+* The configuration registers and ``CH_SETUP`` keep their values. A ring write accepted before or during the reset completes after the reset ends. A ring access that arrives during the reset is refused. The ring node sees the reset from about two ring cycles after ``rst_core_n`` falls until about two ring cycles after the core is out of reset, and for at least one ring cycle however short the reset is, so an access whose byte 1 arrives in that time is refused too.
 * Every channel restarts at block phase 0. ``DROPPED`` is cleared, its ``OVERFLOW`` flag included.
 * The pass-through keeps flowing.
 

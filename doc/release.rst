@@ -1,10 +1,75 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 repairs one more fault at the ports, in both revisions: ``base-fix`` and ``ph-fix`` keep the function of release 2.1 with this change, and are the revisions to integrate. They replace the ``base-fix`` and ``ph-fix`` of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault in release 2.1
+     - Repair
+   * - A ring read that a core reset of one or two core cycles cuts before its fetch is fetched again after the reset, because the ring node's synchronizer misses so short a reset, and a read of ``DROPPED`` ends ``ACCEPTED`` with 0.
+     - The core holds its reset towards the ring node until the node's copy has come back, so the node sees every core reset for at least one ring cycle, and the core fetches no read whose request was up during the reset or before the node saw it. The node then ends such a read ``REFUSED`` (``bicm_cfg``, ``bicm``).
+
+The RTL is release 2.0's with ``eco/fix.patch``, which now holds all five repairs. The testbench gains two cases (``eco/fix_bench.patch``, verification, section Repair revisions): reads of ``DROPPED`` with a short core reset at each core cycle from byte 3 to 15 cycles after it, and a ``COMMIT`` answered just before a short core reset, which must not leave a commit pending after its move. ``ID``, the latency of 10 cycles, the 2,025 cycles a block and the port budgets are those of release 2.0. A ring access whose byte 1 arrives in the ring cycle or so after a core reset of a single cycle is now refused (integration notes, Repair revisions at the top level). Each revision is a new layout in the outline of ``base`` and ``ph``, with the same pins, pin order and macro places, and carries the spare clusters of ECO 2. The repair revisions have a sign-off configuration of their own (``signoff/bicm-fix.toml``), because their core reset reaches the ring node through a handshake of its own. ``ph-fix`` is synthesized in four draws, of which synthesis keeps the best by its own estimate, because a single draw put it over its size goal. Releases 1.0 to 2.0 stay as they are. The speed grade of release 3.0 carries the five faults and was not rebuilt.
+
+Release 2.2 is built from commit ``18f8c19``. ``make signoff REV=base-fix`` and ``REV=ph-fix`` in clean clones of that commit, side by side with ``--record`` and 7 and 6 threads, gave SIGNOFF PASS with 30 checks in both modes, the frozen check of the outline, the power goal of 70 mW and every other goal included, and the project's own checks passed in the same make runs (runs signoff-base-fix-held and signoff-ph-fix-held). ``signoff run ... --release`` on the same builds gave SIGNOFF PASS with 31 checks, the lock and the record compared (runs release-base-fix-held and release-ph-fix-held). Each make run first built the 1.0 layouts that it starts from, which equal their released checksums in all 13 files, then the repair revision as a fresh layout from synthesis. Its views equal those committed under ``views/`` in all 13 files. ``make check-fix-bad`` showed each of the five runs failing with one repair taken out. The make runs took 49 min 37 s (``base-fix``) and 55 min 48 s (``ph-fix``). The commits after ``18f8c19`` change documents and run records only.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The LEF abstract of each repair revision is that of release 2.1, so the top level can keep its abstract. The timing models and mode constraints are written anew from the new layouts; time each revision with its own views. The scan chains are stitched afresh, so patterns of release 2.1 do not apply.
+
+``base-fix``::
+
+  977b53b3ba9619cbaa4e891e05131b40ad45bb3603e0165f0ee8e2c05bc40364  bicm.lef
+  ebb42d5fcfb2b6eb398d9d1cff382414e22d674e5826fea0b9c66aa4d18e2f5f  bicm_ss.lib
+  a5d0c970223f22496d9355f2be52bbf5b33ff7754687783a1befec360c169dff  bicm_tt.lib
+  b15961e0c7ec9b1a9a6453e1deae86e557fc1305a60f15225ef886d7913de402  bicm_ff.lib
+  0c0a78dc6808723c4f2c46de35077e50fd6f9c020f2a84711c9eacf9d4b1849a  bicm_func.sdc
+  ef819afb566f98c1c3dec10bb3490269f25e6cd2287e6f3b442eb140996b2c4c  bicm_shift.sdc
+  2fce9eeb96da2f74a2d24f32eabe37b819fc3b019234119826b68cd2ec791979  bicm.v
+  ed707ddb0cba630d055b326282b395e878c4ea1e3f06f911f048c5fe6083b475  bicm_pg.v
+  d1c127cd5c744130c6433fd0d3eb76cea9908fa8bd5eea26fd174e2d0a1fe7bd  bicm.def
+  83c451e10e436c4ee76e043e60c4a3d1c57758de76d67cb00f5d162af21ecf20  bicm.gds
+  5d42bb4a2035abad881e386959a3035e6d5d503e5454f827562d32b2e006c69c  bicm_ss.spef
+  c1bdf0c9a5510070c908b3f043f0c3a41d54eb9d6960ca19cb104a8d5a150267  bicm_tt.spef
+  2542e37905b61459c89b90927af908ce13904dc1095804aca850ed25c722e961  bicm_ff.spef
+
+``ph-fix``::
+
+  af1eac30e7efae04a5646be161c3f5458db07a4d69b05d47fec4728a4a30bbce  bicm.lef
+  2b6116bebd0ed3f61e1a89f9f8b567410a154adcdeff724992e732f868b12108  bicm_ss.lib
+  cddcf124d365b05e24a5a8ca7bf830f1b92aa45dfd92455373cae54573ba4989  bicm_tt.lib
+  99f4e777721e302734f87cdc3fdafad43d59050a9ceb3a9da02757e3a677e963  bicm_ff.lib
+  0284fbc2e520c93fb745e7f8ce2c7c9e65a842530b4453fce7d24c2bee54417d  bicm_func.sdc
+  9a507686f14ba76e27316e01d3b03f54eba27a92e23a281dcd2d110b923f0d7a  bicm_shift.sdc
+  fcda5d4f5b8a5c307782b99018a850d5cc7d26761f06dc7c4d848f0f5968f88e  bicm.v
+  2d031ac0c1ff7ada70f7d974ce8a4019e5eb1cc7c84cdf6a78495c847af81e58  bicm_pg.v
+  0e5eb2e9cae41581814395f86a9b722a8de310197a99ccd7dad0c1fe520610a6  bicm.def
+  16ca27747bd6e41a4e7509b7c5cc1bba07f150c7be33d8008b915e0c1684043b  bicm.gds
+  da2ba9a25476d82c33b8bdb887a92b519c3b94d9a4e0999134a814db4d39a049  bicm_ss.spef
+  441b705f05782480e2a5ffc0b6ffe4f653e400cd196fc8a880c25500fa18d694  bicm_tt.spef
+  031c622d0c792fa1b061b0d4b8c0ef35590efd757fb43015e88f8dcc6dc255ca  bicm_ff.spef
+
+Open items
+~~~~~~~~~~
+
+Every open item of release 2.0 stands for 2.2 as well. The repairs leave these:
+
+* The short-reset cases of the credit, ``DROPPED`` and ``COMMIT`` repairs depend on pulses sampled at one clock edge without delay and on the period of 943 ps, and the ``COMMIT`` case places its write by distances chosen at that period. Each checks through ``cl_up`` that its reset was as short as intended.
+* The SRAM clock leads spread wider than in release 2.0: 29.9 to 80.9 ps at SS in ``base-fix`` and 24.9 to 55.8 ps in ``ph-fix``, against 29.7 to 57.4 ps in ``base-lp``. Every path into and out of the macros meets timing at every corner.
+* The spare stage lets a cluster added for a far cell sit under more taken M2 tracks in ``base-fix``, because a first layout of it in release 2.1 found no room within reach of some cells of the pass-through band (specification, ECO 2). ``ph-fix`` keeps the limit of the other revisions and has 60 clusters.
+* ``ph-fix`` meets its size goal of 55,500 placed cells only with the four draws of synthesis (54,743 placed cells); its single draw gave 55,806.
+
 Release 2.1
 -----------
 
-Release 2.1 repairs four faults that the ports of release 2.0 show, in both revisions: ``base-fix`` and ``ph-fix`` keep the function of ``base-lp`` and ``ph-lp`` with these changes, and are the revisions to integrate.
+Release 2.1 repairs four faults that the ports of release 2.0 show, in both revisions: ``base-fix`` and ``ph-fix`` keep the function of ``base-lp`` and ``ph-lp`` with these changes. They carry one more fault, which release 2.2 repairs: a read of ``DROPPED`` that a core reset shorter than about one ring cycle cuts before its fetch ends ``ACCEPTED`` with 0. Release 2.2 replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +148,6 @@ Open items
 
 Every open item of release 2.0 stands for 2.1 as well. The repairs leave these:
 
-* A read of ``DROPPED`` that a core reset shorter than about one ring cycle cuts before its fetch is fetched again when the reset ends, because the ring node does not see so short a reset, and ends ``ACCEPTED`` with 0. The interface description allows only the value fetched before the reset, or ``REFUSED``. This holds in every revision and is not repaired (verification, Known gaps and misses).
-* The ``COMMIT`` consequence of the repeated access is repaired with the read's, but no testbench case shows it at the ports.
 * The cases of the credit and ``DROPPED`` repairs depend on pulses sampled at one clock edge without delay and on the period of 943 ps. Each checks through ``cl_up`` that its reset was as short as intended.
 * The SRAM clock leads spread wider in ``base-fix`` than in release 2.0: 16.5 to 64.5 ps at SS, against 29.7 to 57.4 ps in ``base-lp`` (``ph-fix``: 32.7 to 48.0 ps). Every path into and out of the macros meets timing at every corner.
 * The spare stage lets a cluster added for a far cell sit under more taken M2 tracks in ``base-fix``, because a first layout of it found no room within reach of some cells of the pass-through band (specification, ECO 2). ``ph-fix`` keeps the limit of the other revisions and has 71 clusters, which leaves it 34 placed cells under its size goal of 55,500.
@@ -207,7 +270,7 @@ Every open item of release 2.0 stands for 3.0 as well. The grade adds these:
 * ``ph-fast`` exceeds the drop's size goals of 943 ps, 56,999 placed cells against 55,500 and 55.9% against 55.5%, and the project's floorplan check reads 52.0% on its placement against 52%. The cell ceiling of 92,000 holds.
 * Hold at FF is +2.0 ps in ``base-fast`` (a pass-through input) and setup at SS is +3.6 ps in ``ph-fast`` (a pass-through input). A top level that times the block flat may see hold a few ps worse than the block alone.
 * ``ph-fast`` needs a repair on its routed layout (``flow/routed_repair.tcl``) to meet 833 ps; without it the layout misses by 7.6 ps.
-* The grade carries the four faults that release 2.1 repairs. Its revisions were not rebuilt with the repairs.
+* The grade carries the five faults that releases 2.1 and 2.2 repair. Its revisions were not rebuilt with the repairs.
 
 Release 2.0
 -----------

@@ -601,7 +601,7 @@ Clocks and resets
      - 10 ns, asynchronous to ``clk_core``
      - 10 ns
 
-``rst_core_n`` is synchronized by a two-flop synchronizer and then registered once in each unit, so that the core reset is a timed path. A pulse on ``rst_core_n`` shorter than about two core periods can give a reset of a single cycle at the units. A register that takes a port or the other domain in a reset cycle is therefore cleared by the reset, like the credit input of the cell link, or kept through it together with what it answers: the acknowledge of a configuration access stays up through a core reset as the synchronized request does, so an access that the core has answered is not run again when a short reset ends before the ring node drops its request, and no access finishes in a reset cycle. ``bb_tready`` rises one cycle later than the other ports after a core reset, because a ring write held through the reset reaches ``CH_EN`` only in the second cycle after it, and the first beat taken must already be judged by the new enables. ``rst_ring_n`` is synchronous to ``clk_ring``, registered once and used by the ring node directly, and it reaches ``clk_core`` through a synchronizer. Every flip-flop that needs a reset has a synchronous one.
+``rst_core_n`` is synchronized by a two-flop synchronizer and then registered once in each unit, so that the core reset is a timed path. A pulse on ``rst_core_n`` shorter than about two core periods can give a reset of a single cycle at the units. A register that takes a port or the other domain in a reset cycle is therefore cleared by the reset, like the credit input of the cell link, or kept through it together with what it answers: the acknowledge of a configuration access stays up through a core reset as the synchronized request does, so an access that the core has answered is not run again when a short reset ends before the ring node drops its request, and no access finishes in a reset cycle. In the repair revisions the core reset reaches the ring node through a four-phase handshake of its own: ``bicm_cfg`` raises ``reset_to_ring`` with the reset and lowers it only once the node's synchronized copy has come back through a second synchronizer (``reset_seen``), so the node sees even a reset of one cycle for at least one ring cycle. A read whose request is up during the reset, or before the node has seen it, is never fetched, and the node drops it when it sees the reset and ends it ``REFUSED``. ``bb_tready`` rises one cycle later than the other ports after a core reset, because a ring write held through the reset reaches ``CH_EN`` only in the second cycle after it, and the first beat taken must already be judged by the new enables. ``rst_ring_n`` is synchronous to ``clk_ring``, registered once and used by the ring node directly, and it reaches ``clk_core`` through a synchronizer. Every flip-flop that needs a reset has a synchronous one.
 
 The configuration registers are cleared only while both domains are in reset. The ring-to-core handshake and the interface description's reset rules follow from that:
 
@@ -993,4 +993,4 @@ Precoder to link
 Ring node to configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cfg_req`` (level), ``cfg_we``, ``cfg_addr[15:0]`` and ``cfg_wdata[31:0]`` from ``clk_ring``, and ``cfg_ack`` (level) and ``cfg_rdata[31:0]`` from ``clk_core``, form the four-phase handshake. ``bicm_cfg`` synchronizes ``cfg_req`` and ``bicm_ring`` synchronizes ``cfg_ack``. ``bicm_cfg`` also takes ``ring_rst_sync`` (the ring reset in ``clk_core``) and ``bicm_ring`` takes ``core_rst_sync`` (the core reset in ``clk_ring``). ``bicm_intake`` gives ``drop`` for each rejected frame, and ``bicm_cfg`` gives ``ch_en[127:0]`` to the intake.
+``cfg_req`` (level), ``cfg_we``, ``cfg_addr[15:0]`` and ``cfg_wdata[31:0]`` from ``clk_ring``, and ``cfg_ack`` (level) and ``cfg_rdata[31:0]`` from ``clk_core``, form the four-phase handshake. ``bicm_cfg`` synchronizes ``cfg_req`` and ``bicm_ring`` synchronizes ``cfg_ack``. ``bicm_cfg`` also takes ``ring_rst_sync`` (the ring reset in ``clk_core``) and ``bicm_ring`` takes ``core_rst_sync`` (the core reset in ``clk_ring``, which the repair revisions take from ``reset_to_ring`` and return to ``bicm_cfg`` as ``reset_seen``). ``bicm_intake`` gives ``drop`` for each rejected frame, and ``bicm_cfg`` gives ``ch_en[127:0]`` to the intake.

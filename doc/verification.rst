@@ -804,7 +804,7 @@ A gate stuck at 1 passes every edge, which is the ungated macro of ECO 3, and th
 Repair revisions
 ----------------
 
-``base-fix`` and ``ph-fix`` run the testbench of the power revisions with four cases added by ``eco/fix_bench.patch``, each at the end of an existing run, after everything that run checked before, so the twelve runs stay twelve. The model already followed the interface description for these rules and is unchanged. Each case samples the ports on the falling clock edge, so that its own message is the run's first error ahead of the scoreboard's.
+``base-fix`` and ``ph-fix`` run the testbench of the power revisions with six cases added by ``eco/fix_bench.patch``, each at the end of an existing run, after everything that run checked before, so the twelve runs stay twelve. The model already followed the interface description for these rules and is unchanged. Each case samples the ports on the falling clock edge, so that its own message is the run's first error ahead of the scoreboard's.
 
 .. list-table::
    :header-rows: 1
@@ -820,8 +820,12 @@ Repair revisions
      - Channels 118 and 119 run five blocks each at ``D`` = 8, which leaves both at phase 5. On an idle link, with both still enabled, ``CH_SETUP`` lowers ``D`` to 1 and to 3, and two more blocks of each follow. Every pair must lie inside the ``D`` x 4,096 area of the old or the new setup, and the scoreboard holds each block to one setup as a whole.
    * - ``dropped``
      - Five reads of ``DROPPED``, each after five rejected frames, with a pulse of one or two core cycles on ``rst_core_n`` 16, 19, 22, 25 or 28 core cycles after byte 3 of the read reaches the node. At 943 ps these land after the core acknowledges the read and before the node drops its request (a window from about 12 to 34 cycles, found by a sweep in steps of two). ``cl_up`` must be low for exactly the pulse's length, byte 4 must leave after the reset, and each read must end ``ACCEPTED`` with 5 or ``REFUSED``, at least one of them accepted. Three more frames must then read 3.
+   * - ``dropped``
+     - The same read with a pulse of one and of two core cycles at each core cycle from 0 to 15 after byte 3 reaches the node (32 reads), so that the reset also falls before and during the fetch. Each read must end ``ACCEPTED`` with 5 or ``REFUSED``, and three more frames must then read 3. On the repaired RTL offsets 0 to 9 end ``REFUSED`` and 11 to 15 ``ACCEPTED`` with 5 in both revisions (offset 10 either, by pulse length).
+   * - ``switchover``
+     - Seven trials in which a ``COMMIT`` is answered just before the next block takes its set and a pulse of one or two core cycles follows once that block's pair 0 has left. ``PRE`` coefficient P12 of 256QAM is 0 and each trial writes P11 as 0 or 16,000 in turn, so pair 0's antenna 1 cell shows which set the block took. A trial whose pair 0 carries the new set must read ``COMMIT`` 0 after the reset, one with the old set must read 1, and at least one trial must see the new set. A shadow write after the last reset is then followed by a frame, whose block must keep the committed set. The first pair leaves 34.7 to 40.9 ns after byte 8 of the ``COMMIT`` reaches the node, one core cycle later in each trial, and five of the seven trials see the new set in both revisions.
 
-On the RTL of release 2.0 each case fails with the line below. ``make check-fix-bad`` holds this for the repaired RTL: it runs the four runs on ``base-fix``, which must pass, and on four copies with one repair taken out each (edits of ``tests/cases/fix_*.sed``), which must fail with these lines.
+On the RTL of release 2.0 the first four cases fail with the lines below, and on that of release 2.1 the second ``dropped`` case fails with 17 of its 32 reads ``ACCEPTED`` with 0. The ``switchover`` case guards the release 2.1 repair of the acknowledge, which the read hold of release 2.2 hides from the ``dropped`` cases; it was not run on the RTL of release 2.0. ``make check-fix-bad`` holds this for the repaired RTL: it runs the five runs on ``base-fix``, which must pass, and on five copies with one repair taken out each (edits of ``tests/cases/fix_*.sed``), which must fail with these lines.
 
 .. list-table::
    :header-rows: 1
@@ -836,11 +840,13 @@ On the RTL of release 2.0 each case fails with the line below. ``make check-fix-
    * - first phase reduced modulo ``D``
      - ``ring: pair 0 of channel 118 in cycle 42285 at address 195825a lies outside the channel's area (BASE 195325a, D 1, so 195325a to 1954259)``
    * - acknowledge kept through a core reset
-     - ``dropped: read of DROPPED across a short core reset 16 cycles after byte 3 ended ACCEPTED with 0, expected 5 fetched before the reset or REFUSED``
+     - ``switchover: COMMIT reads 1 after a short core reset that followed its move``
+   * - reads held until the ring node has seen a core reset
+     - ``dropped: read of DROPPED across a short core reset 9 cycles after byte 3 ended ACCEPTED with 0, expected 5 fetched before the reset or REFUSED``
 
 Verilator stops a run at its first error, so each run shows only its first failing case. In the simulator that goes on after an error, the disabling ``CH_EN`` case and the ``D`` = 3 case fail on the RTL of release 2.0 as well. The cases that offer the first beat one cycle later pass there too, and only guard the rule.
 
-The added cases lengthen ``resets`` from 24,229 to 31,419 core cycles, ``credits`` from 24,060 to 29,182, ``ring`` from 30,157 to 46,477 and ``dropped`` by about 3,200. In a build with the compiler's default optimization all twelve runs took about 20 s together on the repaired RTL, against 19 s before the cases, and in the make build at ``-O0`` about 124 s against 113 s, each on a machine shared with other jobs. Sign-off's own build ran all twelve in 15.4 s on ``base-fix`` and 12.7 s on ``ph-fix`` (its figure ``rtl_simulation_s``, runs signoff-base-fix and signoff-ph-fix), against the 40 s that it allows.
+The added cases lengthen ``resets`` from 24,229 to 31,419 core cycles, ``credits`` from 24,060 to 29,182, ``ring`` from 30,157 to 46,477, ``switchover`` from 35,481 to 46,297 and ``dropped`` by about 23,600, of which the second case takes 20,360. In the make build at ``-O0`` all twelve runs of ``ph-fix`` took 114 s of simulation together, 54 s of it in ``dropped``, on a machine shared with other jobs. Sign-off's own build ran all twelve in 19.6 s on ``base-fix`` and 15.9 s on ``ph-fix`` (its figure ``rtl_simulation_s``, runs signoff-base-fix-held and signoff-ph-fix-held), against the 40 s that it allows.
 
 Speed grade
 -----------
@@ -857,8 +863,7 @@ Known gaps and misses
 The following are not covered by any run:
 
 * Apart from the short resets of the repair revisions' ``dropped`` case, a ring read in flight at a core reset has only been seen to end ``REFUSED``.
-* A read of ``DROPPED`` that a core reset shorter than about one ring cycle cuts before its fetch (0 to 10 core cycles after its byte 3 at 943 ps) is fetched again once the reset ends, because the ring node does not see so short a reset, and ends ``ACCEPTED`` with the count since the reset, 0. The table of reads of ``DROPPED`` in the interface description allows only the value fetched before the reset or ``REFUSED``. This holds in every revision and is not repaired. It was found by a sweep of pulse positions, and the ``dropped`` case keeps its pulses clear of it.
-* A ``COMMIT`` write answered just before a short core reset is no longer run again in the repair revisions, but no run shows this at the ports, because a block would have to take its set between the acknowledge and the reset.
-* The short-reset cases of ``credits`` and ``dropped`` rely on the pulse being sampled at one edge without delay and on the 943 ps period. Each checks by ``cl_up`` that its reset was as short as intended, and fails when it was not.
+* The short-reset cases of ``credits``, ``dropped`` and ``switchover`` rely on the pulse being sampled at one edge without delay and on the 943 ps period. Each checks by ``cl_up`` that its reset was as short as intended, and fails when it was not. The ``switchover`` case places its ``COMMIT`` by distances chosen at 943 ps: at another period it could pass on a design that runs a ``COMMIT`` twice, and no run shows from the ports that its reset came before the node dropped the request.
+* Each short-reset read of ``dropped`` is tried once at the ring-to-core phase that the run has reached, and the rule allows either outcome, so a design that refused every such read would also pass.
 * The ``COMMIT`` write rule leaves the first block after the status byte free to take either set, and the ``CH_EN`` rule leaves a window of either outcome. The runs check both edges of each and record the outcome inside, but cannot pin the choice there.
 * A ``ROT``, ``PRE`` or ``COMMIT`` write that completes in the core cycle of a pending commit's move. The interface states the outcome, but the crossing into the core domain does not let a run place a write on one chosen core cycle, so no run reaches it.

@@ -106,3 +106,11 @@ ci-19b8fcd,19b8fcd,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed
 release-base-fix,19b8fcd,release,25.1,0,7.9,,0,7900,52566,signoff run --release on the build of signoff-base-fix: SIGNOFF PASS (31 passed; the lock and the record compared)
 release-ph-fix,19b8fcd,release,21.8,0,8.7,,0,8153,55466,signoff run --release on the build of signoff-ph-fix: SIGNOFF PASS (31 passed; the lock and the record compared)
 ci-fa85f2f,fa85f2f,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 13 min 33 s with nothing beside it
+signoff-base-fix-held-1,63f94d3,signoff,28.6,0,9.3,,0,7862,52320,make signoff REV=base-fix from a clean clone with --record beside ph-fix: SIGNOFF PASS (30 passed); the make run was stopped in check-fix-bad by a kill sent to the process group that it shared with the ph-fix run; its build equals that of signoff-base-fix-held
+signoff-ph-fix-held-1,63f94d3,signoff,56.3,0,9.3,,0,8237,55806,make signoff REV=ph-fix from a clean clone with --record: SIGNOFF FAIL on the goal placed_cells (55806 against at most 55500); one synthesis draw gave 44301 cells against 43444 in release 2.1
+ci-63f94d3,63f94d3,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 16 min 32 s beside two make signoff runs
+signoff-base-fix-held,18f8c19,signoff,28.6,0,9.3,,0,7862,52320,make signoff REV=base-fix from a clean clone with --record and 7 threads in 49 min 37 s beside ph-fix: SIGNOFF PASS (30 passed); base equals its release; views equal the committed ones; 53 spare clusters; every project check passed; check-fix-bad fails each of the five runs on its repair taken out
+signoff-ph-fix-held,18f8c19,signoff,25.7,0,7.3,,0,8102,54743,make signoff REV=ph-fix from a clean clone with --record and 6 threads in 55 min 48 s beside base-fix: SIGNOFF PASS (30 passed); four synthesis draws; base and ph equal their release; views equal the committed ones; 60 spare clusters; every project check passed; check-fix-bad fails each of the five runs on its repair taken out
+ci-2acefa8,2acefa8,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: passed in 14 min 28 s beside the project checks of two make signoff runs
+release-base-fix-held,18f8c19,release,28.6,0,9.3,,0,7862,52320,signoff run signoff/bicm-fix.toml --release on the build of signoff-base-fix-held: SIGNOFF PASS (31 passed; the lock and the record compared)
+release-ph-fix-held,18f8c19,release,25.7,0,7.3,,0,8102,54743,signoff run signoff/bicm-fix.toml --release on the build of signoff-ph-fix-held: SIGNOFF PASS (31 passed; the lock and the record compared)

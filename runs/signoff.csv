@@ -181,31 +181,31 @@ bicm-ph-lp,timed_endpoints,39654
 bicm-ph-lp,wire_length_um,440021
 bicm-base-fix,bench_frame_cycles,2025
 bicm-base-fix,bench_latency_cycles,10
-bicm-base-fix,cell_area_um2,7900
+bicm-base-fix,cell_area_um2,7861.68
 bicm-base-fix,core_area_um2,21949.3
 bicm-base-fix,die_area_um2,23325.7
-bicm-base-fix,excepted_endpoints,344
+bicm-base-fix,excepted_endpoints,348
 bicm-base-fix,exceptions,14
-bicm-base-fix,hold_slack_ns,0.007936
+bicm-base-fix,hold_slack_ns,0.009261
 bicm-base-fix,max_delays_ns,0.943
 bicm-base-fix,period_ns,0.943
-bicm-base-fix,power_mw,57.4016
-bicm-base-fix,setup_slack_ns,0.025144
-bicm-base-fix,synth_cells,42422
-bicm-base-fix,timed_endpoints,39314
-bicm-base-fix,wire_length_um,445038
+bicm-base-fix,power_mw,57.2134
+bicm-base-fix,setup_slack_ns,0.028565
+bicm-base-fix,synth_cells,41966
+bicm-base-fix,timed_endpoints,39334
+bicm-base-fix,wire_length_um,433161
 bicm-ph-fix,bench_frame_cycles,2025
 bicm-ph-fix,bench_latency_cycles,10
-bicm-ph-fix,cell_area_um2,8153.25
+bicm-ph-fix,cell_area_um2,8101.76
 bicm-ph-fix,core_area_um2,21949.3
 bicm-ph-fix,die_area_um2,23325.7
-bicm-ph-fix,excepted_endpoints,344
+bicm-ph-fix,excepted_endpoints,348
 bicm-ph-fix,exceptions,14
-bicm-ph-fix,hold_slack_ns,0.008688
+bicm-ph-fix,hold_slack_ns,0.007307
 bicm-ph-fix,max_delays_ns,0.943
 bicm-ph-fix,period_ns,0.943
-bicm-ph-fix,power_mw,58.3159
-bicm-ph-fix,setup_slack_ns,0.021756
-bicm-ph-fix,synth_cells,43444
-bicm-ph-fix,timed_endpoints,39658
-bicm-ph-fix,wire_length_um,447390
+bicm-ph-fix,power_mw,57.9029
+bicm-ph-fix,setup_slack_ns,0.025664
+bicm-ph-fix,synth_cells,43893
+bicm-ph-fix,timed_endpoints,39678
+bicm-ph-fix,wire_length_um,451025

@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Fourteen revisions share one outline, with the same pins and macro placement. The ones to integrate are `base-fix` and `ph-fix` (release 2.1). `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` (release 1.1) are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. `base-eco2` and `ph-eco2` (release 1.2) add spare-cell clusters to the ECO 1 layouts. `base-eco3` and `ph-eco3` (release 1.3) are ECO 3, made in metal alone from those spares: `DROPPED` gains its overflow flag in bit 16 and `ID` bit 5. `base-lp` and `ph-lp` (release 2.0) keep the function of ECO 3 and gate the clock of each SRAM port by that port's access enable, in fresh layouts of the same outline, which halves the block's power at the workload. `base-fix` and `ph-fix` (release 2.1) keep that function and repair four faults at the ports: `bb_tready` rises one cycle later after a core reset, so that a `CH_EN` write held through the reset decides the first frame; a core reset of one cycle clears the credit count; a ring access answered before a short core reset is not run again; and a lowered `D` keeps a channel's addresses inside its area. They are fresh layouts of the same outline. `base-fast` and `ph-fast` (release 3.0, the speed grade) lay out the function of release 2.0 afresh at 833 ps and carry those four faults. Each of the first ten and the repair revisions was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds, except where `doc/release.rst` says otherwise. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), the ECO 1 revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal), the ECO 2 revisions from commit `33438c2` (runs signoff-base-eco2 and signoff-ph-eco2) the ECO 3 revisions from commit `3404153` (runs signoff-base-eco3 and signoff-ph-eco3), the power revisions from commit `7eb076f` (runs signoff-base-lp and signoff-ph-lp), and the repair revisions from commit `19b8fcd` (runs signoff-base-fix and signoff-ph-fix). The speed grade is not signed off: its figures come from clean `make signoff` runs of commits `c4ea618` and `2444d14` (runs signoff-base-fast-2 and signoff-ph-fast-2), whose verdicts were SIGNOFF OPEN, for the reasons in the table below and under Status. Figures that rest on the SRAM views are estimates, because those views are typical only.
+Fourteen revisions share one outline, with the same pins and macro placement. The ones to integrate are `base-fix` and `ph-fix` (release 2.2). `base` and `ph` (phase hopping) are release 1.0. `base-eco1` and `ph-eco1` (release 1.1) are ECO 1 on their routed layouts: a read of `DROPPED` returns the count and restarts it, and `ID` gains bit 4. `base-eco2` and `ph-eco2` (release 1.2) add spare-cell clusters to the ECO 1 layouts. `base-eco3` and `ph-eco3` (release 1.3) are ECO 3, made in metal alone from those spares: `DROPPED` gains its overflow flag in bit 16 and `ID` bit 5. `base-lp` and `ph-lp` (release 2.0) keep the function of ECO 3 and gate the clock of each SRAM port by that port's access enable, in fresh layouts of the same outline, which halves the block's power at the workload. `base-fix` and `ph-fix` (release 2.2) keep that function and repair five faults at the ports: `bb_tready` rises one cycle later after a core reset, so that a `CH_EN` write held through the reset decides the first frame; a core reset of one cycle clears the credit count; a ring access answered before a short core reset is not run again; a ring read that a core reset of any length cuts before its fetch ends `REFUSED`; and a lowered `D` keeps a channel's addresses inside its area. They are fresh layouts of the same outline. `base-fast` and `ph-fast` (release 3.0, the speed grade) lay out the function of release 2.0 afresh at 833 ps and carry those five faults. Each of the first ten and the repair revisions was signed off by `make signoff REV=...` from a clean clone, which gave SIGNOFF PASS from the machine's `signoff` command, and the project's own checks passed on the same builds, except where `doc/release.rst` says otherwise. `base` and `ph` come from commit `68ebe98` (runs signoff-run5 and signoff-ph3), the ECO 1 revisions from commit `731655c` (runs rerun-base-eco1 and rerun-ph-eco1, with the figures recorded by runs signoff-base-eco1 and signoff-ph-eco1 of commit `bc31b07`, whose builds are equal), the ECO 2 revisions from commit `33438c2` (runs signoff-base-eco2 and signoff-ph-eco2) the ECO 3 revisions from commit `3404153` (runs signoff-base-eco3 and signoff-ph-eco3), the power revisions from commit `7eb076f` (runs signoff-base-lp and signoff-ph-lp), and the repair revisions from commit `18f8c19` (runs signoff-base-fix-held and signoff-ph-fix-held). The speed grade is not signed off: its figures come from clean `make signoff` runs of commits `c4ea618` and `2444d14` (runs signoff-base-fast-2 and signoff-ph-fast-2), whose verdicts were SIGNOFF OPEN, for the reasons in the table below and under Status. Figures that rest on the SRAM views are estimates, because those views are typical only.
 
 | Target | Limit | `base` | `ph` | `base-eco1` | `ph-eco1` |
 |---|---|---|---|---|---|
@@ -74,30 +74,30 @@ The power revisions are new layouts in the outline of their 1.0 revision, with t
 | Equivalence, crossings, LVS, gate-level simulation, views rebuilt | pass | pass | pass |
 
 
-The repair revisions are new layouts of the 1.0 outline like the power revisions, with the mends of release 2.1 and the spare clusters of ECO 2.
+The repair revisions are new layouts of the 1.0 outline like the power revisions, with the mends of release 2.2 and the spare clusters of ECO 2.
 
 | Target | Limit | `base-fix` | `ph-fix` |
 |---|---|---|---|
-| Sign-off verdict (run) | SIGNOFF PASS | SIGNOFF PASS, 30 checks (signoff-base-fix); `--release`: SIGNOFF PASS, 31 checks (release-base-fix) | SIGNOFF PASS, 30 checks (signoff-ph-fix); `--release`: SIGNOFF PASS, 31 checks (release-ph-fix) |
-| Power at the workload, 3 mW per SRAM included | at most 70 mW (release 2.0: 57.92 and 58.35 mW) | 57.40 mW | 58.32 mW |
-| SRAMs' own power, clock tree, flops, combinational cells | (recorded) | 5.22, 3.47, 5.12, 4.59 mW | 5.22, 3.58, 5.15, 5.37 mW |
-| Setup, `clk_core` 943 ps with 5% OCV, SS (TT, FF) | slack at least 0 | +25.1 ps (+199.1, +248.6) | +21.8 ps (+211.3, +258.1) |
-| Hold, SS (TT, FF) | slack at least 0 | +22.6 ps (+14.9, +7.9) | +27.7 ps (+16.0, +8.7) |
-| Shift mode, 100 MHz, setup at SS and hold at FF | slack at least 0 | +587 ps, +7.9 ps | +472 ps, +8.7 ps |
-| SRAM clock lead over their launching registers, SS (FF) | (recorded; release 2.0: 29.7 to 58.9 ps at SS) | 16.5 to 64.5 ps (15.0 to 38.0 ps) | 32.7 to 48.0 ps (14.6 to 31.4 ps) |
-| Port registers around their mean clock arrival, SS (sign-off's clock check) | 5% of the period (47.15 ps) | 43.0 ps (`u_ldpc.operand_q[107]`) | 23.3 ps |
+| Sign-off verdict (run) | SIGNOFF PASS | SIGNOFF PASS, 30 checks (signoff-base-fix-held); `--release`: SIGNOFF PASS, 31 checks (release-base-fix-held) | SIGNOFF PASS, 30 checks (signoff-ph-fix-held); `--release`: SIGNOFF PASS, 31 checks (release-ph-fix-held) |
+| Power at the workload, 3 mW per SRAM included | at most 70 mW (release 2.0: 57.92 and 58.35 mW) | 57.21 mW | 57.90 mW |
+| SRAMs' own power, clock tree, flops, combinational cells | (recorded) | 5.21, 3.30, 4.98, 4.72 mW | 5.22, 3.37, 5.11, 5.19 mW |
+| Setup, `clk_core` 943 ps with 5% OCV, SS (TT, FF) | slack at least 0 | +28.6 ps (+208.0, +261.6) | +25.7 ps (+217.1, +262.4) |
+| Hold, SS (TT, FF) | slack at least 0 | +19.0 ps (+14.3, +9.3) | +21.3 ps (+15.0, +7.3) |
+| Shift mode, 100 MHz, setup at SS and hold at FF | slack at least 0 | +532 ps, +9.3 ps | +523 ps, +7.3 ps |
+| SRAM clock lead over their launching registers, SS (FF) | (recorded; release 2.0: 29.7 to 58.9 ps at SS) | 29.9 to 80.9 ps (14.6 to 42.5 ps) | 24.9 to 55.8 ps (14.6 to 35.1 ps) |
+| Port registers around their mean clock arrival, SS (sign-off's clock check) | 5% of the period (47.15 ps) | 27.8 ps | 30.3 ps |
 | Throughput and latency (`frame_cycles`, `latency_cycles`) | 2,025 and 11 cycles | 2,025, 10 | 2,025, 10 |
-| Static IR drop | 3% per rail | 0.67% | 0.44% |
-| SLVT share, utilization of the scan-inserted netlist (project's checks) | 32%, 52% | 7.5%, 50.1% | 7.2%, 50.8% |
-| Placed cells, routed utilization | limit 92,000; `ph` goals 55,500 and 55.5% | 52,566, 53.8% | 55,466, 54.9% |
-| Spares | every placed cell within 20 um of a cluster | 52 clusters, 1,664 spares | 71 clusters, 2,272 spares |
+| Static IR drop | 3% per rail | 0.44% | 0.60% |
+| SLVT share, utilization of the scan-inserted netlist (project's checks) | 32%, 52% | 11.7%, 49.9% | 11.9%, 50.9% |
+| Placed cells, routed utilization | limit 92,000; `ph` goals 55,500 and 55.5% | 52,320, 53.6% | 54,743, 54.7% |
+| Spares | every placed cell within 20 um of a cluster | 53 clusters, 1,696 spares | 60 clusters, 1,920 spares |
 | Macro placement against `base`, clock pins through their gates | unchanged, all 25 | 13 of 13 unchanged, 25 of 25 | 13 of 13 unchanged, 25 of 25 |
-| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12 with the four repair cases; 99.3%, 99.5%; 93.3% and 85% | 12 of 12 with the four repair cases; 99.3%, 99.5%; 93.3% and 85% |
-| Each repair taken out (`make check-fix-bad`) | its run fails | all four fail | all four fail |
+| Testbench, coverage, mutants | all runs, 90%, 85% and 70% | 12 of 12 with the six repair cases; 99.3%, 99.5%; 93.3% and 85% | 12 of 12 with the six repair cases; 99.3%, 99.5%; 93.3% and 90% |
+| Each repair taken out (`make check-fix-bad`) | its run fails | all five fail | all five fail |
 | Scan chains in shift simulation, four-state reset | all 16 shift, none unknown | 16 of 16, none | 16 of 16, none |
 | Equivalence, crossings, LVS, DRC, frozen outline, views rebuilt | pass | pass | pass |
 
-![base-fix, the routed layout shown as placement density with the macros (drawn from a development build whose views, DEF and GDS equal those of run signoff-base-fix)](doc/base-fix.png)
+![base-fix, the routed layout shown as placement density with the macros (drawn from a development build whose views, DEF and GDS equal those of run signoff-base-fix-held)](doc/base-fix.png)
 
 The speed grade runs the function of the power revisions at a core clock of 833 ps with the grade's locked limits (outside delays at the ports as at 943 ps), in fresh layouts of the 1.0 outline with the macros at their places and the spare clusters of ECO 2. Its analysis, by timing class, is in the specification (section Speed grade) and its run record in `runs/signoff-grade.rst`.
 
@@ -135,7 +135,7 @@ On the same builds, `signoff run ... --release` gave SIGNOFF PASS for every revi
 
 ## Status
 
-Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. Spare cells (ECO 2) in `base-eco2` and `ph-eco2`, and ECO 3 made in metal alone from those spares in `base-eco3` and `ph-eco3` (`flow/eco3.tcl`), each signed off from clean clones. The power revisions `base-lp` and `ph-lp` (release 2.0), a patch on ECO 3 in `eco/` that gates each SRAM port's clock, each laid out afresh in the 1.0 outline with its spare clusters and signed off from a clean clone at 57.92 mW and 58.35 mW against the goal of 70 mW, with the power analysis in the specification (section Power) and the generated power tables. The speed grade `base-fast` and `ph-fast` (release 3.0): the period chosen once for each revision and taken by synthesis, layout, views, reports, testbench and `design.json`; the trial of release 2.0 at 833 ps by timing class and the closure of every class; SRAM clock leads chosen per pin, at the clock tree in `base-fast` and on the routed layout in `ph-fast`, and trimmed to within 5 ps of that choice by a stage on the routed layout of both; a repair stage on the routed layout of `ph-fast`; views and the release note. The repair revisions `base-fix` and `ph-fix` (release 2.1): four mends at the core reset, the credit count, the ring handshake and the time-interleaver addresses as a patch in `eco/`, a testbench case for each that fails on release 2.0 and on the RTL with that mend taken out, fresh layouts in the 1.0 outline, signed off from clean clones. The layout stages of the ECO 1, 2 and 3 revisions (`flow/eco1.tcl`, `flow/eco3.tcl`, `flow/eco_paths.tcl`, `scripts/masks.mk` and their checks) have left the build and CI and stay in the tree; they run at commit `6427563`. The open-item list is the testbench's `tb/pending`, which holds the locked line and the grade's open items below.
+Closed: the specification, interface description and design review; the full RTL at `PARITY_WIDTH` 360, frozen at RTL freeze and changed after review only to write QPSK in the standard's bit order and to leave no unknown value in the equivalence reference (last RTL change in commit `eafdedf`); the phase-hopping revision as a patch in `eco/`; ECO 1 as a patch in `eco/` for the RTL and testbench and a scripted stage on the routed databases of both revisions (`flow/eco1.tcl`), with its own sign-off configurations, frozen checks and goals; the reference model and the self-checking testbench of all four revisions; constraints for `func` and `shift`; synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both 1.0 revisions in one outline, which a clean build reproduces to the released checksums; the whole sign-off of all four revisions and the project's own checks; the hand-off views of all four, with the LEF, Liberty, mode constraints and checksum lists kept in `views/`. Spare cells (ECO 2) in `base-eco2` and `ph-eco2`, and ECO 3 made in metal alone from those spares in `base-eco3` and `ph-eco3` (`flow/eco3.tcl`), each signed off from clean clones. The power revisions `base-lp` and `ph-lp` (release 2.0), a patch on ECO 3 in `eco/` that gates each SRAM port's clock, each laid out afresh in the 1.0 outline with its spare clusters and signed off from a clean clone at 57.92 mW and 58.35 mW against the goal of 70 mW, with the power analysis in the specification (section Power) and the generated power tables. The speed grade `base-fast` and `ph-fast` (release 3.0): the period chosen once for each revision and taken by synthesis, layout, views, reports, testbench and `design.json`; the trial of release 2.0 at 833 ps by timing class and the closure of every class; SRAM clock leads chosen per pin, at the clock tree in `base-fast` and on the routed layout in `ph-fast`, and trimmed to within 5 ps of that choice by a stage on the routed layout of both; a repair stage on the routed layout of `ph-fast`; views and the release note. The repair revisions `base-fix` and `ph-fix` (release 2.2): five mends at the core reset, the credit count, the ring handshake, the core reset as the ring node sees it and the time-interleaver addresses as a patch in `eco/`, testbench cases that fail on the release that each mend repairs and on the RTL with that mend taken out, fresh layouts in the 1.0 outline, signed off from clean clones. The layout stages of the ECO 1, 2 and 3 revisions (`flow/eco1.tcl`, `flow/eco3.tcl`, `flow/eco_paths.tcl`, `scripts/masks.mk` and their checks) have left the build and CI and stay in the tree; they run at commit `6427563`. The open-item list is the testbench's `tb/pending`, which holds the locked line and the grade's open items below.
 
 Open:
 
@@ -154,8 +154,8 @@ Open:
 * Speed grade, testbench: the `switchover` run of the fixed testbench fails at 833 ps on its own edge test, because it times a ring write in core cycles that fit only 943 ps, so sign-off's bench, coverage, mutants and the gate-level switchover runs are open in both grade revisions, and coverage and mutants were not measured at 833 ps. The limits ask for the testbench to run unchanged at 833 ps, which this run cannot do. `make bench-switchover-grade` stands in (verification, section Speed grade).
 * Speed grade, SRAM clock leads: every pin is within 5 ps of its choice after routing, but seven pins of `base-fast` and six of `ph-fast` are chosen by reach, below the windows that their paths give: the parity read ports would need 73 to 103 ps of lead for 100 ps of setup slack on their reads and reach 27.5 to 42.3 ps (`base-fast`) and 42.0 to 70.7 ps (`ph-fast`), and parity macro 0's write port in `base-fast` reaches 27.1 ps of the 45 ps that its hold floor wants, because gates stay off the first level of the tree and the trim after routing leaves gates and tree nets alone. The reads meet timing with that. A reach pin is held by the lead check to the lead that the trim gave it.
 * Speed grade, size: `ph-fast` has 56,999 placed cells and 55.9% utilization against the drop's goals of 55,500 and 55.5% set at 943 ps, and the floorplan check reads 52.0% against 52% (both on `tb/pending`). It needs a repair on its routed layout to meet 833 ps (7.6 ps short without it), and its setup slack is +3.6 ps. Hold at FF in `base-fast` is +2.0 ps.
-* Release 2.1: a read of `DROPPED` that a core reset shorter than about one ring cycle cuts before its fetch is fetched again after the reset and ends `ACCEPTED` with 0, which the interface description does not allow; the ring node does not see so short a reset. This holds in every revision and is not repaired. The `COMMIT` consequence of a repeated access is repaired but has no testbench case, and the short-reset cases rest on a pulse sampled at one edge at 943 ps (`doc/verification.rst`, Known gaps and misses). The SRAM clock leads spread wider than in release 2.0 (16.5 to 64.5 ps at SS in `base-fix`), with every path meeting timing. The spare stage lets clusters added for far cells sit under more taken M2 tracks in `base-fix` only. `ph-fix` has 71 clusters and lies 34 placed cells under its size goal of 55,500.
-* The speed grade carries the four faults that release 2.1 repairs; `base-fast` and `ph-fast` were not rebuilt with the repairs.
+* Release 2.2: the short-reset cases rest on a pulse sampled at one edge at 943 ps, and the `COMMIT` case on distances chosen at that period (`doc/verification.rst`, Known gaps and misses). The ring node now sees every core reset for at least one ring cycle, so an access whose byte 1 arrives just after a core reset of a single cycle is refused. The SRAM clock leads spread wider than in release 2.0 (29.9 to 80.9 ps at SS in `base-fix`), with every path meeting timing. The spare stage lets clusters added for far cells sit under more taken M2 tracks in `base-fix` only. `ph-fix` synthesizes four draws and keeps the best by synthesis's own estimate, because a single draw put it 306 placed cells over its size goal of 55,500; it now lies 757 cells under.
+* The speed grade carries the five faults that release 2.2 repairs; `base-fast` and `ph-fast` were not rebuilt with the repairs.
 * The netlists, DEF, GDS and SPEF of the hand-off are built by `make views` and named with their checksums in `doc/release.rst`, but are not committed, because committed netlists, GDS and SPEF are outside the project's scope. Sign-off therefore compares only the LEF, Liberty and constraint views with a fresh build.
 * The DRC deck ran on sign-off's default sample of 49 of the die's 242 windows.
 * The scan-inserted base netlist fills 50.0% of the core, not the 48% that fixed the outline at RTL freeze, because the QPSK change added about 1,900 cells in the frozen outline. The project's utilization check reads that netlist's first placement, where the specification states the figure, and passes under its limit of 52%. The drop adds only 2.6% of cells, against the planned 8%, so `ph` reaches 50.8% rather than 52%.
@@ -168,7 +168,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph`, the testbench of the repair revisions and the lock and design checks of the power and grade revisions, with the model's self-tests of ECO 1 and ECO 3, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. The ECO 1, 2 and 3 revisions are no longer checked there. At commit `fa85f2f` it passed in a clean clone with an empty HOME in 13 min 33 s (run ci-fa85f2f), and at `19b8fcd` in 11 min 38 s, beside the project checks of two make signoff runs (run ci-19b8fcd; the later commits change documents and run records only), and at `3923b6c` in 15 min 22 s beside a make signoff run (run ci-3923b6c). The repair revisions' coverage, mutants, wrong designs and layout run in `make signoff`.
+It checks the LDPC tables, the generated RTL and the reference model, runs sign-off's source checks (lock, design, bench, coverage, mutants) on `base` and `ph`, the testbench of the repair revisions and the lock and design checks of the power and grade revisions, with the model's self-tests of ECO 1 and ECO 3, takes the base design through global placement with its floorplan and placement checks, holds the RTL's equivalence reference free of unknown values, proves the placed netlist equal to the RTL and runs sign-off's early checks on the placed layout. The ECO 1, 2 and 3 revisions are no longer checked there. At commit `2acefa8` it passed in a clean clone with an empty HOME in 14 min 28 s, beside the project checks of the two make signoff runs of the repair revisions (run ci-2acefa8; the later commits change documents and run records only), and at `63f94d3` in 16 min 32 s beside two make signoff runs (run ci-63f94d3). The repair revisions' coverage, mutants, wrong designs and layout run in `make signoff`.
 
 Other targets:
 
@@ -193,7 +193,7 @@ Other targets:
 | `make picture-gates REV=base-lp` | the layout picture with the SRAM clock gates and buffers highlighted |
 | `make check-release REV=base` | a build's views against the checksums of its release |
 | `make signoff REV=base-fix` (or `ph-fix`) | the 1.0 start layouts and their comparison with their release, the repair revision as a fresh layout with its spares, views, the whole sign-off and the own checks, `check-fix-bad` among them |
-| `make check-fix-bad REV=base-fix` | the resets, credits, ring and dropped runs on the repaired RTL and on four copies with one repair taken out each, which must fail |
+| `make check-fix-bad REV=base-fix` | the resets, credits, ring, switchover and dropped runs on the repaired RTL and on five copies with one repair taken out each, which must fail |
 | `make picture-routed REV=base-fix PICTURE=doc/base-fix.png` | the picture of the routed `base-fix` layout above |
 | `make signoff REV=base-fast` (or `ph-fast`) | the 1.0 start layouts and their comparison with their release, the speed grade as a fresh layout at 833 ps, views, the grade's sign-off (`signoff/bicm-fast.toml`) and the own checks |
 | `make timing-classes REV=base-fast` | failing endpoints at SS by unit and path kind (`ENDPOINTS_DB`, `ENDPOINTS_SLACK_MAX` for another layout or bound) |
