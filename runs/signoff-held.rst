@@ -1,5 +1,5 @@
 Sign-off runs base-fix and ph-fix: the core reset held towards the ring node
-===========================================================================
+============================================================================
 
 ``make signoff REV=base-fix THREADS=7 SIGNOFF_ARGS=--record`` and ``make signoff REV=ph-fix THREADS=6 SIGNOFF_ARGS=--record`` ran side by side in clean clones of commit ``18f8c19`` with the locked limits reachable (runs signoff-base-fix-held and signoff-ph-fix-held). Each built the 1.0 layouts that it starts from and compared them with their release, built the repair revision from synthesis with its spare stage, wrote the views, ran the whole sign-off and then the project's checks. ``signoff run signoff/bicm-fix.toml ... --release`` then ran on each build (runs release-base-fix-held and release-ph-fix-held). ``base-fix`` took 49 min 37 s and ``ph-fix`` 55 min 48 s::
 
